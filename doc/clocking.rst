@@ -30,11 +30,11 @@ core's lower-left corner.
    * - core
      - ``u_core.u_crt.u_core_clock_mux.u_cell``
      - ``clk_core``, ``test_clk``
-     - (4, 4) um
+     - (210, 4) um
    * - interface
      - ``u_core.u_crt.u_if_clock_mux.u_cell``
      - ``clk_if``, ``test_clk``
-     - (4, 45) um
+     - (210, 45) um
 
 The stage finds each mux as the one load of its clock pad and stops when
 ``test_clk`` does not reach both muxes or when a mux does not drive exactly
@@ -43,11 +43,12 @@ four gates.
 Trunks
 ------
 
-Each trunk has three ``sg13g2_buf_16``. The first stands beside its mux,
-the second where the trunk turns up the column gap between the bank columns,
-150 um above the core's lower edge, and the third in the column gap between
-the queue manager RAMs, just below the gates. The trunk runs about 1,000 um
-along the bottom band and 830 um up the column gap.
+Each trunk has four ``sg13g2_buf_16``. The first stands beside its mux in
+the core's lower-left pocket, the second just above the bottom banks' row at
+(300, 230) um, the third at (640, 600) um on the diagonal to the centre, and
+the fourth in the gap between the queue manager RAMs, just below the gates.
+The trunk runs about 1,900 um of Manhattan wire from the pocket to the
+centre, at most 750 um between two buffers.
 
 Global routing keeps every clock net above the leaves on Metal4 to
 TopMetal2 (``CLOCK_ROUTING_LAYERS``), which covers the trunks and the upper

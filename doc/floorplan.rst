@@ -2,10 +2,11 @@ Floorplan
 =========
 
 ``madiun`` is a square, pad-limited die. A ring of 95 pads surrounds a core
-ring of supply lines, and inside it the eight data banks form a 2 x 4 array
-with two bank channels, which hold the crossbar slices. The queue manager's two
-RAMs sit in the centre band between the channels, each port's logic sits along
-its own edge next to its pads, and the clock pads sit at the lower-left corner.
+ring of supply lines. Inside it the eight data banks stand two to an edge,
+flush with the core edge and with their pins facing the centre, so the whole
+middle of the core is free of macros and holds the crossbar slices, the queue
+manager and its two RAMs, and each port's logic next to its own edge. The
+clock pads sit at the lower-left corner.
 The flow scripts (``flow/scripts``) find every pad, macro and supply pad by
 name pattern or master, and place them from the figures derived here.
 
@@ -79,71 +80,71 @@ pads ``u_pad_<supply>_<edge><k>``. The bond pads go on every pad, and the
 supply nets take the pads' supply pins before the ring is joined by abutment,
 so the bond pads' terminals belong to VDD, VSS, IOVDD and IOVSS.
 
-Bands and macros
-----------------
+Bank ring and macros
+--------------------
 
 Positions are in core coordinates (origin at the core's lower-left corner).
-The banks' pins all lie on the bottom edge in orientation R0. The lower bank of
-each pair is mirrored (MX), so the two rows of a pair face each other across
-their bank channel.
+The banks' pins all lie on the bottom edge in orientation R0, so each bank is
+turned until that edge faces the centre.
 
 .. list-table::
    :header-rows: 1
 
-   * - band
-     - y (um)
-     - contents
-   * - bottom band
-     - 0 to 300
-     - clock entry, uplink interface, tag and configuration engine
-   * - bank row 0
-     - 300 to 491.34
-     - banks 0 and 1, MX
-   * - channel A
-     - 491.34 to 691.34
-     - slices of banks 0 to 3
-   * - bank row 1
-     - 691.34 to 882.68
-     - banks 2 and 3, R0
-   * - centre band
-     - 882.68 to 1,182.68
-     - queue manager, link and descriptor RAMs (MX), BIST
-   * - bank row 2
-     - 1,182.68 to 1,374.02
-     - banks 4 and 5, MX
-   * - channel B
-     - 1,374.02 to 1,574.02
-     - slices of banks 4 to 7
-   * - bank row 3
-     - 1,574.02 to 1,765.36
-     - banks 6 and 7, R0
-   * - top band
-     - 1,765.36 to 1,965.60
-     - room 2 interface
+   * - edge
+     - banks
+     - orientation
+     - place
+   * - top
+     - 0 and 1
+     - R0
+     - from the left corner, flush with the top edge
+   * - right
+     - 2 and 3
+     - R270
+     - from the top corner, flush with the right edge
+   * - bottom
+     - 4 and 5
+     - MX
+     - from the right corner, flush with the bottom edge
+   * - left
+     - 6 and 7
+     - R90
+     - from the bottom corner, flush with the left edge
 
-The array is 1,628.96 um wide (two banks and the 60 um column gap) and is
-centred, which leaves side columns of 170.24 um for rooms 1 and 3. Even banks
-take the left column. The link RAM and the descriptor RAM stand at the foot of
-the centre band, either side of the column gap and 20 um (two halos) above bank
-row 1, with their pins facing up into the band where the queue manager sits.
+The two banks of an edge are 21 um apart (two halos and a track's rounding),
+so a pair is 1,589.96 um long and stops about 380 um short of the next corner.
+The pairs wind round the core, and every corner keeps a pocket about 190 um
+square beside the next pair's end. The pockets join the pads to the middle on
+every layer, and the lower-left one takes the clock pads' muxes and the start
+of both clock trunks. Everywhere else a pad's wire crosses a bank on Metal5,
+TopMetal1 or TopMetal2, which the SRAMs leave free.
+
+The link RAM and the descriptor RAM stand side by side in the middle of the
+core, 60 um apart and both MX, with their pins facing up. The queue manager is
+placed round them, and the clock tree's group gates stand in the gap between
+them.
 
 The floorplan stage stops unless it finds eight banks, and warns when a queue
 manager RAM is missing, while the floorplan check requires all ten macros.
 
-Macro origins are rounded to the 0.48 x 0.42 um track grid, which lies on the
-5 nm manufacturing grid, and y is rounded up, so no gap shrinks. The SRAM pins
-themselves lie off any common grid, so the router reaches them off track.
-Macros are placed FIRM.
+Macro corners are rounded down to the 0.48 x 0.42 um track grid, which lies on
+the 5 nm manufacturing grid, so a bank flush with the top or right edge stays
+inside the core. The SRAM pins themselves lie off any common grid, so the
+router reaches them off track. Macros are placed FIRM by the database, since
+``place_macro`` checks a turned macro against its upright outline.
 
 Each macro has a 10 um halo: rows are cut there, and row pieces under 20 um are
-dropped. Soft placement blockages keep the column gap beside each bank row and
-the first and last 50 um of each bank channel (its mouths) free of the
-placer's cells, so global routing keeps capacity where the buses turn into the
-channels and cross between the columns. Repair and legalization may still put
-buffers there.
+dropped. A soft placement blockage keeps the gap between the queue manager RAMs
+free of the placer's cells, for the clock gates and the wires between the two
+halves of the queue manager.
 
-The channel height stays at 200 um until the congestion map of the first
-placement of the synthesized netlist says otherwise.
+We moved to this ring from a 2 x 4 array in the middle of the core, two bank
+rows to a channel, after its global route overflowed (runs tclose-r2 and
+tclose-r6 in ``runs/placement.rst``). In that array every bus between the
+lower and upper halves had to cross a bank row, over which only TopMetal1 and
+a 60 um column gap run vertically. In the ring no bus crosses a macro, and
+the first global route of the same netlist had no overflow (run fp2 in
+``runs/floorplan_ring.rst``).
 
 Tracks and routing layers
 -------------------------
@@ -185,7 +186,8 @@ Power grid
 ----------
 
 Five VDD and five VSS pads feed a core ring, a TopMetal mesh carries the
-current inward, Metal5 straps reach the SRAMs and Metal1 rails feed the rows.
+current inward, Metal5 straps or stacked vias reach the SRAMs and Metal1 rails
+feed the rows.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +215,11 @@ current inward, Metal5 straps reach the SRAMs and Metal1 rails feed the rows.
    * - SRAM straps
      - Metal5
      - 3
-     - 40 um for each net over every macro, with vias down to the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and up to the TopMetal1 straps
+     - 40 um for each net over every upright macro (banks 0, 1, 4, 5 and the two queue manager RAMs), with vias down to the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and up to the TopMetal1 straps
+   * - SRAM stacks
+     - Metal4 to TopMetal1
+     - 6
+     - on the turned banks (2, 3, 6 and 7) the Metal4 pins run across the TopMetal1 straps, which take them by stacked vias
    * - pad links
      - TopMetal2 or TopMetal1
      - 43 to 65
@@ -359,14 +365,16 @@ fails.
      - ``pad_side``
    * - macros inside the core, two halos apart, fixed, on the manufacturing and track grids
      - a RAM moved onto its neighbour (``macro_overlap``), a bank off grid (``macro_grid``)
-   * - bank rows MX and R0 from the bottom, pins facing the channel (found from the pins), RAMs MX
-     - bank 0 turned to R0 (``macro_orientation``)
-   * - 200 um channels, 60 um column gap, RAMs in the centre band
-     - ``macro_overlap``
-   * - no row within a halo, soft blockages in the column gap and channel mouths, no legalized cell in a halo
-     - a blockage removed (``keepout``)
-   * - every supply pin on a supply net of its kind, ``check_power_grid`` on VDD and VSS, ten pad links, Metal5 straps over every SRAM
+   * - banks R0, R270, MX and R90 by edge, pins facing the centre (found from the pins), flush with their edge, RAMs MX
+     - bank 0 mirrored to MX (``macro_orientation``)
+   * - a 150 um pocket free of macros at every core corner, RAMs in the middle
+     - ``macro_orientation``
+   * - no row within a halo, a soft blockage between the RAMs, no legalized cell in a halo
+     - the blockage removed (``keepout``)
+   * - every supply pin on a supply net of its kind, ``check_power_grid`` on VDD and VSS, ten pad links
      - a cell's VDD pin released (``supply_open``)
+   * - supply vias on the Metal4 pins of both nets in every SRAM
+     - the VDD vias over bank 2 removed (``sram_supply``)
    * - TopMetal2 wide-line spacing
      - two wide lines 3 um apart (``tm2_spacing``)
    * - routing up to the limits' top layer, Metal1 to Metal5 tracks at 0.48 x 0.42 um, no signal wire above it

@@ -558,12 +558,12 @@ and all four group trees. The interface tree reaches the four port regions
 and is built to the core tree's latency there (``capture`` above). Its
 latency enters the port budgets, because the ports are timed at the pins.
 
-Crossbar channels
-^^^^^^^^^^^^^^^^^
+Crossbar buses
+^^^^^^^^^^^^^^
 
-Each bank channel holds the slices of four banks, whose pins spread along the
-macros' full 784 um edge, so every crossbar bus runs the length of both
-channels.
+Each bank's slice sits along that bank's pin edge, on the inner side of the
+bank ring (``doc/floorplan.rst``), and every crossbar bus reaches all eight
+slices across the free middle of the core.
 
 .. list-table::
    :header-rows: 1
@@ -578,21 +578,14 @@ channels.
      - 256
    * - requests, grants and return valids
      - 20
-   * - total in each channel
+   * - total
      - 636
 
-Metal3 and Metal5 run horizontally on the floorplan's 0.42 um track grid,
-which gives 476 tracks each and 952 in a 200 um channel. The buses use 67% of
-them, and the rest serves the slices' own wiring. At 140 um (666 tracks) the
-buses would not fit. The channel height is settled from the global-route
-congestion map of the first placement. Each 10 um of channel adds 47 tracks.
-
-The uplink and room 2 reach the far channel across the bank rows. At most two
-ports' buses (318 wires) cross one row of two macros. The SRAMs block Metal1 to
-Metal4, so these buses cross on TopMetal1 (3.28 um grid, 239 tracks over each
-macro less the supply straps) and on Metal2 and Metal4 in the 60 um column gap
-(125 tracks each). That is about 745 tracks before straps, and the buses take
-under half. Rooms 1 and 3 reach both channels along their side columns.
+The middle of the core is about 1,570 um square with every routing layer
+free, which gives about 3,270 tracks on each of Metal2 to Metal5 across it, so
+the buses take a small share of any cut through the middle. No bus crosses a
+macro. The far slices are up to about 2.4 mm of wire from a port's packer,
+which the writer-to-SRAM budget above allows for.
 
 IR drop
 ^^^^^^^

@@ -64,7 +64,7 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(PNR_OUT)/$(5).odb
 endef
 
 $(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC),$(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
-$(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
+$(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
 $(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_route))
 

@@ -35,8 +35,9 @@ proc box {object} {
 # SPECIFICATION FIGURES
 set utilization_limit 52.0
 set halo [dbu 10.0]
-set channel [dbu 200.0]
-set column_gap [dbu 60.0]
+set corner_pocket [dbu 150.0]
+set bank_sides {0 top 1 top 2 right 3 right 4 bottom 5 bottom 6 left 7 left}
+set bank_orients {top R0 right R270 bottom MX left R90}
 set tm2_wide [dbu 5.0]
 set tm2_space [dbu 5.0]
 set tm2_run [dbu 50.0]
@@ -64,7 +65,7 @@ switch $fault {
   macro_orientation {
     set inst [find_macro {g_bank\\?\[0\\?\]}]
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient MX
   }
   macro_grid {
     set inst [find_macro {g_bank\\?\[1\\?\]}]
@@ -104,6 +105,18 @@ switch $fault {
       [expr {[$core xMin] + [dbu 300.0]}] [expr {$y + [dbu 8.0]}] STRIPE
     odb::dbSBox_create $swire [$tech findLayer TopMetal2] [expr {[$core xMin] + [dbu 100.0]}] [expr {$y + [dbu 11.0]}] \
       [expr {[$core xMin] + [dbu 300.0]}] [expr {$y + [dbu 19.0]}] STRIPE
+  }
+  sram_supply {
+    set inst [find_macro {g_bank\\?\[2\\?\]}]
+    set bbox [$inst getBBox]
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox xMin] >= [$bbox xMin] && [$sbox xMax] <= [$bbox xMax]
+            && [$sbox yMin] >= [$bbox yMin] && [$sbox yMax] <= [$bbox yMax]} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
   }
   keepout {
     odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
@@ -284,10 +297,12 @@ result [expr {[dict size $banks] == 8 && [llength $small_rams] == 2}] \
   "8 data banks and 2 queue manager RAMs ([dict size $banks] and [llength $small_rams])"
 
 # The pin edge is found from the pins themselves: the side of the macro
-# nearest to the mean of its signal pins.
+# towards which the mean of its signal pins lies furthest, as a share of
+# the macro's width or height.
 proc pin_edge {inst} {
   lassign [box $inst] x0 y0 x1 y1
-  set sum 0.0
+  set sum_x 0.0
+  set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
@@ -295,11 +310,17 @@ proc pin_edge {inst} {
     }
     lassign [$iterm getAvgXY] found x y
     if {$found} {
-      set sum [expr {$sum + $y}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
       incr count
     }
   }
-  return [expr {$sum / $count < ($y0 + $y1) / 2.0 ? "bottom" : "top"}]
+  set dx [expr {($sum_x / $count - ($x0 + $x1) / 2.0) / ($x1 - $x0)}]
+  set dy [expr {($sum_y / $count - ($y0 + $y1) / 2.0) / ($y1 - $y0)}]
+  if {abs($dx) > abs($dy)} {
+    return [expr {$dx < 0 ? "left" : "right"}]
+  }
+  return [expr {$dy < 0 ? "bottom" : "top"}]
 }
 
 set legal 1
@@ -335,17 +356,25 @@ result $fixed "macros are fixed"
 
 set orient_ok 1
 set faces_ok 1
+set flush_ok 1
+set facing {top bottom bottom top left right right left}
 dict for {index inst} $banks {
-  set row [expr {$index / 2}]
-  set want [expr {$row % 2 == 0 ? "MX" : "R0"}]
+  set side [dict get $bank_sides $index]
+  set want [dict get $bank_orients $side]
   if {[$inst getOrient] ne $want} {
     set orient_ok 0
     puts "      bank $index is [$inst getOrient], wants $want"
   }
-  set want_edge [expr {$row % 2 == 0 ? "top" : "bottom"}]
-  if {[pin_edge $inst] ne $want_edge} {
+  if {[pin_edge $inst] ne [dict get $facing $side]} {
     set faces_ok 0
-    puts "      bank $index has its pins at the [pin_edge $inst] edge"
+    puts "      bank $index on the $side edge has its pins at the [pin_edge $inst] edge"
+  }
+  lassign [box $inst] x0 y0 x1 y1
+  set distance [dict get [list bottom [expr {$y0 - [$core yMin]}] top [expr {[$core yMax] - $y1}] \
+    left [expr {$x0 - [$core xMin]}] right [expr {[$core xMax] - $x1}]] $side]
+  if {$distance > [dbu 0.48]} {
+    set flush_ok 0
+    puts "      bank $index stands [format %.2f [um $distance]] um off the $side edge"
   }
 }
 foreach inst $small_rams {
@@ -353,35 +382,52 @@ foreach inst $small_rams {
     set orient_ok 0
   }
 }
-result $orient_ok "bank rows alternate MX and R0 from the bottom, queue manager RAMs are MX"
-result $faces_ok "bank pin edges face their bank channel"
+result $orient_ok "banks are R0 on top, R270 on the right, MX at the bottom, R90 on the left, queue manager RAMs MX"
+result $faces_ok "bank pin edges face the core's centre"
+result $flush_ok "banks stand flush with their core edge"
 
-set channels_ok 1
-if {[dict size $banks] == 8} {
-  foreach {lower upper} {0 2 1 3 4 6 5 7} {
-    set gap [expr {[[[dict get $banks $upper] getBBox] yMin] - [[[dict get $banks $lower] getBBox] yMax]}]
-    if {abs($gap - $channel) > [dbu 1.0]} {
-      set channels_ok 0
-      puts "      channel between banks $lower and $upper is [format %.2f [um $gap]] um"
+# Every corner of the core keeps a pocket free of macros, where the pads
+# reach the centre on every layer.
+set pockets_ok 1
+foreach {name x y} [list lower-left [$core xMin] [$core yMin] lower-right [$core xMax] [$core yMin] \
+    upper-right [$core xMax] [$core yMax] upper-left [$core xMin] [$core yMax]] {
+  set free 0
+  # The pocket lies beside the corner along one edge, past the depth of a
+  # turned bank, so it is searched along both edges.
+  foreach along {x y} {
+    set depth [dbu 200.0]
+    if {$along eq "x"} {
+      set px0 [expr {$x == [$core xMin] ? $x + $depth : $x - $depth - $corner_pocket}]
+      set py0 [expr {$y == [$core yMin] ? $y : $y - $depth}]
+      set pocket [list $px0 $py0 [expr {$px0 + $corner_pocket}] [expr {$py0 + $depth}]]
+    } else {
+      set px0 [expr {$x == [$core xMin] ? $x : $x - $depth}]
+      set py0 [expr {$y == [$core yMin] ? $y + $depth : $y - $depth - $corner_pocket}]
+      set pocket [list $px0 $py0 [expr {$px0 + $depth}] [expr {$py0 + $corner_pocket}]]
     }
+    set clear 1
+    foreach inst $macros {
+      if {[overlaps [box $inst] $pocket]} {
+        set clear 0
+      }
+    }
+    set free [expr {$free || $clear}]
   }
-  foreach {left_bank right_bank} {0 1 2 3 4 5 6 7} {
-    set gap [expr {[[[dict get $banks $right_bank] getBBox] xMin] - [[[dict get $banks $left_bank] getBBox] xMax]}]
-    if {abs($gap - $column_gap) > [dbu 1.0]} {
-      set channels_ok 0
-      puts "      column gap beside banks $left_bank and $right_bank is [format %.2f [um $gap]] um"
-    }
-  }
-  set band_low [[[dict get $banks 2] getBBox] yMax]
-  set band_high [[[dict get $banks 4] getBBox] yMin]
-  foreach inst $small_rams {
-    if {[[$inst getBBox] yMin] < $band_low || [[$inst getBBox] yMax] > $band_high} {
-      set channels_ok 0
-      puts "      [$inst getName] is outside the centre band"
-    }
+  if {!$free} {
+    set pockets_ok 0
+    puts "      the $name corner has no free pocket"
   }
 }
-result $channels_ok "200 um bank channels, 60 um column gap, queue manager RAMs in the centre band"
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst $small_rams {
+  lassign [box $inst] x0 y0 x1 y1
+  if {abs(($x0 + $x1) / 2 - $centre_x) > [dbu 300.0] || $y0 > $centre_y || $y1 < $centre_y} {
+    set pockets_ok 0
+    puts "      [$inst getName] is not in the middle of the core"
+  }
+}
+result $pockets_ok "every core corner keeps a 150 um pocket free of macros, queue manager RAMs in the middle"
 
 # KEEP-OUTS
 set rows_ok 1
@@ -411,30 +457,16 @@ proc covered {area boxes} {
   return 0
 }
 set soft_ok 1
-if {[dict size $banks] == 8} {
-  foreach {left_bank right_bank} {0 1 2 3 4 5 6 7} {
-    lassign [box [dict get $banks $left_bank]] - y0 x0 y1
-    set x1 [[[dict get $banks $right_bank] getBBox] xMin]
-    if {![covered [list $x0 $y0 $x1 $y1] $soft]} {
-      set soft_ok 0
-      puts "      column gap beside bank $left_bank has no soft blockage"
-    }
-  }
-  foreach {lower upper} {0 2 4 6} {
-    set y0 [[[dict get $banks $lower] getBBox] yMax]
-    set y1 [[[dict get $banks $upper] getBBox] yMin]
-    set left_end [[[dict get $banks $lower] getBBox] xMin]
-    set right_end [[[dict get $banks [expr {$lower + 1}]] getBBox] xMax]
-    foreach mouth [list [list $left_end $y0 [expr {$left_end + [dbu 20.0]}] $y1] \
-                        [list [expr {$right_end - [dbu 20.0]}] $y0 $right_end $y1]] {
-      if {![covered $mouth $soft]} {
-        set soft_ok 0
-        puts "      a mouth of the channel above bank $lower has no soft blockage"
-      }
-    }
+if {[llength $small_rams] == 2} {
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $small_rams] first second
+  lassign [box $first] - y0 x0 y1
+  set x1 [[$second getBBox] xMin]
+  if {![covered [list $x0 $y0 $x1 $y1] $soft]} {
+    set soft_ok 0
+    puts "      the gap between the queue manager RAMs has no soft blockage"
   }
 }
-result $soft_ok "soft blockages hold the column gap and both mouths of each bank channel"
+result $soft_ok "a soft blockage holds the gap between the queue manager RAMs"
 
 # Cells in a halo count only once the cells sit on rows
 set cells 0
@@ -512,25 +544,33 @@ if {$has_grid} {
   }
   result [expr {$links == $supply_pads && $supply_pads == 10}] "all $supply_pads core supply pads are strapped to the core ring ($links)"
 
+  # Every SRAM's Metal4 supply pins take vias from the grid above, Metal5
+  # straps on upright macros and TopMetal1 stacks on turned ones.
   set sram_ok 1
   foreach inst $macros {
     foreach net {VDD VSS} {
-      set straps 0
+      set vias 0
       foreach swire [[$block findNet $net] getSWires] {
         foreach sbox [$swire getWires] {
-          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal5"
-              && [overlaps [box $inst] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]} {
-            incr straps
+          if {![$sbox isVia] || ![overlaps [box $inst] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]} {
+            continue
+          }
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "Metal4"} {
+            incr vias
           }
         }
       }
-      if {$straps == 0} {
+      if {$vias == 0} {
         set sram_ok 0
-        puts "      [$inst getName] has no $net strap on Metal5"
+        puts "      [$inst getName] has no $net via on its Metal4 pins"
       }
     }
   }
-  result $sram_ok "Metal5 straps of both nets cross every SRAM"
+  result $sram_ok "the supply grid reaches every SRAM's Metal4 pins of both nets by vias"
 
   # TopMetal2 lines wider than 5 um keep 5 um from any line that runs beside
   # them for more than 50 um (TM2.bR), over every supply shape.

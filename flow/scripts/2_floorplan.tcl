@@ -141,22 +141,26 @@ place_bondpad -bond bondpad_70x70 $placed_pads -offset {5.0 -70.0}
 remove_io_rows
 
 # MACRO PLACEMENT
-# Core coordinates. The bank array is centred left to right. Rows of banks
-# pair up around a bank channel with their pin edges facing it: the lower
-# bank of a pair is mirrored (MX), the upper one is upright (R0).
-set bottom_band 300.0
-set channel 200.0
-set centre_band 300.0
-set column_gap 60.0
+# Two banks stand along each core edge, flush with it, with their pin edges
+# facing the centre. Each edge's pair starts at one corner and stops short of
+# the next, so the four pairs wind round the core and leave a pocket at every
+# corner where the pads reach the centre on every layer. No macro row then
+# crosses the core, and every crossbar bus runs over free rows. Banks on the
+# left and right edges are turned a quarter, so their Metal4 supply pins run
+# across the core's TopMetal1 straps.
+set bank_gap 21.0
 set halo 10.0
-set channel_mouth 50.0
+set ram_gap 60.0
 
-# Origins go up to the next track in y, so a gap given here never shrinks
+# Corners go down to the track grid, so a bank flush with the top or right
+# edge stays inside the core. place_macro takes the upright outline for a
+# turned macro, so the database places them.
 proc place_at {inst x y orient} {
   global core_x0 core_y0
-  set x [expr {round(($core_x0 + $x) / 0.48) * 0.48}]
-  set y [expr {ceil(($core_y0 + $y) / 0.42 - 1e-6) * 0.42}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set x [expr {floor(($core_x0 + $x) / 0.48 + 1e-6) * 0.48}]
+  set y [expr {floor(($core_y0 + $y) / 0.42 + 1e-6) * 0.42}]
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
 }
 
@@ -173,7 +177,7 @@ foreach inst [macro_insts] {
   }
 }
 if {[dict size $banks] != 8} {
-  utl::error FLW 21 "the bank array takes 8 banks, the netlist has [dict size $banks]"
+  utl::error FLW 21 "the bank ring takes 8 banks, the netlist has [dict size $banks]"
 }
 foreach kind {link desc} {
   if {![dict exists $small_rams $kind]} {
@@ -184,33 +188,36 @@ foreach kind {link desc} {
 set bank_master [[dict get $banks 0] getMaster]
 set bank_w [um [$bank_master getWidth]]
 set bank_h [um [$bank_master getHeight]]
-set array_w [expr {2 * $bank_w + $column_gap}]
-set array_x [expr {($core_w - $array_w) / 2.0}]
-set row_y [list $bottom_band \
-  [expr {$bottom_band + $bank_h + $channel}] \
-  [expr {$bottom_band + 2 * $bank_h + $channel + $centre_band}] \
-  [expr {$bottom_band + 3 * $bank_h + 2 * $channel + $centre_band}]]
-if {[lindex $row_y 3] + $bank_h > $core_h} {
-  utl::error FLW 22 "bank array does not fit in a core of [format %.2f $core_h] um"
+set pair_length [expr {2 * $bank_w + $bank_gap}]
+set pocket_x [expr {$core_w - $pair_length}]
+set pocket_y [expr {$core_h - $pair_length}]
+if {min($pocket_x, $pocket_y) < $bank_h + 4 * $halo} {
+  utl::error FLW 22 "bank ring does not fit in a core of [format %.2f $core_w] x [format %.2f $core_h] um"
 }
 
-dict for {index inst} $banks {
-  set column [expr {$index % 2}]
-  set row [expr {$index / 2}]
-  set x [expr {$array_x + $column * ($bank_w + $column_gap)}]
-  set orient [expr {$row % 2 == 0 ? "MX" : "R0"}]
-  place_at $inst $x [lindex $row_y $row] $orient
+# Edge, first bank, origin of the pair's first bank and step to the second.
+# A quarter-turned bank is bank_h wide and bank_w tall.
+set bank_edges [list \
+  top    0 0.0                          [expr {$core_h - $bank_h}] R0   [list [expr {$bank_w + $bank_gap}] 0.0] \
+  right  2 [expr {$core_w - $bank_h}]   $pocket_y                  R270 [list 0.0 [expr {$bank_w + $bank_gap}]] \
+  bottom 4 $pocket_x                    0.0                        MX   [list [expr {$bank_w + $bank_gap}] 0.0] \
+  left   6 0.0                          0.0                        R90  [list 0.0 [expr {$bank_w + $bank_gap}]]]
+foreach {edge first x y orient step} $bank_edges {
+  lassign $step dx dy
+  place_at [dict get $banks $first] $x $y $orient
+  place_at [dict get $banks [expr {$first + 1}]] [expr {$x + $dx}] [expr {$y + $dy}] $orient
+  utl::info FLW 24 "$edge edge: banks $first and [expr {$first + 1}] $orient"
 }
 
-# The queue manager RAMs sit at the foot of the centre band, either side of
-# the column gap, with their pins facing up into the band. They keep two
-# halos above the bank row below them.
-set ram_y [expr {[um [[[dict get $banks 2] getBBox] yMax]] - $core_y0 + 2 * $halo}]
+# The queue manager RAMs sit side by side in the middle of the core with
+# their pins facing up, where the queue manager is placed.
 set centre_x [expr {$core_w / 2.0}]
+set centre_y [expr {$core_h / 2.0}]
 dict for {kind inst} $small_rams {
   set ram_w [um [[$inst getMaster] getWidth]]
-  set x [expr {$kind eq "link" ? $centre_x - $column_gap / 2.0 - $ram_w : $centre_x + $column_gap / 2.0}]
-  place_at $inst $x $ram_y MX
+  set ram_h [um [[$inst getMaster] getHeight]]
+  set x [expr {$kind eq "link" ? $centre_x - $ram_gap / 2.0 - $ram_w : $centre_x + $ram_gap / 2.0}]
+  place_at $inst $x [expr {$centre_y - $ram_h / 2.0}] MX
 }
 
 # ROWS AND KEEP-OUTS
@@ -221,24 +228,12 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-# Column gap beside each bank row, and both mouths of each bank channel,
-# taken from the banks as placed
-proc bank_box {index} {
-  global banks
-  set bbox [[dict get $banks $index] getBBox]
-  return [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-}
-foreach {left right} {0 1 2 3 4 5 6 7} {
-  lassign [bank_box $left] - y0 x0 y1
-  soft_blockage $x0 $y0 [lindex [bank_box $right] 0] $y1
-}
-set mouth [dbu $channel_mouth]
-foreach {lower upper} {0 2 4 6} {
-  lassign [bank_box $lower] x0 - - y0
-  set y1 [lindex [bank_box $upper] 1]
-  set x1 [lindex [bank_box [expr {$lower + 1}]] 2]
-  soft_blockage $x0 $y0 [expr {$x0 + $mouth}] $y1
-  soft_blockage [expr {$x1 - $mouth}] $y0 $x1 $y1
+# The gap between the queue manager RAMs carries the buses between the
+# queue manager's halves, so the placer keeps it clear.
+if {[dict size $small_rams] == 2} {
+  set link_box [[dict get $small_rams link] getBBox]
+  set desc_box [[dict get $small_rams desc] getBBox]
+  soft_blockage [$link_box xMax] [$link_box yMin] [$desc_box xMin] [$link_box yMax]
 }
 
 global_connect

@@ -21,14 +21,19 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.8 -pitch 100.0 -spacing
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
-# SRAM GRID
-# Metal5 straps cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
-# and reach the TopMetal1 straps above.
+# SRAM GRIDS
+# On upright macros Metal5 straps cross the Metal4 supply pins (VDD!,
+# VDDARRAY!, VSS!) and reach the TopMetal1 straps above. On the banks turned
+# a quarter the pins run across the TopMetal1 straps, which take them by
+# stacked vias.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
-  -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 3.0 -pitch 40.0 -spacing 17.0 -offset 10.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+define_pdn_grid -name sram_turned_grid -voltage_domains CORE -macro -cells $sram_masters \
+  -orient {R90 R270 MXR90 MYR90} -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram_turned_grid -layers {Metal4 TopMetal1}
 
 pdngen
 

@@ -8,36 +8,8 @@ set db [ord::get_db]
 # Every mode is loaded at the slow and the fast corner, so timing repair
 # sees the capture paths between the two trees and the shift paths as well
 # as the functional ones.
-set corner_views {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
 set modes $::env(CTS_MODES)
-
-dict for {corner views} $corner_views {
-  lassign $views stdcell io sram
-  set files [list $kit_dir/sg13g2_stdcell/lib/$stdcell.lib $kit_dir/sg13g2_io/lib/$io.lib]
-  foreach master $sram_masters {
-    lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram.lib
-  }
-  foreach file $files {
-    read_liberty $file
-  }
-  dict set corner_views $corner $files
-}
-
-proc read_modes {} {
-  foreach mode $::modes {
-    set ::SDC_MODE $mode
-    read_sdc -mode $mode $::env(PNR_SDC)
-  }
-}
-read_modes
-foreach mode $modes {
-  dict for {corner files} $corner_views {
-    define_scene ${mode}_$corner -mode $mode -liberty $files
-  }
-}
+read_scenes $modes
 set main_scene [lindex $modes 0]_slow
 set capture_scene capture_slow
 
@@ -294,7 +266,8 @@ proc is_clock_pin {iterm} {
 
 # MUXES AND GATES
 # Positions are in core coordinates. The clock pads sit at the lower-left
-# corner, so the muxes go just inside it. The eight gates stand in the
+# corner, so the muxes go into the core's lower-left pocket beside the
+# left banks. The eight gates stand in the
 # column gap between the two queue manager RAMs at the core's centre, in
 # two columns (core tree left, interface tree right), with the trunk ends
 # and phase counters in the rows below them.
@@ -312,8 +285,8 @@ proc place_cell {inst x y} {
   place_inst -name [$inst getName] -location [list $x $y] -status PLACED
 }
 
-place_cell [dict get $tree_muxes core] 4.0 4.0
-place_cell [dict get $tree_muxes if] 4.0 45.0
+place_cell [dict get $tree_muxes core] 210.0 4.0
+place_cell [dict get $tree_muxes if] 210.0 45.0
 
 set column {core -18.0 if 2.0}
 dict for {tree tree_gates} $gates {
@@ -341,27 +314,24 @@ dict for {tree tree_gates} $gates {
 }
 
 # TRUNKS
-# Each trunk runs from its mux along the bottom band to the column gap and
-# up the gap to the gates, on Metal4 and above. Those layers are thick
-# enough that three strong buffers carry the edge without a slow slope.
+# Each trunk runs from its mux out of the pocket and across the free rows
+# to the gates, on Metal4 and above. Those layers are thick enough that a
+# strong buffer every 700 um or so carries the edge without a slow slope.
 # Buffers are inserted from the gate end back to the mux, since
-# insert_buffer puts the new buffer next to the net's driver. The first
-# point is near the mux, the others are offsets from the centre in x, and
-# the last one from the centre in y as well.
+# insert_buffer puts the new buffer next to the net's driver. The last
+# point is an offset from the centre, the others are core coordinates.
 set trunk_buffer sg13g2_buf_16
 set trunk_points {
-  core {{12.0 4.0} {-18.0 150.0} {-18.0 -24.0}}
-  if   {{12.0 45.0} {2.0 150.0} {2.0 -24.0}}
+  core {{222.0 4.0} {300.0 230.0} {640.0 600.0} {-18.0 -24.0}}
+  if   {{222.0 45.0} {320.0 230.0} {660.0 600.0} {2.0 -24.0}}
 }
 set trunk_nets {}
 dict for {tree points} $trunk_points {
   set mux [dict get $tree_muxes $tree]
   for {set index [llength $points]} {$index >= 1} {incr index -1} {
     lassign [lindex $points [expr {$index - 1}]] x y
-    if {$index > 1} {
-      set x [expr {$centre_x + $x}]
-    }
     if {$index == [llength $points]} {
+      set x [expr {$centre_x + $x}]
       set y [expr {$centre_y + $y}]
     }
     set name clk_${tree}_trunk_$index
@@ -432,7 +402,7 @@ dict for {tree groups} $group_nets {
 # nets too, so leaves take at most 8 sinks and the root is buffered by
 # distance. Clocks are propagated from here on.
 set ::clock_tree_built 1
-read_modes
+read_modes $modes
 estimate_parasitics -placement
 
 set start [clock seconds]
@@ -743,26 +713,13 @@ proc clock_report {file} {
   close $handle
 }
 
-# TIMING REPORT
-proc timing_report {file} {
-  set handle [open $file w]
-  foreach scene [sta::scenes] {
-    foreach {side label} {max setup min hold} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.3f [expr {[$path slack] * 1e9}]]}]
-      puts $handle [format "%-14s %-5s %s" $scene $label $slack]
-    }
-  }
-  close $handle
-}
-
 # REPAIR
 # Port budgets follow the balanced tree, so the constraints are read again
 # before repair.
-read_modes
+read_modes $modes
 estimate_parasitics -placement
 clock_report $report_dir/7_cts_clock.rpt
-timing_report $report_dir/7_cts_timing_before.rpt
+timing_summary $report_dir/7_cts_timing_before.rpt
 
 set start [clock seconds]
 if {$::env(SETUP_REPAIR)} {
@@ -804,7 +761,7 @@ set cell_area [core_cell_area]
 
 estimate_parasitics -placement
 clock_report $report_dir/7_cts_clock_repaired.rpt
-timing_report $report_dir/7_cts_timing.rpt
+timing_summary $report_dir/7_cts_timing.rpt
 
 set handle [open $report_dir/7_cts.rpt w]
 puts $handle "repair_design_s $design_seconds"

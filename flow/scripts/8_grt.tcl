@@ -1,8 +1,18 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 set ::clock_tree_built 1
-load_stage $out_dir/7_cts.odb
+read_db $out_dir/7_cts.odb
 set block [ord::get_db_block]
+
+# MODES AND CORNERS
+# Repair on global routes sees every mode at the slow and the fast corner,
+# as the tree's repair did.
+set modes $::env(CTS_MODES)
+read_scenes $modes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 
 # LAYERS
 # Clock nets above the leaves (trunks and the upper levels of each group
@@ -22,20 +32,43 @@ set_global_routing_layer_adjustment Metal5 0.15
 # A few overflows left after the router's extra rounds are passed on to the
 # detailed router, which settles them locally, and counted in the report.
 set start [clock seconds]
+file delete $report_dir/8_congestion.rpt
 global_route -congestion_report_file $report_dir/8_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations $::env(GRT_ITERATIONS)
 set route_seconds [expr {[clock seconds] - $start}]
+# The router writes the congestion report only where cells overflow
 set overflows 0
-set handle [open $report_dir/8_congestion.rpt]
-foreach line [split [read $handle] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr overflows
+if {[file exists $report_dir/8_congestion.rpt]} {
+  set handle [open $report_dir/8_congestion.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflows
+    }
   }
+  close $handle
 }
-close $handle
 if {$overflows > 0} {
   utl::warn FLW 111 "$overflows congested global routing cells, see $report_dir/8_congestion.rpt"
 }
+
+# REPAIR ON GLOBAL ROUTES
+# Wires read longer here than placement estimated. Slew and capacitance are
+# repaired first, then setup and hold, and each legalized change is routed
+# again incrementally.
+estimate_parasitics -global_routing
+timing_summary $report_dir/8_grt_timing_before.rpt
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_timing.rpt
+set repair_seconds [expr {[clock seconds] - $start}]
 
 # ANTENNAS
 # Diodes go in with a margin on the ratio, since detailed routing lengthens
@@ -56,18 +89,17 @@ check_antennas -report_file $report_dir/8_antennas.rpt
 estimate_parasitics -global_routing
 set file $report_dir/8_grt_timing.rpt
 file delete $file
-tee -file $file -append {report_worst_slack -max -digits 3}
-tee -file $file -append {report_worst_slack -min -digits 3}
-tee -file $file -append {report_tns -max -digits 3}
-tee -file $file -append {report_clock_latency -include_internal_latency}
+timing_summary $report_dir/8_grt_timing_summary.rpt
 tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3}
+tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3}
 
 set handle [open $report_dir/8_grt.rpt w]
 puts $handle "global_route_s $route_seconds"
 puts $handle "congested_cells $overflows"
+puts $handle "repair_s $repair_seconds"
 puts $handle "antenna_repair_s $antenna_seconds"
 puts $handle "diodes $diodes"
 close $handle
-utl::info FLW 110 "global route $route_seconds s, antenna repair $antenna_seconds s, $diodes diodes"
+utl::info FLW 110 "global route $route_seconds s, repair $repair_seconds s, antenna repair $antenna_seconds s, $diodes diodes"
 
 write_db $out_dir/8_grt.odb

@@ -148,3 +148,52 @@ proc core_cell_area {} {
   }
   return $area
 }
+
+# Views of every corner that the timing repair loads, and the SRAMs' name
+# for each
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+
+proc read_modes {modes} {
+  foreach mode $modes {
+    set ::SDC_MODE $mode
+    read_sdc -mode $mode $::env(PNR_SDC)
+  }
+}
+
+# One scene for each mode at each corner
+proc read_scenes {modes} {
+  global kit_dir sram_masters corner_views
+  dict for {corner views} $corner_views {
+    lassign $views stdcell io sram
+    set files [list $kit_dir/sg13g2_stdcell/lib/$stdcell.lib $kit_dir/sg13g2_io/lib/$io.lib]
+    foreach master $sram_masters {
+      lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram.lib
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    dict set corner_views $corner $files
+  }
+  read_modes $modes
+  foreach mode $modes {
+    dict for {corner files} $corner_views {
+      define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+  }
+}
+
+# Worst setup and hold slack of each scene
+proc timing_summary {file} {
+  set handle [open $file w]
+  foreach scene [sta::scenes] {
+    foreach {side label} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.3f [expr {[$path slack] * 1e9}]]}]
+      puts $handle [format "%-14s %-5s %s" $scene $label $slack]
+    }
+  }
+  close $handle
+}

@@ -136,7 +136,7 @@ proc scan_input_loads {pin} {
     set loads {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
-        if {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+        if {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
             foreach out [get_pins -of_objects $cell -filter "direction == output"] {
                 lappend loads {*}[scan_input_loads $out]
             }
