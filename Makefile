@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench signoff-ci early check-floorplan model help
+.PHONY: all ci bench signoff-ci early check-floorplan model help signoff signoff-checks handoff
 
 all: ci
 
@@ -11,6 +11,7 @@ include flow/synth.mk
 -include flow/pnr.mk
 -include flow/backend.mk
 -include scripts/scan_sim/scan_sim.mk
+-include scripts/bist_sim/bist_sim.mk
 -include model/model.mk
 -include scripts/checks/checks.mk
 
@@ -24,3 +25,28 @@ early: build/madiun/5_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/madiun/5_1_gpl.odb --out build/signoff/ci-early
 
 ci: bench ci-flow early check-floorplan
+
+# WHOLE SIGN-OFF
+# Every stage is rebuilt where its inputs changed, then the sign-off command
+# judges the GDS and the project's own checks run on the same layout. Each
+# part runs whatever the ones before it gave, and the target fails if any
+# of them failed.
+SIGNOFF_OUT := build/signoff/madiun
+
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff-run.log; \
+	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+# The shift activity for the IR check comes from the scan simulation, so
+# that runs first.
+signoff-checks:
+	@failed=""; \
+	for target in check-floorplan check-chains scan-sim bist-sim own-checks; do \
+	  $(MAKE) --no-print-directory $$target CHECK_DB=$(PNR_OUT)/6_final.odb SCAN_DB=$(PNR_OUT)/6_final.odb \
+	    || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -17,10 +17,12 @@ The pads stand in one row per edge, 140 um inside the die edge (70 um of bond
 pad and 70 um for the seal ring), and are 180 um tall, so the pads' inner edge
 is 320 um from the die edge. The smallest ring, 24 pads of 80 um per edge
 between 180 um corners, gives a 2,560 um die with a core of about 1,830 um.
-That core would start about 58% full at the planned size, against the
-specification's 52%, so the die is set by utilization. We trial at 2,700 um
-(make variable ``DIE_SIZE``) and set the outline at RTL freeze from the
-measured area.
+That core would start about 58% full, against the specification's 52%, so
+the die is set by utilization. The synthesized netlist has 0.584 mm2 of cells
+and the macros take 1.291 mm2, so a 52% start needs 3.607 mm2 of core, a
+1,899 um square core and a 2,630 um die. We round up to 2,640 um (make
+variable ``DIE_SIZE``), which starts at 51.56%. The first placements ran on a
+2,700 um trial die (48.45%).
 
 The core keeps 45 um (``CORE_MARGIN``) from the pads' inner edge for the core
 power ring. Rows are 3.78 um tall on whole row heights from the die origin and
@@ -32,15 +34,15 @@ sites are 0.48 um wide, so the core edges are rounded to them.
    * - item
      - figure
    * - die
-     - 2,700 x 2,700 um
+     - 2,640 x 2,640 um
    * - pads' inner edge
      - 320 um from each die edge
    * - core
-     - 1,969.44 x 1,965.60 um at (365.28, 366.66), 3.871 mm2, 520 rows
+     - 1,909.44 x 1,905.12 um at (365.28, 366.66), 3.638 mm2, 504 rows
    * - macros
      - 1.291 mm2 (eight 784.48 x 191.34 um, two 236.8 x 191.34 um)
-   * - starting utilization at the planned size
-     - about 50% (0.65 mm2 of cells), limit 52%
+   * - starting utilization
+     - 51.56% (0.584 mm2 of cells), limit 52%
 
 Starting utilization is the area of the cells and macros over the core's row
 area, counted on the floorplan database, whose netlist is the one synthesis
@@ -51,9 +53,9 @@ check holds it to 52% at every CI run.
 Pad ring
 --------
 
-Each edge has 2,060 um between its corners. Pads sit at an equal pitch on
-whole microns, 85.83 um for the 24 pads of the bottom, left and top edges and
-89.57 um for the 23 of the right edge, so the gaps are 5 to 10 um and I/O
+Each edge has 2,000 um between its corners. Pads sit at an equal pitch on
+whole microns, 83.33 um for the 24 pads of the bottom, left and top edges and
+86.96 um for the 23 of the right edge, so the gaps are 3 to 7 um and I/O
 fillers close every gap. No pad abuts another pad, because some of the kit's
 supply pads break its rules where they do. Core supply pads sit near the middle
 of each edge, and an IO supply pad stands among each edge's outputs.
@@ -112,9 +114,9 @@ turned until that edge faces the centre.
      - from the bottom corner, flush with the left edge
 
 The two banks of an edge are 21 um apart (two halos and a track's rounding),
-so a pair is 1,589.96 um long and stops about 380 um short of the next corner.
-The pairs wind round the core, and every corner keeps a pocket about 190 um
-square beside the next pair's end. The pockets join the pads to the middle on
+so a pair is 1,589.96 um long and stops about 319 um short of the next corner.
+The pairs wind round the core, and every corner keeps a pocket about 128 um
+wide and 191 um deep beside the next pair's end. The pockets join the pads to the middle on
 every layer, and the lower-left one takes the clock pads' muxes and the start
 of both clock trunks. Everywhere else a pad's wire crosses a bank on Metal5,
 TopMetal1 or TopMetal2, which the SRAMs leave free.

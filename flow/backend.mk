@@ -1,4 +1,4 @@
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 8
 KLAYOUT         ?= klayout
 
 # CLOCK TREE
@@ -14,6 +14,8 @@ SETUP_REPAIR      ?= 1
 SETUP_MARGIN      ?= 0.1
 SETUP_TNS_PERCENT ?= 100
 HOLD_MARGIN       ?= 0.05
+ECO_SETUP_MARGIN  ?= 0.3
+ECO_HOLD_MARGIN   ?= 0.1
 
 # ROUTING
 CLOCK_ROUTING_LAYERS ?= Metal4-TopMetal2
@@ -26,19 +28,21 @@ FILL_GAP  ?= 20
 FILL_EDGE ?= 4
 
 BACKEND_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_SDC=$(PNR_SDC) \
-	PNR_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen \
+	PNR_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
 	CTS_MODES="$(CTS_MODES)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
 	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	CTS_BALANCE_STEP=$(CTS_BALANCE_STEP) CTS_SINK_SLEW=$(CTS_SINK_SLEW) \
 	SETUP_REPAIR=$(SETUP_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN) SETUP_TNS_PERCENT=$(SETUP_TNS_PERCENT) HOLD_MARGIN=$(HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) GRT_ITERATIONS=$(GRT_ITERATIONS) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
 	ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) FILL_GAP=$(FILL_GAP) FILL_EDGE=$(FILL_EDGE)
 
-.PHONY: cts route finish gds backend-force
+.PHONY: cts route eco finish gds handoff backend-force
 
 cts: $(PNR_OUT)/7_cts.odb
 route: $(PNR_OUT)/9_route.odb
+eco: $(PNR_OUT)/9_1_eco.odb
 finish: $(PNR_OUT)/6_final.odb
 gds: $(PNR_OUT)/6_final.gds
 
@@ -63,10 +67,11 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(PNR_OUT)/$(5).odb
 	@touch $$@
 endef
 
-$(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC),$(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
-$(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
+$(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
+$(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
-$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_route))
+$(eval $(call backend_stage,9_1_eco,9_1_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_route))
+$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_1_eco))
 
 backend-force:
 
@@ -87,3 +92,21 @@ $(PNR_OUT)/6_final.gds: $(PNR_OUT)/6_final.gds.stamp | $(PNR_OUT)/6_final.odb
 	  || { tail -n 30 $(PNR_OUT)/logs/6_final_gds.log; exit 1; }; \
 	 echo "  6_final.gds took $$(( $$(date +%s) - start )) s"
 	@touch $@
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a Liberty timing model for each corner, the netlist,
+# the SPEF and the SDC, gathered in one folder.
+HANDOFF_DIR := $(PNR_OUT)/handoff
+
+handoff: $(PNR_OUT)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow typ fast; do \
+	  echo "openroad 11_handoff.tcl ($$corner) > $(PNR_OUT)/logs/11_handoff_$$corner.log"; \
+	  $(BACKEND_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/scripts/11_handoff.tcl \
+	    > $(PNR_OUT)/logs/11_handoff_$$corner.log 2>&1 || { tail -n 20 $(PNR_OUT)/logs/11_handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(PNR_OUT)/6_final.gds $(HANDOFF_DIR)/madiun.gds
+	@cp $(PNR_OUT)/6_final.v $(HANDOFF_DIR)/madiun.v
+	@cp $(PNR_OUT)/6_final.spef $(HANDOFF_DIR)/madiun.spef
+	@cp $(PNR_SDC) $(HANDOFF_DIR)/madiun.sdc
+	@ls $(HANDOFF_DIR)

@@ -5,11 +5,12 @@ PNR_THREADS ?= 8
 OPENROAD    ?= openroad
 
 # FLOORPLAN
-DIE_SIZE    ?= 2700
+DIE_SIZE    ?= 2640
 CORE_MARGIN ?= 45
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.60
+FLOW_MAX_SLEW ?= 0.75
 
 # ROUTING
 MIN_ROUTING_LAYER ?= Metal2
@@ -18,7 +19,7 @@ GRT_SKIP_FANOUT   ?= 200
 
 PNR_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) \
 	PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) DIE_SIZE=$(DIE_SIZE) \
-	CORE_MARGIN=$(CORE_MARGIN) PLACE_DENSITY=$(PLACE_DENSITY) \
+	CORE_MARGIN=$(CORE_MARGIN) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
 	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	GRT_SKIP_FANOUT=$(GRT_SKIP_FANOUT) QT_QPA_PLATFORM=offscreen
 
@@ -57,7 +58,7 @@ $(eval $(call pnr_stage,2_floorplan,2_floorplan.tcl,$(PNR_NETLIST) $(PNR_SDC),$(
 $(eval $(call pnr_stage,3_pdn,3_pdn.tcl,,,2_floorplan))
 $(eval $(call pnr_stage,4_scan,4_scan.tcl,$(PNR_SDC),,3_pdn))
 $(eval $(call pnr_stage,5_1_gpl,5_1_gpl.tcl,$(PNR_SDC) flow/scripts/scan_stitch.tcl,$(PLACE_DENSITY),4_scan))
-$(eval $(call pnr_stage,5_place,5_2_place.tcl,$(PNR_SDC),,5_1_gpl))
+$(eval $(call pnr_stage,5_place,5_2_place.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW),5_1_gpl))
 $(eval $(call pnr_stage,6_grt,6_grt.tcl,$(PNR_SDC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_SKIP_FANOUT),5_place))
 
 pnr-force:

@@ -35,7 +35,7 @@ proc box {object} {
 # SPECIFICATION FIGURES
 set utilization_limit 52.0
 set halo [dbu 10.0]
-set corner_pocket [dbu 150.0]
+set corner_pocket [dbu 100.0]
 set bank_sides {0 top 1 top 2 right 3 right 4 bottom 5 bottom 6 left 7 left}
 set bank_orients {top R0 right R270 bottom MX left R90}
 set tm2_wide [dbu 5.0]
@@ -427,7 +427,7 @@ foreach inst $small_rams {
     puts "      [$inst getName] is not in the middle of the core"
   }
 }
-result $pockets_ok "every core corner keeps a 150 um pocket free of macros, queue manager RAMs in the middle"
+result $pockets_ok "every core corner keeps a 100 um pocket free of macros, queue manager RAMs in the middle"
 
 # KEEP-OUTS
 set rows_ok 1

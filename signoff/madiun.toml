@@ -2,10 +2,14 @@ include = "signoff/madiun.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's output folder, which a trial run may name with -D pnr=FOLDER
+[vars]
+pnr = "build/madiun"
+
 [files]
 synth = "build/madiun/1_synth.v"
-odb = "build/madiun/6_final.odb"
-gds = "build/madiun/6_final.gds"
+odb = "$pnr/6_final.odb"
+gds = "$pnr/6_final.gds"
 
 # MODES
 [[mode]]

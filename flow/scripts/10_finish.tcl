@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-read_db $out_dir/9_route.odb
+read_db $out_dir/9_1_eco.odb
 set block [ord::get_db_block]
 
 # CORNERS

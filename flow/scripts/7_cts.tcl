@@ -23,15 +23,14 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
   sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 
 # DESIGN RULES
-# Slew, capacitance and fanout are repaired once more before the tree.
-# repair_design passes over nets that case analysis holds constant in every
-# mode, such as the scan enable with its 6,610 loads on one inverter, and
-# global routing stops on such a net (GRT-0228). Those nets get a buffer
-# tree by place: loads in groups of 8 along a serpentine, one buffer for
-# each group, level by level up to the driver.
+# Slew, capacitance and fanout are repaired once more before the tree, with
+# the mode pins free. A net that case analysis still holds constant and
+# that has more than 8 loads stops global routing (GRT-0228), so such a net
+# gets a buffer tree by place: loads in groups of 8 along a serpentine, one
+# buffer for each group, level by level up to the driver.
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design
+repair_design_all_modes $modes
 
 proc centre_of {iterm} {
   set box [$iterm getBBox]
@@ -471,8 +470,10 @@ dict for {macro pins} $macro_pins {
     lappend names [[lindex $pin 0] getName]
   }
   set name clk_sram_[string map {. _ \\ "" [ "" ] ""} [$macro getName]]
+  # A new net never takes its buffer's name: the SPEF reader reads a node of
+  # such a net as a pin of the instance and drops its parasitics.
   insert_buffer -buffer_cell [[$best getMaster] getName] -net [$input getName] -load_pins $names \
-    -location [list [um [lindex $target 0]] [um [lindex $target 1]]] -buffer_name $name -net_name $name
+    -location [list [um [lindex $target 0]] [um [lindex $target 1]]] -buffer_name $name -net_name ${name}_net
   incr sram_leaves
 }
 detailed_placement
@@ -529,6 +530,49 @@ dict for {tree groups} $group_nets {
   }
 }
 utl::info FLW 108 "$moved sinks moved to a nearer leaf"
+
+# FANOUT ABOVE THE LEAVES
+# The tree builder can leave a net above the leaves with more than 8 loads.
+# Its loads are split by place into groups of 8, each behind a copy of the
+# net's driver, and the balance below evens out the extra stage.
+set split_nets 0
+foreach tree_net [$block getNets] {
+  set driver [$tree_net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]
+      || ![string match clk* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of $iterm] x y
+      lappend loads [list $x $y [$iterm getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  set master [[[$driver getInst] getMaster] getName]
+  set base [string map {. _ \\ "" [ "" ] ""} [[$driver getInst] getName]]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x 0
+    set y 0
+    set names {}
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+      lappend names [lindex $load 2]
+    }
+    set name ${base}_split[expr {$first / 8}]
+    insert_buffer -buffer_cell $master -net [$tree_net getName] -load_pins $names \
+      -location [list [um [expr {$x / [llength $group]}]] [um [expr {$y / [llength $group]}]]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  incr split_nets
+}
+utl::info FLW 112 "$split_nets tree nets above 8 loads split"
 detailed_placement
 
 
@@ -553,7 +597,7 @@ proc delay_group {gate target scene} {
     lassign [$gate getLocation] x y
     set name clk_balance_group[group_of $gate]
     insert_buffer -buffer_cell $balance_buffer -net [[output_net $gate] getName] \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
     incr added
   }
   return $added
@@ -632,7 +676,7 @@ proc delay_pins {pins target scene name} {
     }
     lassign [[[lindex $pins 0] getInst] getLocation] x y
     insert_buffer -buffer_cell $cell -net [[[lindex $pins 0] getNet] getName] -load_pins $names \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
     incr added
   }
   return $added

@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 timing_summary $report_dir/8_grt_timing_before.rpt
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design_all_modes $modes
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion_design.rpt
 estimate_parasitics -global_routing

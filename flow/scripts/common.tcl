@@ -6,6 +6,11 @@ file mkdir $report_dir
 
 set_thread_count $::env(PNR_THREADS)
 
+# Slew bound that the SDC applies in the flow only
+if {[info exists ::env(FLOW_MAX_SLEW)]} {
+  set ::flow_max_slew $::env(FLOW_MAX_SLEW)
+}
+
 # SRAM masters of the design
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
@@ -196,4 +201,16 @@ proc timing_summary {file} {
     }
   }
   close $handle
+}
+
+# repair_design passes over a net that case analysis holds constant, and
+# every mode holds the mode pins, so they are freed in every mode while it
+# runs. The modes are read again after.
+proc repair_design_all_modes {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode[*]}]
+  }
+  repair_design
+  read_modes $modes
 }

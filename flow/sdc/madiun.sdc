@@ -65,6 +65,12 @@ set_timing_derate -late  -net_delay  1.05
 # edges of about 4 ns, which a design-wide limit would flag at every pad.
 set_max_fanout 8 [current_design]
 
+# The flow repairs to a tighter slew than Liberty's 2.5 ns, so that no small
+# cell is left driving a long wire. Sign-off reads Liberty's limits alone.
+if {[info exists ::flow_max_slew]} {
+    set_max_transition $::flow_max_slew [current_design]
+}
+
 set clock_ports [get_ports {clk_core clk_if test_clk}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {test_mode[*] rst_core_n rst_if_n p*_rx*}]
