@@ -257,3 +257,197 @@ The figure is the worst node's drop in percent of 1.2 V, on VDD and on VSS.
 Bad input: the database with every metal and via resistance multiplied by a
 factor that puts the good run's drop at three times the limit (at least 2).
 The drop must rise by that factor and the check fail.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` runs the scan testbench on the netlist of the final routed
+database (``SCAN_DB``, ``build/madiun/6_final.odb`` by default). The netlist
+and the chain map are both written from that database on every run, so an
+earlier database with stitched chains can stand in while the flow is under
+way. The testbench and its four checks (flush, load, capture, unload) are
+described in Scan chains, Shift simulation. It loads all 16 chains, gives one
+``test_clk`` pulse in ``capture`` and then unloads while it loads a second
+pattern. Every chain in the map is checked, and the chain check has already
+shown that every scan flop but the two phase counters is on one.
+
+A routed database needs two changes to the written netlist, and neither
+touches the database:
+
+- Cells without a signal pin (fill, decap, pad fill, corners and supply pads)
+  are left out.
+- Repair and clock-tree synthesis name some buffers after the net they drive
+  (``clk_balance_group09906``, ``_09827__fanout_0_0``). Verilog keeps nets and
+  instances in one name space, and Verilator stops on the clash, so such a
+  net gets the suffix ``_net``. The instance keeps its name for the activity
+  match below.
+
+Clock-tree buffers, hold buffers and antenna diodes need nothing special,
+because their models come from the Liberty like every other cell.
+
+The last line of the log is ``PASS scan_sim:`` or ``FAIL scan_sim:`` with
+the chain and flop counts and the seed. A missing or empty netlist or map, a
+map whose chains are not 0 to 15 counted from position 0 without a gap, a
+build or run that fails or passes its time-out (3,600 s to build, 900 s to
+run) and a run without a verdict all fail.
+
+Before the first load the testbench gives four ``test_clk`` pulses with both
+resets asserted. The shift-phase counters take their reset from the
+synchronizers, whose random start value may never fall, and a zero-delay
+model applies an asynchronous reset only on its falling edge. Without the
+pulses a counter can start in any phase, and a group that shifts early in
+its four-cycle slot ends the load one place off. This was seen with two of
+the first seven seeds.
+
+The simulation also writes the activity for the shift-mode IR drop
+(``SCAN_ACTIVITY``, ``build/scan/sim/shift.vcd`` by default, the file that
+``shift_ir`` reads). The trace holds the second load alone, so it shows
+shifting at one group per ``test_clk`` cycle. Cells whose names start with an
+underscore are traced too (``--trace-underscore``), because ``read_vcd``
+matches activity by instance and pin. The trace doubles the build time, and
+an empty ``SCAN_ACTIVITY`` leaves it out.
+
+``make scan-sim-faults`` spoils copies of the good netlist in two ways, and
+the simulation must fail on the planted chain alone:
+
+- ``swap``: two neighbouring flops in the middle of chain 0 change places.
+- ``open_si``: the scan input of the middle flop of chain 1 is tied low.
+
+Its script is ``tests/faults/scan_sim_faults.sh``, and each fault prints
+``PASS scan_sim fault:`` or ``FAIL scan_sim fault:``.
+
+BIST simulation
+---------------
+
+``make bist-sim`` runs the testbench ``scripts/bist_sim/bist_tb.sv`` on the
+netlist written from ``BIST_DB`` (``build/madiun/6_final.odb`` by default),
+with the same cell models as the scan simulation and the kit's functional
+SRAM view (``FUNCTIONAL`` defined). Flops without a reset and the SRAM arrays
+start from random values (``+verilator+rand+reset+2``), so the first March
+element must write every word before it is read.
+
+The testbench runs ``clk_core`` at 8.695 ns and ``clk_if`` at 20 ns, 3.1 ns
+apart, with ``test_clk`` and every receive pin low. It asserts both resets,
+sets ``test_mode`` to 01 while they are low, holds them for ten ``clk_if``
+cycles and releases them together. Both clocks run during the reset, so the
+flops whose reset never falls in simulation (see above) are cleared by the
+clock edges. From then on the testbench reads the transmit pins at every
+falling edge of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - done
+     - ``p0_txv`` rises 5,130 or 5,131 rising ``clk_core`` edges after ``rst_core_n``
+   * - result
+     - ``p0_txd`` is 8'h8f at done (pass bit set, bits 6:4 low, index 15)
+   * - quiet pins
+     - ``p0_txv`` and ``p0_txd`` are low before done, and the other ports' transmit pins are low throughout
+   * - steady result
+     - ``p0_txv`` and ``p0_txd`` keep their values for 256 cycles after done
+
+The count of the done check is the test's 10 n + 8 cycles (n = 512) behind
+the two cycles of the core reset synchronizer. The RTL gives the same 5,130.
+An earlier done means that March C- skipped words. The synchronizer can
+release one edge late on silicon, hence the second value. Without a done the
+run stops after twice the later count. The simulation has no delays, so it
+checks the BIST logic and its connections to every macro. Timing in ``bist``
+is judged by sign-off.
+
+The verdict line is ``PASS bist_sim:`` or ``FAIL bist_sim:`` with the done
+cycle, the pass bit and the index. Failures of the netlist, build or run are
+handled as for the scan simulation.
+
+``make bist-sim-faults`` (``scripts/bist_sim/bist_sim_faults.sh``) gives one
+instance of a copy of the good netlist a broken model from
+``scripts/bist_sim/fault_cells.sv``. Each fault must fail with its planted
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - broken instance
+     - verdict must contain
+   * - ``bank_bit``
+     - data bank 5, read bit 17 stuck at 0
+     - lowest failing macro 5
+   * - ``descriptor_address``
+     - descriptor RAM, address bit 4 stuck at 0 on both ports
+     - lowest failing macro 9
+   * - ``done_pin``
+     - ``p0_txv`` pad stuck low
+     - done never rose
+
+Simulation variables
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``SCAN_DB``, ``BIST_DB``
+     - ``build/madiun/6_final.odb``
+     - database of the netlist, and of the chain map for the scan simulation
+   * - ``SCAN_NETLIST``, ``BIST_NETLIST``
+     - ``$(SCAN_OUT)/madiun_scan.v``, ``$(BIST_OUT)/madiun_bist.v``
+     - netlist simulated, written from the database unless set
+   * - ``SCAN_OUT``, ``BIST_OUT``
+     - ``build/scan``, ``build/bist``
+     - netlist, map, build and logs
+   * - ``SCAN_THREADS``, ``BIST_THREADS``
+     - 3
+     - Verilator and compiler jobs
+   * - ``SCAN_SIM_SEED``, ``BIST_SIM_SEED``
+     - 1
+     - seed of the patterns and of the random start state
+   * - ``SCAN_ACTIVITY``
+     - ``$(SCAN_OUT)/sim/shift.vcd``
+     - VCD file of the second scan load, none when empty
+
+Simulation results
+------------------
+
+We ran both simulations and their bad inputs at seed 1 on three databases
+of the current flow. The final database holds 1,593 clock-tree buffers
+(``sg13g2_buf_16``), 440 delay cells, 230 antenna diodes and the fill cells,
+which are left out of the netlist. The clock-tree database also held 19
+buffers named after their nets. Seeds 2 to 21 pass both simulations on the
+final netlist, and seeds 1 to 60 pass on the placed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - scan_sim
+     - scan faults
+     - bist_sim
+     - bist faults
+     - build, scan (traced) and BIST
+   * - ``5_place.odb``
+     - PASS
+     - both fail their chain alone
+     - PASS
+     - all three fail as planted
+     - 285 s, 74 s
+   * - ``7_cts.odb``
+     - PASS
+     - both fail their chain alone
+     - PASS
+     - all three fail as planted
+     - 258 s, 78 s
+   * - ``6_final.odb``
+     - PASS
+     - both fail their chain alone
+     - PASS
+     - all three fail as planted
+     - 295 s, 97 s
+
+Every scan run covers 16 chains and 6,574 flops, and every BIST run sees
+done after 5,130 cycles. A run takes under 6 s once built. The trace of the
+placed netlist gave ``shift_ir`` 163,837 annotated pins, with placement
+parasitics. The IR check has not been run on the final trace.

@@ -1,15 +1,17 @@
 # SCAN CHAINS AND SCAN SHIFT SIMULATION
 # SCAN_DB holds the stitched chains, and SCAN_NETLIST is simulated against
-# them. By default the netlist is written from SCAN_DB. For sign-off both
-# point at the final routed design.
+# them. By default the netlist is written from SCAN_DB, the final routed
+# design. Any earlier database with stitched chains can stand in while the
+# flow is under way.
 OPENROAD      ?= openroad
 PNR_OUT       ?= build/madiun
 SCAN_OUT      ?= build/scan
-SCAN_DB       ?= $(PNR_OUT)/5_1_gpl.odb
+SCAN_DB       ?= $(PNR_OUT)/6_final.odb
 SCAN_NETLIST  ?= $(SCAN_OUT)/madiun_scan.v
 SCAN_MAP      := $(SCAN_OUT)/chains.map
-SCAN_THREADS  ?= 4
+SCAN_THREADS  ?= 3
 SCAN_SIM_SEED ?= 1
+SCAN_ACTIVITY ?= $(SCAN_OUT)/sim/shift.vcd
 
 .PHONY: check-chains check-chains-faults scan-sim scan-sim-faults scan-force
 
@@ -17,8 +19,9 @@ SCAN_SIM_SEED ?= 1
 # may name another database than the one they came from.
 $(SCAN_OUT)/madiun_scan.v: $(SCAN_DB) scan-force
 	@mkdir -p $(SCAN_OUT)
-	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit \
-		scripts/scan_sim/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1
+	@SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit \
+		scripts/scan_sim/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
+		|| { tail -n 20 $(SCAN_OUT)/write_netlist.log; echo "FAIL scan_sim: no netlist from $(SCAN_DB)"; exit 1; }
 
 # The map is kept when a chain rule fails, so that the simulation still
 # runs on the chains as they are.
@@ -27,7 +30,7 @@ $(SCAN_MAP): $(SCAN_DB) scan-force
 	@rm -f $@
 	-@CHECK_DB=$(SCAN_DB) CHAIN_MAP=$@ $(OPENROAD) -no_init -no_splash -exit scripts/check_chains.tcl \
 		> $(SCAN_OUT)/chain_map.log 2>&1
-	@test -s $@ || { tail -n 20 $(SCAN_OUT)/chain_map.log; echo "no chain map from $(SCAN_DB)"; exit 1; }
+	@test -s $@ || { tail -n 20 $(SCAN_OUT)/chain_map.log; echo "FAIL scan_sim: no chain map from $(SCAN_DB)"; exit 1; }
 
 scan-force:
 
@@ -59,10 +62,14 @@ check-chains-faults: $(SCAN_DB)
 	done; exit $${failed:-0}
 
 # SIMULATION
+# SCAN_ACTIVITY is the VCD file for the shift-mode power, holding the second
+# load alone. An empty value skips the trace and halves the build.
 scan-sim: $(SCAN_NETLIST) $(SCAN_MAP)
-	SCAN_SIM_THREADS=$(SCAN_THREADS) SCAN_SIM_SEED=$(SCAN_SIM_SEED) \
+	@SCAN_SIM_THREADS=$(SCAN_THREADS) SCAN_SIM_SEED=$(SCAN_SIM_SEED) SCAN_SIM_ACTIVITY=$(SCAN_ACTIVITY) \
 		scripts/scan_sim/run_scan_sim.sh $(SCAN_NETLIST) $(SCAN_MAP) $(SCAN_OUT)/sim
 
-# Every fault spoils a copy of the netlist and must make the simulation fail
+# Every fault spoils a copy of the netlist on one chain and must make that
+# chain alone fail
 scan-sim-faults: $(SCAN_NETLIST) $(SCAN_MAP)
-	SCAN_SIM_THREADS=$(SCAN_THREADS) tests/faults/scan_sim_faults.sh $(SCAN_NETLIST) $(SCAN_MAP) $(SCAN_OUT)/faults
+	@SCAN_SIM_THREADS=$(SCAN_THREADS) SCAN_SIM_SEED=$(SCAN_SIM_SEED) \
+		tests/faults/scan_sim_faults.sh $(SCAN_NETLIST) $(SCAN_MAP) $(SCAN_OUT)/faults

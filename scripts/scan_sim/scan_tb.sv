@@ -104,7 +104,9 @@ module scan_tb;
 
   initial begin
     int seed = 1;
-    bit failed = 1'b0;
+    string activity;
+    int failures = 0;
+    string failed_chains;
     int started;
 
     void'($value$plusargs("seed=%d", seed));
@@ -121,12 +123,20 @@ module scan_tb;
     started = $time;
 
     // RESET INTO SHIFT
-    // The resets fall after time 0, so that every flop sees the edge, and
-    // test_mode enters the scan pair while both are asserted.
+    // test_mode enters the scan pair while both resets are asserted. The
+    // resets of the shift-phase counters come from the synchronizers, which
+    // start from random values, so a counter may never see a falling reset
+    // edge. Four test_clk pulses in reset clear the counters in any case, as
+    // the level-sensitive reset does in silicon.
     #10 rst_core_n = 1'b0;
     rst_if_n = 1'b0;
     #10 test_mode = 2'b11;
-    #80 rst_core_n = 1'b1;
+    repeat (4) begin
+      #5 test_clk = 1'b1;
+      #10 test_clk = 1'b0;
+      #5;
+    end
+    rst_core_n = 1'b1;
     rst_if_n = 1'b1;
     #20;
 
@@ -152,8 +162,13 @@ module scan_tb;
     end
 
     // UNLOAD WHILE LOADING THE SECOND PATTERN
+    // The shift-mode power is taken from this load alone.
     test_mode = 2'b11;
     #20;
+    if ($value$plusargs("activity=%s", activity)) begin
+      $dumpfile(activity);
+      $dumpvars(0, dut);
+    end
     shift(1);
     check_load(1);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -171,7 +186,10 @@ module scan_tb;
       measured[1][chain] = flush_length(1, chain);
       chain_failed = measured[0][chain] != CHAIN_LENGTH[chain] || measured[1][chain] != CHAIN_LENGTH[chain]
                      || load_errors[chain] != 0 || capture_errors[chain] != 0 || unload_errors[chain] != 0;
-      failed |= chain_failed;
+      if (chain_failed) begin
+        failures++;
+        failed_chains = {failed_chains, $sformatf(" %0d", chain)};
+      end
       $display("chain %2d  group %0d  %s  length %4d  flush %4d %4d  load errors %0d  capture errors %0d  unload errors %0d  %s",
                chain, chain / 4, chain % 4 == 3 ? "if  " : "core", CHAIN_LENGTH[chain],
                measured[0][chain], measured[1][chain], load_errors[chain], capture_errors[chain],
@@ -179,11 +197,12 @@ module scan_tb;
     end
     $display("%0d flops on 16 chains, %0d shifts a load, %0d test_clk periods, seed %0d",
              FLOPS, SHIFTS, ($time - started) / 20, seed);
-    if (failed) begin
-      $display("SCAN SIM FAIL");
+    if (failures != 0) begin
+      $display("FAIL scan_sim: %0d of 16 chains failed (chains%s), %0d flops, seed %0d",
+               failures, failed_chains, FLOPS, seed);
       $fatal(1);
     end
-    $display("SCAN SIM PASS");
+    $display("PASS scan_sim: 16 chains, %0d flops, flush, load, capture and unload clean, seed %0d", FLOPS, seed);
     $finish;
   end
 
