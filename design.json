@@ -80,7 +80,8 @@
       "+test=reset_both +seed=8",
       "+test=rates +seed=9",
       "+test=multicast +seed=10",
-      "+test=bist +seed=11"
+      "+test=bist +seed=11",
+      "+test=counters +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

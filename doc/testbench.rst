@@ -3,7 +3,7 @@ Testbench
 
 The top-level testbench ``madiun_tb`` drives and watches ``madiun`` at its
 pins only, and judges every frame that leaves against a reference model
-written from the Interface note. It has eleven runs, selected by
+written from the Interface note. It has twelve runs, selected by
 ``+test=NAME`` with a ``+seed=N`` that varies the traffic and the phase of the
 clocks. A run ends with ``BENCH PASS`` when no check failed, and every failed
 check prints a line that starts with ``BENCH FAIL``.
@@ -111,7 +111,9 @@ only in these cases.
   be lost. After a core release a frame may be taken or dropped until the
   stated bound (600 core cycles plus 4 interface cycles), and after an
   interface release until the tenth edge. A port may or may not keep its
-  measured rate over a reset.
+  measured rate over a reset. A room that has nothing queued for it and
+  ended no frame in the last 16 cycles keeps exact transmit counts over an
+  interface reset.
 - Closing after a core reset. The interface side sees the core reset through
   its synchronizer, so a frame already queued for transmission may start up to
   3 interface cycles after ``rst_core_n`` falls. It must then be closed like
@@ -140,7 +142,7 @@ Runs
      - Frames on the pins, Cut-through and latency, Buffer and admission
      - O4, O5, L3, B4
    * - ``basic``
-     - Upstream frames from rooms at 400, 200 and 125 Mb/s, including 64 and 1522 bytes. Downstream unicast and multicast frames interleaved, with 64-byte frames. ``GAP`` set to 12 and 40 on two rooms. A 900-byte frame must go by cut-through into the idle uplink and into an idle room. All counters and 512 free cells at the end.
+     - Upstream frames from rooms at 400, 200 and 125 Mb/s, including 64 and 1522 bytes. Downstream unicast and multicast frames interleaved, with 64-byte frames. ``GAP`` set to 12 and 40 on two rooms. Frames of 64 to 80 bytes queued behind a long one at every egress with ``RATE`` at 4 (8 on the uplink), so that each is stored whole before it leaves. A 900-byte frame must go by cut-through into the idle uplink and into an idle room. All counters and 512 free cells at the end.
      - Frames on the pins, Forwarding, Cut-through and latency
      - O1, O3, O5
    * - ``registers``
@@ -176,8 +178,12 @@ Runs
      - Forwarding, Buffer and admission, Registers
      - O1, O2, O4, R2
    * - ``bist``
-     - ``test_mode`` 01 from reset. ``p0_txv`` must rise between 8 n and 14 n core cycles after the release (n = 512) with ``p0_txd[7]`` high and ``p0_txd[3:0]`` 15, and every other transmit pin low.
-     - Modes
+     - ``capture`` and ``shift`` with both resets asserted, where every ``pN_txv`` must stay low. Then ``test_mode`` 01 from reset. ``p0_txv`` must rise between 8 n and 14 n core cycles after the release (n = 512) with ``p0_txd[7]`` high and ``p0_txd[3:0]`` 15, and every other transmit pin low.
+     - Modes, Resets
+     -
+   * - ``counters``
+     - Drops at every ingress (frames while a room is disabled, runts of 3, 4, 5 and 40 bytes, a bad FCS) with every counter of every port read. A write to each of the 16 counters, which must then read 0. After an interface reset, one runt, one good frame and one bad 1000-byte frame by cut-through for each room and a bad frame to the uplink, then a second interface reset with the pins idle, after which every count must be exact.
+     - Registers, Resets
      -
 
 Figures
@@ -210,7 +216,9 @@ transmit pipeline.
 Results
 -------
 
-Measured on the RTL with Verilator 5.046, one run at a time, 3.2 s of wall clock for the eleven runs together:
+Measured on the RTL with Verilator 5.046 by the sign-off bench check in run
+``cov3`` (``build/verif/cov3``), on commit 091fe67 with uncommitted
+testbench changes. The twelve runs took 3.5 s of wall clock together.
 
 .. list-table::
    :header-rows: 1
@@ -221,51 +229,118 @@ Measured on the RTL with Verilator 5.046, one run at a time, 3.2 s of wall clock
      - result
    * - ``workload``
      - 237 us
-     - 0.4 s
+     - 0.21 s
      - pass, line rate 100.00%, cut-through latency 1620 ns
    * - ``basic``
-     - 223 us
-     - 0.3 s
+     - 355 us
+     - 0.31 s
      - pass
    * - ``registers``
      - 345 us
-     - 0.3 s
+     - 0.38 s
      - pass
    * - ``config``
      - 448 us
-     - 0.4 s
+     - 0.50 s
      - pass
    * - ``errors``
      - 310 us
-     - 0.3 s
+     - 0.27 s
      - pass
    * - ``reset_if``
      - 231 us
-     - 0.2 s
+     - 0.20 s
      - pass
    * - ``reset_core``
      - 367 us
-     - 0.3 s
+     - 0.33 s
      - pass
    * - ``reset_both``
      - 351 us
-     - 0.3 s
+     - 0.34 s
      - pass
    * - ``rates``
      - 338 us
-     - 0.3 s
+     - 0.29 s
      - pass
    * - ``multicast``
      - 335 us
-     - 0.3 s
+     - 0.30 s
      - pass
    * - ``bist``
      - 64 us
-     - 0.1 s
+     - 0.05 s
+     - pass
+   * - ``counters``
+     - 399 us
+     - 0.34 s
      - pass
 
-All runs also passed with seeds 21 to 25 and 31 to 36. Gate-level runs have
-not been made with this version of the bench.
+All twelve runs also passed with their seeds raised by 20 and by 30 (seeds 21
+to 32 and 31 to 42). Gate-level runs have not been made with this version of
+the bench.
+
+Coverage and mutants
+--------------------
+
+Both figures come from the sign-off command over all runs together, in the
+runs ``cov1``, ``mut1`` and ``cov3`` under ``build/verif``. The RTL is the
+same in both commits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``cov1``, ``mut1``
+     - 93f3b5a
+     - 96.92% (1670 of 1723)
+     - 96.45% (842 of 873)
+     - 26 of 30
+     - 19 of 20
+   * - ``cov3``
+     - 091fe67 with uncommitted testbench changes
+     - 97.33% (1677 of 1723)
+     - 97.25% (849 of 873)
+     - 27 of 30
+     - 19 of 20
+
+The ``counters`` run catches the earlier survivor in which room 2's port drops
+never reached ``RX_DROPS``. Four survivors remain, and we found no check at the
+pins that follows from the Interface note and reaches them.
+
+- The toggle of room 3's drop events without its reset (``event_sync``). The
+  interface reset also raises the interface side's view of the core reset,
+  which clears the toggle on every ``clk_if`` edge of the reset and on at
+  least two after it, before the core side stops masking the toggle. We take
+  the mutant to be equivalent. The ``counters`` run would see a count
+  added over the reset.
+- The link queue condition in room 3's unpacker, stuck at 0 for the byte
+  count only. It also writes the count into the second slot when that slot
+  is empty, and an empty slot is written again before it is read. We take
+  this one to be equivalent as well. The short stored frames in ``basic``
+  exercise the path.
+- The fail flag of bank 6 that never sets. It shows only when a macro fails
+  its March test, which the kit's models never do, and the bench may not
+  reach inside the design to break one. The BIST simulation's planted faults
+  cover a failing bank on the netlist (Own checks, BIST simulation).
+- Port 3's settings handshake with the acknowledge set instead of cleared by
+  the interface reset. The settings then reach the interface side one core
+  cycle later after that reset. They still arrive several ``clk_if`` cycles
+  before the tenth edge, from which the port must take a frame, and the
+  Interface note gives no bound on when stored frames restart after it.
+
+Of the 24 branches not reached, five belong to the scan modes with the
+resets released and to a BIST failure. The others are a full receive queue at
+a frame's end, an empty free list, an admission request before the ready
+flag, a start or end entry where the tag engine expects none, the default
+items of two state machines, a frame end while the packer's word is loaded, a
+cut frame whose close waits for the packer, and two link queue cases in the
+unpacker.
 
 What the bench does not decide
 ------------------------------
@@ -278,3 +353,5 @@ What the bench does not decide
 - A frame whose first strobe comes in the first cycle after the core reset's
   ready point is covered only by the train of minimum frames across the
   bound, since that cycle is not visible at the pins.
+- The RTL has no scan chains, so ``shift`` and ``capture`` are run only with
+  both resets asserted, and the scan outputs are not judged.

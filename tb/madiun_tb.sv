@@ -690,6 +690,25 @@ module madiun_tb;
     void'(send(0, 64, 'h8));
     drain();
 
+    // Short frames pile up behind a long one at a slow egress, so each is
+    // stored whole before its egress takes it. The lengths vary around one
+    // cell in both directions.
+    for (int p = 0; p < NUM_PORTS; p++)
+      cfg_write(port_reg(p, OFS_RATE), (p == 0) ? 8 : 4);
+    void'(send(1, 300));
+    lengths = '{64, 68, 66, 70, 65, 69, 67};
+    foreach (lengths[i])
+      void'(send(1, lengths[i]));
+    for (int room = 1; room < NUM_PORTS; room++)
+      void'(send(0, 200, 1 << room));
+    lengths = '{64, 72, 66, 73, 70, 65, 80, 71};
+    foreach (lengths[i])
+      for (int room = 1; room < NUM_PORTS; room++)
+        void'(send(0, lengths[i] + room - 1, 1 << room));
+    drain();
+    for (int p = 0; p < NUM_PORTS; p++)
+      cfg_write(port_reg(p, OFS_RATE), 16);
+
     // a long frame into an idle uplink at an equal rate goes by cut-through
     probe = send(1, 900);
     drain();
@@ -1349,12 +1368,88 @@ module madiun_tb;
     check_counter(2, OFS_TX_ERRORS);
   endtask
 
+  // RUN: COUNTERS
+  task automatic check_all_counters();
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int offset = OFS_RX_FRAMES; offset <= OFS_TX_ERRORS; offset++)
+        check_counter(p, offset);
+  endtask
+
+  task automatic run_counters();
+    rx_item errored[$];
+    bring_up();
+    for (int p = 1; p < NUM_PORTS; p++)
+      cfg_write(port_reg(p, OFS_RATE), 16);
+
+    // drops at every ingress: frames refused by a disabled room, runts
+    // that end before a byte is stored, and short and bad frames
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      cfg_write(REG_CONTROL, 'hF & ~(1 << p));
+      void'(send(p, 100));
+      void'(send(p, 3));
+      drain();
+      cfg_write(REG_CONTROL, 'hF);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      void'(send(p, 3, 'h2));
+      void'(send(p, 4, 'h4));
+      void'(send(p, 5, 'h8));
+      void'(send(p, 40, 'h2));
+      void'(send(p, 150, 'h4, 2));
+      void'(send(p, 150, 'h8));
+    end
+    drain();
+    check_all_counters();
+
+    // every counter clears when written
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int offset = OFS_RX_FRAMES; offset <= OFS_TX_ERRORS; offset++)
+        cfg_write(port_reg(p, offset), $urandom());
+    check_all_counters();
+
+    // One event of every kind on every room after an interface reset, then
+    // a second one with the pins idle, which must leave every count as it was
+    pulse_reset(1'b0, 1'b1);
+    wait_ready();
+    errored = {};
+    for (int room = 1; room < NUM_PORTS; room++) begin
+      void'(send(room, 3));
+      void'(send(0, 200, 1 << room));
+      errored.push_back(send(0, 1000, 1 << room, 2));
+      drain();
+    end
+    errored.push_back(send(1, 1000, 0, 2));
+    drain();
+    foreach (errored[i])
+      if (errored[i].record.bad_mask != errored[i].record.egress_mask)
+        fail($sformatf("a bad 1000-byte frame from port %0d did not leave by cut-through with an inverted FCS",
+                       errored[i].record.ingress));
+    pulse_reset(1'b0, 1'b1);
+    wait_ready();
+    wait_cycles(50);
+    check_all_counters();
+    check_status(1'b1);
+  endtask
+
   // RUN: BIST
   task automatic run_bist();
     longint released;
     longint done_at;
     longint low;
     longint high;
+
+    // the scan modes pass the held resets straight to every flop
+    wait_cycles(2);
+    for (int mode = 2; mode <= 3; mode++) begin
+      test_mode = 2'(mode);
+      repeat (12) begin
+        @(negedge test_clk);
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (txv[p] !== 1'b0)
+            fail($sformatf("port %0d transmit strobe is not low in test mode %0d with both resets asserted", p, mode));
+      end
+    end
+
     test_mode = 2'b01;
     wait_cycles(11);
     random_delay();
@@ -1422,6 +1517,7 @@ module madiun_tb;
       "reset_both": run_reset_both();
       "rates":      run_rates();
       "multicast":  run_multicast();
+      "counters":   run_counters();
       "bist":       run_bist();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase

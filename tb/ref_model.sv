@@ -1117,8 +1117,14 @@ package ref_model;
           record.count_ambiguous = 1;
         end
       end
+      // A room with nothing queued and no frame just ended keeps exact
+      // transmit counts. The uplink may be sending an answer.
       for (int e = 0; e < NUM_PORTS; e++) begin
-        for (int s = 0; s < NUM_PORTS; s++)
+        bit busy;
+        busy = (e == 0) || (previous[e] != null && previous[e].last() + 16 >= t);
+        for (int s = 0; s < NUM_PORTS; s++) begin
+          if (streams[e][s].size() > 0)
+            busy = 1;
           for (int k = 0; k < 2 && k < streams[e][s].size(); k++) begin
             record = streams[e][s][k];
             record.optional_mask  |= 1 << e;
@@ -1128,7 +1134,9 @@ package ref_model;
             record.partial_ok      = 1;
             record.count_ambiguous = 1;
           end
-        tx_ambiguous[e] += 2;
+        end
+        if (busy)
+          tx_ambiguous[e] += 2;
       end
       // the interface side may or may not keep its measurement
       for (int p = 0; p < NUM_PORTS; p++)
