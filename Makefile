@@ -32,10 +32,11 @@ ci: bench ci-flow early check-floorplan
 # part runs whatever the ones before it gave, and the target fails if any
 # of them failed.
 SIGNOFF_OUT := build/signoff/madiun
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff-run.log; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \

@@ -142,11 +142,10 @@ halves of the queue manager.
 
 We moved to this ring from a 2 x 4 array in the middle of the core, two bank
 rows to a channel, after its global route overflowed (runs tclose-r2 and
-tclose-r6 in ``runs/placement.rst``). In that array every bus between the
+tclose-r6, First placements of the full netlist). In that array every bus between the
 lower and upper halves had to cross a bank row, over which only TopMetal1 and
 a 60 um column gap run vertically. In the ring no bus crosses a macro, and
-the first global route of the same netlist had no overflow (run fp2 in
-``runs/floorplan_ring.rst``).
+the first global route of the same netlist had no overflow (run fp2, Bank ring floorplan).
 
 Tracks and routing layers
 -------------------------

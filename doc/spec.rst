@@ -562,7 +562,7 @@ Crossbar buses
 ^^^^^^^^^^^^^^
 
 Each bank's slice sits along that bank's pin edge, on the inner side of the
-bank ring (``doc/floorplan.rst``), and every crossbar bus reaches all eight
+bank ring (Floorplan, Bank ring and macros), and every crossbar bus reaches all eight
 slices across the free middle of the core.
 
 .. list-table::

@@ -42,25 +42,26 @@ BACKEND_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_SDC=$(PNR_SDC) \
 
 cts: $(PNR_OUT)/7_cts.odb
 route: $(PNR_OUT)/9_route.odb
-eco: $(PNR_OUT)/9_1_eco.odb
+eco: $(PNR_OUT)/9_2_eco.odb
 finish: $(PNR_OUT)/6_final.odb
 gds: $(PNR_OUT)/6_final.gds
 
 # STAGES
 # Stamps as in the front half: a hash of the scripts, the settings and the
 # previous stage's stamp, rewritten only when it changes.
-# Arguments: stage, script, input files, settings, previous stage.
+# Arguments: stage, script, input files, settings, previous stage and, for
+# a script that serves two stages, the variables that tell them apart.
 define backend_stage
 $(PNR_OUT)/$(1).stamp: backend-force $(3) $(PNR_OUT)/$(5).stamp
 	@mkdir -p $(PNR_OUT)/logs
-	@{ echo "$(4)"; $(OPENROAD) -version; \
+	@{ echo "$(strip $(4) $(6))"; $(OPENROAD) -version; \
 	   sha256sum flow/scripts/common.tcl flow/scripts/$(2) $(3) $(PNR_OUT)/$(5).stamp; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(PNR_OUT)/$(5).odb
 	@echo "openroad $(2) > $(PNR_OUT)/logs/$(1).log"
 	@start=$$$$(date +%s); \
-	 $(BACKEND_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2) > $(PNR_OUT)/logs/$(1).log 2>&1 \
+	 $(BACKEND_ENV) $(6) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2) > $(PNR_OUT)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(PNR_OUT)/logs/$(1).log; exit 1; }; \
 	 echo "  $(1) took $$$$(( $$$$(date +%s) - start )) s"
 	@grep -h "FLW-0" $(PNR_OUT)/logs/$(1).log | sed 's/^/  /' || true
@@ -70,8 +71,9 @@ endef
 $(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
 $(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
-$(eval $(call backend_stage,9_1_eco,9_1_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_route))
-$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_1_eco))
+$(eval $(call backend_stage,9_1_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_route,ECO_INPUT=9_route ECO_STAGE=9_1_eco))
+$(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_1_eco,ECO_INPUT=9_1_eco ECO_STAGE=9_2_eco))
+$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_2_eco))
 
 backend-force:
 

@@ -2,7 +2,7 @@ Bank ring floorplan
 ===================
 
 The 2 x 4 bank array in the middle of the core did not route (runs tclose-r2
-and tclose-r6 in ``placement.rst``). Its overflow sat over bank rows 1 and 2,
+and tclose-r6, First placements of the full netlist). Its overflow sat over bank rows 1 and 2,
 where every bus between the lower and upper halves of the core had to cross a
 row of two macros. Only TopMetal1 (about 530 tracks) and the 60 um column gap
 run vertically there, against 1,000 to 1,050 nets that crossed. A 200 um
@@ -10,7 +10,7 @@ column gap (tclose-r5) moved the overflow into the narrower side columns
 instead of removing it.
 
 We moved the banks to the core edges, two to an edge and flush with it, with
-their pins facing the centre (``doc/floorplan.rst``). The pairs wind round the
+their pins facing the centre (Floorplan, Bank ring and macros). The pairs wind round the
 core and leave a pocket at every corner. No bus crosses a macro, and every
 slice sits on free rows next to its bank. The turned banks on the left and
 right edges take their supply from the TopMetal1 straps by stacked vias,
@@ -72,7 +72,7 @@ Clock tree on the ring
 
 The clock tree stage (``flow/scripts/7_cts.tcl``) ran unchanged but for the
 muxes and trunk buffers, which moved into the lower-left pocket and onto the
-diagonal to the centre (``doc/clocking.rst``). Figures at the slow corner on
+diagonal to the centre (Clocking, Trunks). Figures at the slow corner on
 placement parasitics, from ``reports/7_cts_clock_repaired.rpt`` and
 ``reports/7_cts_timing.rpt``:
 

@@ -90,6 +90,33 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - --
      - --
      - 850,732
+   * - fp2
+     - 1ef425e + edits (bank ring, 2,700 um die)
+     - GDS, whole sign-off run fp2-full
+     - -1.979 (sign-off, bist and func)
+     - --
+     - -0.026 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC density, NW.b and Slt.c only
+     - 871,375
+   * - final-1
+     - 091fe67 (2,640 um die, ECO stage)
+     - GDS, sign-off timing only (run stopped)
+     - -0.056 (sign-off)
+     - --
+     - --
+     - 0
+     - 296 nets left without wire by the ECO
+     - --
+   * - final-2
+     - 482dce6 + edits (ECO starts the incremental route first)
+     - GDS, whole sign-off run
+     - -0.045 (sign-off, func and bist)
+     - -0.073
+     - -0.021 (sign-off, fast)
+     - 0
+     - two trunk nets open after the ECO
+     - --
 
 Records of the runs that decided something:
 
@@ -97,3 +124,6 @@ Records of the runs that decided something:
 - ``placement.rst``: the first placements, the macro-pin slew fault and the
   repairs that followed.
 - ``bench.rst``: the first runs of the bench on the integrated RTL.
+- ``floorplan_ring.rst``: the move to the bank ring, run fp2.
+- ``signoff_fp2.rst``: the first whole sign-off run and the fixes it called for.
+- ``final_runs.rst``: the runs on the 2,640 um die.

@@ -111,7 +111,10 @@ hand-written models of the clock gates and latches, the kit's functional SRAM
 view and stand-ins for the pads. Verilator rejects the kit's pad models, whose
 pad pin is an inout, where they meet the top's input ports.
 
-The testbench asserts both resets, enters ``shift`` and releases them, then:
+The testbench asserts both resets, enters ``shift``, gives four ``test_clk``
+pulses while the resets are still asserted (the shift-phase counters take
+their reset through synchronizers and would otherwise start from a random
+value), releases the resets, then:
 
 #. loads a random pattern into all 16 chains through the pins,
 #. changes to ``capture`` and gives one ``test_clk`` pulse,
@@ -137,8 +140,8 @@ which suits this check of our own.
    * - unload
      - the unloaded bits equal the captured values in chain order
 
-It prints one line per chain and ``SCAN SIM PASS`` or ``SCAN SIM FAIL``, and
-exits non-zero on a failure. ``make scan-sim-faults``
+It prints one line per chain and a verdict line ``PASS scan_sim:`` or
+``FAIL scan_sim:``, and exits non-zero on a failure. ``make scan-sim-faults``
 (``tests/faults/scan_sim_faults.sh``) makes two bad netlists from the good
 one, one with two neighbouring flops of chain 0 swapped and one with a scan
 input of chain 1 tied low, and expects the simulation to fail on both.
@@ -149,37 +152,8 @@ timing, hold included, is judged by sign-off in ``shift`` mode.
 Results
 -------
 
-Measured on the current RTL, which has no queue manager, packers or
-unpackers yet, through ``5_1_gpl.tcl`` with the stitching and then through
-``5_2_place.tcl``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - core chains
-     - interface chain
-     - scan flops
-   * - 0
-     - 44, 44, 44
-     - 54
-     - 186
-   * - 1
-     - 43, 43, 44
-     - 52
-     - 182
-   * - 2
-     - 43, 43, 44
-     - 52
-     - 182
-   * - 3
-     - 58, 58, 58
-     - 52
-     - 226
-
-All 16 chains pass the shift simulation on the placed and repaired netlist
-(780 flops, about 30 s to build in Verilator and under a second to run).
-Every chain rule passes except the group balance: group 3 holds 16.5% more
-flops than the mean, because it holds the BIST controller (44 flops) besides
-its two bank slices (65 flops each). The units still to come must even the
-groups out.
+On the full netlist the stitching gives 16 chains of 400 to 424 flops, and
+the four groups hold 1,668, 1,632, 1,622 and 1,652 scan flops, at most 1.5%
+over a quarter of the 6,574 chain flops (four shift-phase counter flops stay
+off the chains). The shift simulation passes on the placed, the clock-tree
+and the final routed netlists (Own checks, Simulation results).

@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-read_db $out_dir/9_1_eco.odb
+read_db $out_dir/9_2_eco.odb
 set block [ord::get_db_block]
 
 # CORNERS
@@ -26,55 +26,13 @@ source $platform_dir/setRC.tcl
 
 # FILL CELLS
 # Plain fill only: the kit's decap cells break M1.b beside some cells.
+# Every gap keeps its fill cells. Their own Activ and GatPoly, over a third
+# of their area each, is most of what the density rules ask of the rows,
+# and rows without gaps leave no NWell notch.
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set start [clock seconds]
 filler_placement $fill_masters
 
-# Activ and GatPoly fill may not lie over any cell, and the free row space
-# is most of the area where it can go. Runs of fill cells wider than
-# FILL_GAP are therefore taken out again, all but FILL_EDGE at each end,
-# which keeps the wells of the neighbouring cells whole.
-proc remove_long_fill {fill_masters gap edge} {
-  set runs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $fill_masters} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend runs $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-  }
-  set removed 0
-  dict for {y cells} $runs {
-    set cells [lsort -integer -index 0 $cells]
-    set run {}
-    foreach cell [concat $cells [list {-1 -1 {}}]] {
-      lassign $cell x0 x1 inst
-      if {[llength $run] > 0 && $x0 != [lindex $run end 1]} {
-        set left [expr {[lindex $run 0 0] + $edge}]
-        set right [expr {[lindex $run end 1] - $edge}]
-        if {[lindex $run end 1] - [lindex $run 0 0] >= $gap} {
-          foreach item $run {
-            lassign $item item_x0 item_x1 item_inst
-            if {$item_x0 >= $left && $item_x1 <= $right} {
-              odb::dbInst_destroy $item_inst
-              incr removed
-            }
-          }
-        }
-        set run {}
-      }
-      if {$inst ne ""} {
-        lappend run $cell
-      }
-    }
-  }
-  return $removed
-}
-set removed 0
-if {$::env(FILL_GAP) > 0} {
-  set removed [remove_long_fill $fill_masters [dbu $::env(FILL_GAP)] [dbu $::env(FILL_EDGE)]]
-}
-utl::info FLW 132 "$removed fill cells taken out of runs over $::env(FILL_GAP) um"
 global_connect
 check_placement -verbose
 set fill_seconds [expr {[clock seconds] - $start}]

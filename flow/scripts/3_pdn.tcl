@@ -200,16 +200,28 @@ foreach inst [$block getInsts] {
   }
   lassign $chosen layer a0 a1
 
+  # The link is drawn as strips of at most 25 um with 5 um between them,
+  # because a TopMetal line over 30 um wide needs slits (Slt.c) and wide
+  # parallel lines keep 5 um (TM2.bR). Strip widths are whole multiples of
+  # twice the manufacturing grid, so every strip edge and via centre stays
+  # on it (off-grid TopVia2 in run final-2).
   set swire [odb::dbSWire_create $net ROUTED]
-  set rect [from_axes $side $a0 $a1 $c0 $c1]
-  odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rect STRIPE
-  foreach {end_layer e0 e1} [list $source_layer $source_c0 $source_c1 $ring_layer $ring_c0 $ring_c1] {
-    if {$end_layer ne $layer} {
-      add_via_array $swire {*}[from_axes $side $a0 $a1 $e0 $e1]
+  set gap [dbu 5.0]
+  set strips [expr {int(ceil(double($a1 - $a0 + $gap) / ([dbu 25.0] + $gap)))}]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set strip_width [expr {(($a1 - $a0) - ($strips - 1) * $gap) / $strips / (2 * $grid) * (2 * $grid)}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set s0 [expr {$a0 + $strip * ($strip_width + $gap)}]
+    set s1 [expr {$s0 + $strip_width}]
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}[from_axes $side $s0 $s1 $c0 $c1] STRIPE
+    foreach {end_layer e0 e1} [list $source_layer $source_c0 $source_c1 $ring_layer $ring_c0 $ring_c1] {
+      if {$end_layer ne $layer} {
+        add_via_array $swire {*}[from_axes $side $s0 $s1 $e0 $e1]
+      }
     }
   }
   incr links
-  utl::info FLW 52 "[$inst getName]: [$net getName] linked to its ring on $layer, [format %.1f [um [expr {$a1 - $a0}]]] um wide"
+  utl::info FLW 52 "[$inst getName]: [$net getName] linked to its ring on $layer, [format %.1f [um [expr {$a1 - $a0}]]] um wide in $strips strips"
 }
 if {$links != 10} {
   utl::error FLW 53 "linked $links core supply pads, expected 10"

@@ -401,7 +401,7 @@ dict for {tree groups} $group_nets {
 # nets too, so leaves take at most 8 sinks and the root is buffered by
 # distance. Clocks are propagated from here on.
 set ::clock_tree_built 1
-read_modes $modes
+propagate_clocks $modes
 estimate_parasitics -placement
 
 set start [clock seconds]
@@ -758,9 +758,8 @@ proc clock_report {file} {
 }
 
 # REPAIR
-# Port budgets follow the balanced tree, so the constraints are read again
-# before repair.
-read_modes $modes
+# The ports are timed at the pins, so their budgets need no new reading of
+# the constraints once the tree is built.
 estimate_parasitics -placement
 clock_report $report_dir/7_cts_clock.rpt
 timing_summary $report_dir/7_cts_timing_before.rpt

@@ -205,12 +205,28 @@ proc timing_summary {file} {
 
 # repair_design passes over a net that case analysis holds constant, and
 # every mode holds the mode pins, so they are freed in every mode while it
-# runs. The modes are read again after.
+# runs and then held again at the SDC's mode code. Reading the SDC a second
+# time into a mode instead left bogus bist paths (-5.95 ns at p0_txd[7]).
+set mode_codes {func {0 0} bist {0 1} capture {1 0} shift {1 1}}
+
 proc repair_design_all_modes {modes} {
   foreach mode $modes {
     set_mode $mode
     unset_case_analysis [get_ports {test_mode[*]}]
   }
   repair_design
-  read_modes $modes
+  foreach mode $modes {
+    set_mode $mode
+    lassign [dict get $::mode_codes $mode] high low
+    set_case_analysis $high [get_ports {test_mode[1]}]
+    set_case_analysis $low [get_ports {test_mode[0]}]
+  }
+}
+
+# Once the tree is built every clock is propagated, in every mode
+proc propagate_clocks {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -1,0 +1,198 @@
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+set ::clock_tree_built 1
+# ROUND
+# The same script runs twice: the first round starts from the routed
+# database, the second from the first round's, for what the first round's
+# own changes left.
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+read_db $out_dir/$input.odb
+set block [ord::get_db_block]
+
+# MODES AND CORNERS
+set modes $::env(CTS_MODES)
+read_scenes $modes
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+
+# PARASITICS
+# The routed wires are extracted with the platform's rules, in a session of
+# their own, and read into every scene, the slow and the fast alike.
+# Sign-off extracts the slow corner with about 11% more RC, which the ECO's
+# setup margin covers.
+proc read_extracted {db file} {
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$file openroad -no_init -no_splash -exit \
+    $::env(FLOW_SCRIPTS)/extract.tcl > $file.log 2>@1
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $file
+  }
+}
+set start [clock seconds]
+read_extracted $out_dir/$input.odb $out_dir/${stage}_before.spef
+timing_summary $report_dir/${stage}_timing_before.rpt
+
+# REPAIR
+# Only new and resized cells may move. Every other placed cell is locked
+# while the repairs are legalized, and set free again after.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The incremental global route starts ahead of every edit, so that the nets
+# that the repairs create get guides too. Started later, it left 296 new
+# nets without a wire (run final-1).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Design rules with 15% margin, which covers the 12% more capacitance that
+# sign-off extracts at the slow corner. The mode pins are free while it runs,
+# as in the earlier stages.
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {test_mode[*]}]
+}
+repair_design -slew_margin 15 -cap_margin 15
+foreach mode $modes {
+  set_mode $mode
+  lassign [dict get $mode_codes $mode] high low
+  set_case_analysis $high [get_ports {test_mode[1]}]
+  set_case_analysis $low [get_ports {test_mode[0]}]
+}
+
+# An SRAM output that drives more than 50 um of wire breaks the macro's
+# 64 fF limit, and repair_design passes over macro outputs. Such a net gets
+# a buffer at the pin.
+set sram_buffers 0
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set sta_net [get_nets -of_objects [sta::find_pin [$iterm getName]]]
+    set load 0.0
+    foreach scene [sta::scenes] {
+      set load [expr {max($load, [$sta_net capacitance $scene max])}]
+    }
+    if {$load > 50e-15} {
+      lassign [$iterm getAvgXY] - x y
+      set name [string map {. _ \\ "" [ "" ] ""} [$iterm getName]]_buffer
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name ${name}_net
+      incr sram_buffers
+    }
+  }
+}
+utl::info FLW 127 "$sram_buffers SRAM outputs buffered at the pin"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Hold delay cells that drive an SRAM pin directly break its 0.6 ns input
+# slew limit, so the design rules are repaired once more.
+repair_design -slew_margin 15 -cap_margin 15
+
+# The trunks lose their double-width rule and are routed again: sign-off's
+# extraction left a gap in the wider wire of two trunk nets (run final-2),
+# and single width holds their delay within a few picoseconds.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    lappend trunk_nets $net
+  }
+}
+utl::info FLW 128 "[llength $trunk_nets] nets taken off their non-default rule"
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again. The rest keep theirs.
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net $trunk_nets {
+  dict set changed_nets [$net getName] $net
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+set route_arguments [list -output_drc $report_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+set antenna_violations [check_antennas]
+set seconds [expr {[clock seconds] - $start}]
+
+# TIMING AFTER THE ECO
+write_db $out_dir/${stage}.odb
+read_extracted $out_dir/${stage}.odb $out_dir/${stage}.spef
+timing_summary $report_dir/${stage}_timing.rpt
+
+set markers 0
+if {[file exists $report_dir/${stage}_drc.rpt]} {
+  set handle [open $report_dir/${stage}_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+set handle [open $report_dir/${stage}.rpt w]
+puts $handle "eco_s $seconds"
+puts $handle "changed_cells $changed_cells"
+puts $handle "rerouted_nets [dict size $changed_nets]"
+puts $handle "antenna_rounds $rounds"
+puts $handle "antenna_nets $antenna_violations"
+puts $handle "router_markers $markers"
+close $handle
+utl::info FLW 125 "ECO in $seconds s: $changed_cells cells changed, [dict size $changed_nets] nets rerouted,\
+ $markers markers, $antenna_violations nets over the antenna ratio"
+if {$markers > 0} {
+  utl::error FLW 126 "$markers routing markers after the ECO, see $report_dir/${stage}_drc.rpt"
+}
