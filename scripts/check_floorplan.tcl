@@ -657,8 +657,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
@@ -688,14 +691,24 @@ if {$scan > 0} {
       continue
     }
     set net [[$inst findITerm SCD] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [$inst getMaster]
-          && [$iterm getInst] ne $inst} {
-        dict set links [$iterm getInst] $inst
+    # Hold repair puts buffers and delay cells on some links, which the
+    # trace passes back through to the driving flop.
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
       }
+      set cell [[$driver getInst] getMaster]
+      if {$cell eq [$inst getMaster]} {
+        if {[$driver getInst] ne $inst} {
+          dict set links [$driver getInst] $inst
+        }
+        break
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} [$cell getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
   }
   if {[dict size $links] == 0} {

@@ -69,7 +69,8 @@ foreach mode $modes {
 
 # An SRAM output that drives more than 50 um of wire breaks the macro's
 # 64 fF limit, and repair_design passes over macro outputs. Such a net gets
-# a buffer at the pin.
+# a buffer at the pin, named without the pin's slash, which the SPEF and
+# SAIF readers take for hierarchy.
 set sram_buffers 0
 foreach inst [macro_insts] {
   foreach iterm [$inst getITerms] {
@@ -84,7 +85,7 @@ foreach inst [macro_insts] {
     }
     if {$load > 50e-15} {
       lassign [$iterm getAvgXY] - x y
-      set name [string map {. _ \\ "" [ "" ] ""} [$iterm getName]]_buffer
+      set name [string map {. _ / _ \\ "" [ "" ] ""} [$iterm getName]]_buffer
       insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [um $x] [um $y]] \
         -buffer_name $name -net_name ${name}_net
       incr sram_buffers
