@@ -1,0 +1,78 @@
+Runs on the 2,640 um die
+========================
+
+The die moved to 2,640 um, the 52% side of the measured area rounded up
+(Floorplan, Die and core). Three runs followed, each from the floorplan or
+the routed database to the GDS and then through the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what changed
+     - sign-off setup (ns)
+     - sign-off hold (ns)
+     - other misses
+   * - final-1
+     - 091fe67
+     - first ECO stage
+     - -0.056
+     - --
+     - 296 nets without wire, 13 SRAM outputs over 64 fF
+   * - final-2
+     - 482dce6 + edits
+     - incremental route started before the edits, SRAM output buffers, 15% design-rule margin
+     - -0.045
+     - -0.021
+     - two trunk nets open (LVS, routing), off-grid pad-link vias (DRC)
+   * - final-3
+     - eb206b6
+     - second ECO round, trunks on single width, design rules repaired after hold
+     - -0.030
+     - met
+     - see below
+
+Run final-3
+-----------
+
+Built by ``make gds`` at commit eb206b6 with the fill script as it then
+stood in the working tree, on 8 threads. Stage times: clock tree 7 min,
+global route with repair 4 min, detailed route 19 min, ECO rounds 30 and
+19 min, GDS 6 min. Figures from the flow's own reports (nominal extraction):
+
+::
+
+    [INFO FLW-0105] tree built in 35 s, setup repair 164 s, hold repair 13 s, 119 hold buffers (0.22% of cell area)
+    [INFO FLW-0110] global route 78 s, repair 106 s, antenna repair 12 s, 149 diodes
+    [INFO FLW-0120] detailed route 1161 s, 2 antenna rounds, 0 markers, 0 nets over the antenna ratio
+    [INFO FLW-0125] ECO in 1786 s: 935 cells changed, 1818 nets rerouted, 0 markers, 0 nets over the antenna ratio
+    [INFO FLW-0125] ECO in 1133 s: 147 cells changed, 260 nets rerouted, 0 markers, 0 nets over the antenna ratio
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, nominal extraction (ns)
+     - after detailed route
+     - after ECO round 1
+     - after ECO round 2
+   * - setup, slow corner
+     - -0.722
+     - +0.088
+     - +0.265
+   * - hold, fast corner
+     - -0.250
+     - -0.057
+     - +0.066
+
+Sign-off then read the setup at -0.030 ns on two endpoints in ``func`` and
+``bist`` at the slow corner, with 12% more capacitance than the flow's
+extraction. Both lie on the write path from room 1's packer, on the left
+edge, to bank 3 on the right edge: the select logic and then 13 buf_2
+repeaters over about 1.7 mm of wire into ``A_DIN``. Hold is met in every
+mode at every corner.
+
+The flow's clock report reads 2.57 ns mean and 3.07 ns latest core-clock
+insertion at the slow corner, and 0.71 ns of skew: one branch of group 1
+has a 0.5 ns clock edge at its latest sinks after the ECO rounds, against
+0.36 ns of skew right after the tree was built.

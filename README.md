@@ -8,10 +8,11 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Placed design, run place-3](runs/placement_place3.png)
+![Routed chip, run final-3](runs/layout_final.png)
 
-The placed design (run place-3, the landed flow): 95 pads, the eight 512x64 banks in a 2 x 4
-array with the two 512x16 RAMs in the centre band, and the standard cells.
+The routed chip (run final-3): 95 pads on a 2,640 um die, the eight 512x64
+banks two to each core edge with their pins facing the centre, the two
+512x16 RAMs in the middle, and the standard cells.
 
 The specification is in `doc/` (start at `doc/index.rst`): the design and its
 budgets in `doc/spec.rst`, everything at the pins and registers in
@@ -20,38 +21,49 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the Murphi models, the
-constraints and the flow through placement and a trial clock tree are in
-place; routing, the GDS and the whole sign-off run have not been made yet, and
-every check that has not run or has missed stands in `signoff/pending`. RTL
-freeze has not been declared. The figures below come from commits f621311 to 96a1e23, each with
-the run named in `runs/runs.rst`. The trial clock tree was built by stage
-scripts that have not landed yet, so its figures are estimates of what the
-flow will give.
+The design is **not signed off**. RTL freeze has not been declared. The
+whole flow runs from synthesis to a GDS with seal ring and fill, and the
+sign-off command has judged it in every mode (run final-3 below). Every
+check that misses stands in `signoff/pending` with its figure and cause.
+
+Figures come from run final-3 (flow at commit eb206b6, sign-off command
+version 1.6d), recorded in `runs/final_runs.rst`, unless the row names
+another run.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 115 MHz, setup at slow corner with 5% OCV and 0.26 ns uncertainty | -0.245 ns worst setup after placement over every path group, ideal clocks (bound for this stage -0.43 ns) | place-3 |
-| interface clock 50 MHz, port budgets at the pins | constrained; early sign-off passes sdc, constrained and exceptions | CI early run |
-| shift clock 50 MHz, four staggered groups, setup and hold in shift | groups hold 1,668 / 1,632 / 1,622 / 1,652 scan flops (at most 1.5% over a quarter); shift timing not yet signed off | CI flow |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns | 2.80 ns mean and 2.98 ns latest sink, 0.36 ns skew, slow corner, trial tree | cts-trial |
-| hold buffers under 10% of cell area | 0.37% (191 buffers) in the trial tree | cts-trial |
-| global route of the placed design, no overflow | 745 overflows and -7.83 ns setup at global route, vertical, over bank rows 1 and 2 and in the pad ring | tclose-r6 |
-| static IR drop at most 2% at 1.25 x workload power, and in shift | not yet measured | -- |
-| starting utilization at most 52% | 48.45% on the 2,700 um die | CI flow |
-| Metal1 to TopMetal2 | routing layers Metal2 to TopMetal2, grid on TopMetal1/TopMetal2 | CI floorplan check |
-| line rate at least 99% (sustained workload) | 100.00% | bench run lead1 |
-| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | bench run lead1 |
-| bench, mutants | 11 of 11 runs pass; mutants 26 of 30 and 19 of 20 caught | lead1, mut1 |
-| DRC and LVS with seal ring and fill | not yet run | -- |
+| core clock 115 MHz, setup at the slow corner with 5% OCV and 0.26 ns uncertainty, every mode | -0.030 ns in `func` and `bist` on two endpoints, met in `shift` and `capture` | final-3, sign-off |
+| hold at the fast corner, every mode | met in every mode at every corner | final-3, sign-off |
+| interface clock 50 MHz, port budgets at the pins | met; sign-off `clocks`, `sdc`, `constrained` and `exceptions` pass | final-3, sign-off |
+| shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,668 / 1,632 / 1,622 / 1,652 scan flops; scan shift simulation passes on the final netlist | final-3 |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.07 ns latest, 0.71 ns skew (slow, flow's extraction); 0.36 ns skew right after the tree; the own check crashed on the final SPEF | final-3, flow report |
+| hold buffers under 10% of cell area | 0.86% (481 cells) | final-3, own check |
+| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's power against its 1.6% bar | final-3, sign-off |
+| static IR drop in shift at 1.25 x shift power | VDD 0.19%, VSS 0.21% at 15.8 mW x 1.25 | final-3, own check |
+| starting utilization at most 52% | 51.56% on the 2,640 um die (52% side of the measured area: 2,630 um) | final-3, own check |
+| Metal1 to TopMetal2, TopMetal2 wide-line spacing | routing on Metal2 to TopMetal2; 0 spacing faults on the GDS | final-3 |
+| GDS with seal ring and fill, DRC and LVS | DRC: density, well and cell rules pass; off-grid TopVia2 at the supply pad links (fixed since, not rerun); LVS: see `runs/final_runs.rst` | final-3, sign-off |
+| BIST simulation on the final netlist | passes: done after 5,130 core cycles, no macro fails | final-3, own check |
+| line rate at least 99% (sustained workload) | 100.00% | final-3, sign-off bench |
+| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | final-3, sign-off bench |
+| bench, coverage, mutants | 12 of 12 runs pass on RTL and on the final netlist; lines 97.3%, branches 97.3%; mutants 27 of 30 and 19 of 20 | final-3, sign-off |
+| equivalence, crossings, structure | pass | final-3, sign-off |
 
-Open work, in order: a floorplan with more vertical capacity across the
-middle bank rows (global route overflows there), the clock tree stage and
-timing after it,
-routing with no overflow, the GDS with seal ring and fill, the whole sign-off
-run in every mode with the project's own checks, coverage and RTL freeze. The
-surviving mutants (listed in `build/signoff/ci-bench/mutants/mutants.csv` after
-a CI run; five in run mut1) still need better tests.
+What is open, in order (each stands in `signoff/pending`):
+
+- Setup: two endpoints 30 ps short on the longest write path, from room 1's
+  packer across the core to bank 3. The flow's nominal extraction reads
+  +0.265 ns there; a third ECO round with the slow corner's RC, or a
+  register stage in the write path's select, would close it.
+- Core clock skew over 0.6 ns after the ECO rounds, from one branch of
+  group 1, and the own clock-tree check, which crashed on the final SPEF.
+- Slew at the link RAM's BIST address pins and one repair buffer's load.
+- The supply pad links of run final-3 predate the grid fix of commit
+  eb206b6, so that run's GDS carries off-grid TopVia2. A run of the
+  committed flow has not been judged yet.
+- The four-state simulation: Icarus cannot elaborate the complete RTL.
+- RTL freeze is not declared; four mutants survive (see
+  `doc/testbench.rst`).
 
 ## Tools
 
@@ -75,6 +87,9 @@ the bond pad. No kit file is copied into the repository.
 | `make ci` | the test command, run by `.ci/run` on every landing: sign-off lock, design and bench groups, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make synth-size` | synthesis, and the cell count at 6, 8 and 10 banks |
 | `make place`, `make grt` | floorplan, grid, scan, placement, global route |
+| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, detailed route, the two ECO rounds on the routed database, fill cells and final views, the GDS with seal ring and fill |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC in `build/madiun/handoff` |
+| `make scan-sim`, `make bist-sim`, `make own-checks` | the project's own checks on the final layout, each with a `-faults` target that must see it fail |
 | `make model` | the Murphi models of the queue manager (rumur) |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/madiun.toml` and the project's own checks |
 
