@@ -23,21 +23,36 @@ LAYOUTS = [
     f"{PLATFORM}/gds/bondpad_70x70.gds",
 ] + [f"{REF}/sg13g2_sram/gds/{name}.gds" for name in SRAMS]
 
-# Fill per layer: GDS layer, keep-out from the layer's own shapes, then
-# squares of (width, height, pitch x, pitch y), the larger first. Metal
-# fill keeps out of the pads and, up to Metal4, out of the SRAMs.
+# Metal fill per layer: GDS layer, keep-out from the layer's own shapes,
+# passes of (width, height, spacing) and whether the SRAMs block the layer.
+# A square keeps half its spacing inside its footprint, so on Metal1 to
+# Metal5 it stands 0.21 + 0.21 um from any wire (MFil.c). The first pass
+# sets the density of open ground, which stays under the 75% that MFil.k
+# allows in any window.
 METAL_FILL = {
-    "Metal1": (8, 0.42, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], True),
-    "Metal2": (10, 0.42, [(3.5, 3.5, 5.0, 5.0), (1.0, 1.0, 2.5, 2.5)], True),
-    "Metal3": (30, 0.42, [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], True),
-    "Metal4": (50, 0.42, [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], True),
-    "Metal5": (67, 0.42, [(3.5, 3.5, 5.5, 5.5), (1.0, 1.0, 3.0, 3.0)], False),
-    "TopMetal1": (126, 3.0, [(5.0, 10.0, 8.05, 13.05)], False),
-    "TopMetal2": (134, 3.0, [(5.0, 10.0, 8.05, 13.05)], False),
+    "Metal1": (8, 0.21, [(3.5, 3.5, 0.8), (3.0, 1.0, 0.42), (1.0, 1.0, 0.42)], True),
+    "Metal2": (10, 0.21, [(4.0, 4.0, 0.7), (1.0, 3.0, 0.42), (1.0, 1.0, 0.42)], True),
+    "Metal3": (30, 0.21, [(3.0, 3.0, 1.0), (3.0, 1.0, 0.42), (1.0, 1.0, 0.42)], True),
+    "Metal4": (50, 0.21, [(3.0, 3.0, 1.0), (1.0, 3.0, 0.42), (1.0, 1.0, 0.42)], True),
+    "Metal5": (67, 0.21, [(3.0, 3.0, 1.4), (3.0, 1.0, 0.42), (1.0, 1.0, 0.42)], False),
+    "TopMetal1": (126, 1.5, [(5.0, 10.0, 3.05)], False),
+    "TopMetal2": (134, 1.5, [(5.0, 10.0, 3.05)], False),
 }
+
+# Activ and GatPoly fill: passes of (Activ square, GatPoly bar height,
+# spacing between squares). The bar crosses the square with 0.2 um to
+# spare at each end (GFil.j), as in the kit's own fill, so a spacing of
+# 1.2 um or more keeps the bars 0.8 um apart (GFil.c).
+DEVICE_FILL = [(4.0, 3.0, 1.6), (2.0, 1.0, 1.2)]
+GATPOLY_END = 0.2
+
+# A bar ends at least 0.4 um inside its footprint, and footprints keep
+# 0.7 um from every cell outline, which makes the 1.1 um of AFil.c, AFil.d,
+# GFil.d and GFil.e to the cells' layers. The seal ring's Activ wants 4.9 um.
+DEVICE_KEEPOUT = 0.7
+SEAL_SPACE = 4.9
 FILL_DATATYPE = 22
 PAD_CELLS = ["sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"]
-SEAL_WIDTH = 70.0
 
 started = time.time()
 
@@ -115,10 +130,13 @@ def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
+def matches(cell, names):
+    return any(cell.name.startswith(name) for name in names)
+
+
 # Shapes of a layer outside the SRAMs and pads, which are blocked whole
 def flat(number, datatypes=(0, 2)):
-    skipped = [cell.cell_index() for cell in layout.each_cell()
-               if any(cell.name.startswith(name) for name in SRAMS + PAD_CELLS)]
+    skipped = [cell.cell_index() for cell in layout.each_cell() if matches(cell, SRAMS + PAD_CELLS)]
     region = pya.Region()
     for datatype in datatypes:
         shapes = top.begin_shapes_rec(layer(number, datatype))
@@ -127,79 +145,74 @@ def flat(number, datatypes=(0, 2)):
     return region
 
 
+# The seal ring is an instance of the top cell too, but no cell
 def instance_boxes(names=None):
     region = pya.Region()
     for instance in top.each_inst():
         cell = instance.cell
-        if cell.name.startswith("VIA_"):
+        if matches(cell, ["VIA_", "sealring"]):
             continue
-        if names is None or any(cell.name.startswith(name) for name in names):
+        if names is None or matches(cell, names):
             region.insert(instance.bbox())
     return region.merged()
 
 
 # Fill patterns are placed as instances in a holder cell, whose shapes go
-# flat into the top cell at the end.
-holder = None
+# flat into the top cell at the end. Each pass fills what the pass before
+# left, and its shapes keep half the pass's spacing to the footprint edge.
+holder = layout.create_cell("fill_holder")
 
 
-def fill_squares(region, number, squares):
-    fill_layer = layer(number, FILL_DATATYPE)
-    count = 0
-    for width, height, pitch_x, pitch_y in squares:
-        cell = layout.create_cell(f"fill_{number}_{width}x{height}")
-        offset_x = (pitch_x - width) / 2
-        offset_y = (pitch_y - height) / 2
-        cell.shapes(fill_layer).insert(pya.Box(um(offset_x), um(offset_y), um(offset_x + width),
-                                               um(offset_y + height)))
-        footprint = pya.Box(0, 0, um(pitch_x), um(pitch_y))
-        remaining = pya.Region()
-        holder.fill_region(region, cell.cell_index(), footprint, None, remaining)
-        region = remaining
-    return pya.Region(holder.begin_shapes_rec(fill_layer)).count()
+def fill_pass(region, cell, footprint):
+    remaining = pya.Region()
+    holder.fill_region(region, cell.cell_index(), footprint, None, remaining)
+    return remaining
 
 
 seal = pya.Region(top.begin_shapes_rec(layer(39, 0)))
-inside = seal.holes() if not seal.holes().is_empty() else pya.Region(die_box.enlarged(-um(SEAL_WIDTH)))
-inside = inside.merged()
+inside = seal.holes().merged()
+if inside.is_empty():
+    raise RuntimeError("no seal ring to fill inside")
 pads = instance_boxes(PAD_CELLS)
 srams = instance_boxes(SRAMS)
 cells = instance_boxes()
-holder = layout.create_cell("fill_holder")
 
-for name, (number, keepout, squares, sram_block) in METAL_FILL.items():
-    blocked = flat(number).sized(um(keepout)) + pads
+for name, (number, keepout, passes, sram_block) in METAL_FILL.items():
+    blocked = (flat(number) + pads).sized(um(keepout))
     if sram_block:
         blocked += srams.sized(um(keepout))
-    count = fill_squares(inside - blocked, number, squares)
-    note(f"{name}: {count} fill shapes")
+    region = inside - blocked
+    for width, height, space in passes:
+        cell = layout.create_cell(f"fill_{number}_{width}x{height}")
+        margin = um(space / 2)
+        square = pya.Box(margin, margin, margin + um(width), margin + um(height))
+        cell.shapes(layer(number, FILL_DATATYPE)).insert(square)
+        region = fill_pass(region, cell, pya.Box(0, 0, um(width + space), um(height + space)))
+    note(f"{name} filled")
 
-# Activ and GatPoly fill goes only where no cell stands, in tiles of
-# 8.0 x 4.82 um that hold a 4.4 um Activ square and a 1.4 um GatPoly bar at
-# their rule spacings (1.1 um apart, 0.42 um between Activ and 0.8 um
-# between GatPoly fill). That gives 50% Activ and 15% GatPoly where it fits.
-device_cell = layout.create_cell("fill_activ_gatpoly")
-device_cell.shapes(layer(1, FILL_DATATYPE)).insert(pya.Box(0, 0, um(4.4), um(4.4)))
-device_cell.shapes(layer(5, FILL_DATATYPE)).insert(pya.Box(um(5.5), um(0.2), um(6.9), um(4.22)))
-device_area = inside - cells.sized(um(1.1))
-holder.fill_region(device_area, device_cell.cell_index(), pya.Box(0, 0, um(8.0), um(4.82)), None)
-note("Activ and GatPoly fill added")
+# Activ and GatPoly fill goes only where no cell stands
+region = inside.sized(-um(SEAL_SPACE)) - cells.sized(um(DEVICE_KEEPOUT))
+for activ, bar, space in DEVICE_FILL:
+    cell = layout.create_cell(f"fill_device_{activ}")
+    pitch = activ + space
+    low = space / 2
+    high = pitch - space / 2
+    cell.shapes(layer(1, FILL_DATATYPE)).insert(pya.Box(um(low), um(low), um(high), um(high)))
+    cell.shapes(layer(5, FILL_DATATYPE)).insert(pya.Box(um(low - GATPOLY_END), um((pitch - bar) / 2),
+                                                      um(high + GATPOLY_END), um((pitch + bar) / 2)))
+    region = fill_pass(region, cell, pya.Box(0, 0, um(pitch), um(pitch)))
+note("Activ and GatPoly filled")
 
-# Fill shapes go flat into the top cell, beside the design's own shapes
-for number in [1, 5] + [spec[0] for spec in METAL_FILL.values()]:
+# Fill shapes go flat into the top cell, beside the design's own shapes.
+# The share of the die printed here is the fill's alone.
+for name, number in [("Activ", 1), ("GatPoly", 5)] + [(name, spec[0]) for name, spec in METAL_FILL.items()]:
     fill_layer = layer(number, FILL_DATATYPE)
-    top.shapes(fill_layer).insert(pya.Region(holder.begin_shapes_rec(fill_layer)))
+    shapes = pya.Region(holder.begin_shapes_rec(fill_layer))
+    top.shapes(fill_layer).insert(shapes)
+    note(f"{name}: {shapes.count()} fill shapes, {100.0 * shapes.area() / die_box.area():.1f}% of the die")
 for cell in list(layout.each_cell()):
     if cell.name.startswith("fill_"):
         layout.delete_cell(cell.cell_index())
-note("fill flattened into the top cell")
-
-# DENSITY
-area = inside.area()
-for name, number in [("Activ", 1), ("GatPoly", 5)] + [(name, spec[0]) for name, spec in METAL_FILL.items()]:
-    covered = pya.Region(top.begin_shapes_rec(layer(number, 0)))
-    covered += pya.Region(top.begin_shapes_rec(layer(number, FILL_DATATYPE)))
-    note(f"density {name} {100.0 * covered.merged().area() / area:.1f}%")
 
 layout.write(output, save)
 note(f"wrote {output}")
