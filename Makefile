@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/madiun.toml
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 early: build/madiun/5_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/madiun/5_1_gpl.odb --out build/signoff/ci-early

@@ -2,7 +2,16 @@ Runs on the 2,640 um die
 ========================
 
 The die moved to 2,640 um, the 52% side of the measured area rounded up
-(Floorplan, Die and core). Three runs followed, each from the floorplan or
+(Floorplan, Die and core). The synthesized netlist has 0.584 mm2 of cells
+and the ten macros 1.291 mm2, which need 3.607 mm2 of core at 52%, a
+1,899 um core and a 2,630 um die; the ring alone needs 2,560 um, so the
+52% side sets the die. The floorplan stage measures 51.56% on the 2,640 um
+die:
+
+::
+
+    [INFO FLW-0030] starting utilization 51.56% (cells 584188 um2, macros 1291438 um2, core 3637712 um2)
+ Three runs followed, each from the floorplan or
 the routed database to the GDS and then through the sign-off command.
 
 .. list-table::

@@ -117,6 +117,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - two trunk nets open after the ECO
      - --
+   * - final-3
+     - eb206b6
+     - GDS, whole sign-off run
+     - -0.030 (sign-off, func and bist)
+     - -0.060
+     - met (sign-off, every mode and corner)
+     - 0
+     - 0 router markers; DRC at the pad links only; LVS clean
+     - 910,094
 
 Records of the runs that decided something:
 

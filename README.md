@@ -21,8 +21,11 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Status
 
-The design is **not signed off**. RTL freeze has not been declared. The
-whole flow runs from synthesis to a GDS with seal ring and fill, and the
+The design is **not signed off**. RTL freeze is declared on the RTL of
+commit f621311 (`rtl/` has not changed since): the bench covers 97.3% of
+its lines and branches and catches 27 of 30 and 19 of 20 mutants, and CI
+measures coverage from here on. A later RTL change needs a reason from a
+report, a review or a failing test. The whole flow runs from synthesis to a GDS with seal ring and fill, and the
 sign-off command has judged it in every mode (run final-3 below). Every
 check that misses stands in `signoff/pending` with its figure and cause.
 
@@ -62,8 +65,8 @@ What is open, in order (each stands in `signoff/pending`):
   eb206b6, so that run's GDS carries off-grid TopVia2. A run of the
   committed flow has not been judged yet.
 - The four-state simulation: Icarus cannot elaborate the complete RTL.
-- RTL freeze is not declared; four mutants survive (see
-  `doc/testbench.rst`).
+- Four mutants survive, each with the reason no test at the pins reaches
+  it (see `doc/testbench.rst`).
 
 ## Tools
 
@@ -84,7 +87,7 @@ the bond pad. No kit file is copied into the repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, run by `.ci/run` on every landing: sign-off lock, design and bench groups, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command, run by `.ci/run` on every landing: sign-off lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make synth-size` | synthesis, and the cell count at 6, 8 and 10 banks |
 | `make place`, `make grt` | floorplan, grid, scan, placement, global route |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, detailed route, the two ECO rounds on the routed database, fill cells and final views, the GDS with seal ring and fill |
