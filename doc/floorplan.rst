@@ -223,8 +223,8 @@ feed the rows.
      - on the turned banks (2, 3, 6 and 7) the Metal4 pins run across the TopMetal1 straps, which take them by stacked vias
    * - pad links
      - TopMetal2 or TopMetal1
-     - 43 to 65
-     - one from each core supply pad to its ring
+     - strips of 12 to 25, 5 apart
+     - one link of 28 to 65 um from each core supply pad to its ring, split into strips because a TopMetal line over 30 um wide needs slits (Slt.c)
 
 The kit's supply pads show no pin that faces the core: their ``vdd`` and
 ``vss`` buses stop 2 um short of the pad's inner edge, and the VDD pad's
@@ -327,6 +327,30 @@ when its inputs change.
      - ``6_grt.tcl``
      - ``6_grt.odb``
      - global route, overflow per layer, timing, congestion map picture
+   * - ``cts``
+     - ``7_cts.tcl``
+     - ``7_cts.odb``
+     - clock muxes, trunks and group gates by place, group trees, SRAM leaves, balance, setup and hold repair in every mode
+   * - (``route``)
+     - ``8_grt.tcl``
+     - ``8_grt.odb``
+     - global route with the clock layers, design-rule, setup and hold repair on its parasitics, antenna diodes
+   * - ``route``
+     - ``9_route.tcl``
+     - ``9_route.odb``
+     - detailed route, antenna repair rounds, no router marker allowed
+   * - ``eco``
+     - ``9_eco.tcl``
+     - ``9_1_eco.odb``, ``9_2_eco.odb``
+     - two rounds on extracted parasitics: design rules with 15% margin, setup with 0.3 ns and hold with 0.1 ns margin, SRAM output buffers, incremental reroute of the touched nets
+   * - ``finish``
+     - ``10_finish.tcl``
+     - ``6_final.odb``
+     - fill cells, final netlist, DEF, SPEF, clock and timing reports at three corners
+   * - ``gds``
+     - ``gds.py``
+     - ``6_final.gds``
+     - stream with the kit's layouts, seal ring, metal, Activ and GatPoly fill
 
 The SDC (``flow/sdc/madiun.sdc``, mode ``func``) is read at every stage, and
 the floorplan and placement stages stop on a constraint that matches no object
