@@ -85,3 +85,34 @@ The flow's clock report reads 2.57 ns mean and 3.07 ns latest core-clock
 insertion at the slow corner, and 0.71 ns of skew: one branch of group 1
 has a 0.5 ns clock edge at its latest sinks after the ECO rounds, against
 0.36 ns of skew right after the tree was built.
+
+Sign-off (``signoff run signoff/madiun.toml -D pnr=build/final3 --record``,
+62 minutes, DRC the longest at 3,748 s) passed every check but three, and
+wrote ``runs/signoff.csv``. Power at the workload is 113.4 mW; the static
+drop passes at that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -0.030 ns in ``func`` and ``bist`` at the slow corner, above; every hold item met
+   * - electrical
+     - the link RAM's ``A_BIST_ADDR[0]`` and ``[2]`` at 0.85 ns against the macro's 0.595 ns, one repair buffer at 355 fF against 300 fF
+   * - drc
+     - 1,512 off-grid TopVia2, 50 off-grid TopMetal2, 70 TV2.a and 178 TV2.b, all in the ten supply pad links, whose strips were not yet on the manufacturing grid; every density, well and cell rule passes
+
+The pad links are on the grid from commit eb206b6 on. A rebuild at that
+commit (run final-4) reached a clean detailed route, 0 markers, and was
+stopped before the ECO rounds for time, so no GDS of the committed flow has
+been judged yet.
+
+Own checks on the same layout: ``scan_sim`` and ``bist_sim`` pass,
+``hold_buffers`` 0.86%, ``utilization`` 51.56%, ``tm2_spacing`` no fault,
+``shift_ir`` 0.19% (VDD) and 0.21% (VSS) at 1.25 times 15.8 mW of shift
+power. ``four_state`` fails, because Icarus cannot elaborate the complete
+RTL, and ``clock_tree`` fails, because its timing session crashed on SRAM
+output buffer names that carried a slash (renamed since, in ea138f9). The
+floorplan check's top-layer and chain tests also stopped on the routed
+database; both were mended (ea138f9) and then pass, 44 of 44.

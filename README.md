@@ -41,11 +41,11 @@ another run.
 | shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,668 / 1,632 / 1,622 / 1,652 scan flops; scan shift simulation passes on the final netlist | final-3 |
 | core clock insertion at most 3.5 ns, skew at most 0.6 ns | 3.07 ns latest, 0.71 ns skew (slow, flow's extraction); 0.36 ns skew right after the tree; the own check crashed on the final SPEF | final-3, flow report |
 | hold buffers under 10% of cell area | 0.86% (481 cells) | final-3, own check |
-| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's power against its 1.6% bar | final-3, sign-off |
+| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's 113.4 mW against its 1.6% bar | final-3, sign-off |
 | static IR drop in shift at 1.25 x shift power | VDD 0.19%, VSS 0.21% at 15.8 mW x 1.25 | final-3, own check |
 | starting utilization at most 52% | 51.56% on the 2,640 um die (52% side of the measured area: 2,630 um) | final-3, own check |
 | Metal1 to TopMetal2, TopMetal2 wide-line spacing | routing on Metal2 to TopMetal2; 0 spacing faults on the GDS | final-3 |
-| GDS with seal ring and fill, DRC and LVS | DRC: density, well and cell rules pass; off-grid TopVia2 at the supply pad links (fixed since, not rerun); LVS: see `runs/final_runs.rst` | final-3, sign-off |
+| GDS with seal ring and fill, DRC and LVS | DRC: only the ten supply pad links fail (off-grid TopVia2 and TopMetal2, TV2 width and space), fixed in eb206b6 and not yet rerun; every density, well, cell and other metal rule passes; LVS passes | final-3, sign-off |
 | BIST simulation on the final netlist | passes: done after 5,130 core cycles, no macro fails | final-3, own check |
 | line rate at least 99% (sustained workload) | 100.00% | final-3, sign-off bench |
 | cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | final-3, sign-off bench |
