@@ -36,7 +36,7 @@ the routed database to the GDS and then through the sign-off command.
      - -0.021
      - two trunk nets open (LVS, routing), off-grid pad-link vias (DRC)
    * - final-3
-     - eb206b6
+     - 091fe67 to eb206b6
      - second ECO round, trunks on single width, design rules repaired after hold
      - -0.030
      - met
@@ -45,8 +45,11 @@ the routed database to the GDS and then through the sign-off command.
 Run final-3
 -----------
 
-Built by ``make gds`` at commit eb206b6 with the fill script as it then
-stood in the working tree, on 8 threads. Stage times: clock tree 7 min,
+Built by ``make gds`` on 8 threads. The stages up to detailed routing ran
+with the scripts between commits 091fe67 and eb206b6, in which the supply
+pad links were already strips but not yet on the manufacturing grid. The
+ECO rounds, finish and GDS ran with the scripts of eb206b6 and the fill
+script committed in 5c32e93. Stage times: clock tree 7 min,
 global route with repair 4 min, detailed route 19 min, ECO rounds 30 and
 19 min, GDS 6 min. Figures from the flow's own reports (nominal extraction):
 

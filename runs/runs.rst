@@ -118,7 +118,7 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - two trunk nets open after the ECO
      - --
    * - final-3
-     - eb206b6
+     - 091fe67 to eb206b6 (ECO rounds at eb206b6)
      - GDS, whole sign-off run
      - -0.030 (sign-off, func and bist)
      - -0.060

@@ -29,9 +29,12 @@ report, a review or a failing test. The whole flow runs from synthesis to a GDS 
 sign-off command has judged it in every mode (run final-3 below). Every
 check that misses stands in `signoff/pending` with its figure and cause.
 
-Figures come from run final-3 (flow at commit eb206b6, sign-off command
-version 1.6d), recorded in `runs/final_runs.rst`, unless the row names
-another run.
+Figures come from run final-3 (sign-off command version 1.6d), recorded in
+`runs/final_runs.rst`, unless the row names another run. Its stages up to
+detailed routing ran with the scripts between commits 091fe67 and eb206b6
+(pad links in strips, not yet on the grid); its ECO rounds, finish and GDS
+ran with the scripts of eb206b6. RTL, bench and constraints are those of the
+current commit.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -57,7 +60,7 @@ What is open, in order (each stands in `signoff/pending`):
 - Setup: two endpoints 30 ps short on the longest write path, from room 1's
   packer across the core to bank 3. The flow's nominal extraction reads
   +0.265 ns there; a third ECO round with the slow corner's RC, or a
-  register stage in the write path's select, would close it.
+  register stage in the write path's select, are the next steps.
 - Core clock skew over 0.6 ns after the ECO rounds, from one branch of
   group 1, and the own clock-tree check, which crashed on the final SPEF.
 - Slew at the link RAM's BIST address pins and one repair buffer's load.
