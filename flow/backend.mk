@@ -23,10 +23,6 @@ GRT_ITERATIONS       ?= 50
 ANTENNA_MARGIN       ?= 30
 ANTENNA_ROUNDS       ?= 3
 
-# FINISH
-FILL_GAP  ?= 20
-FILL_EDGE ?= 4
-
 BACKEND_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_SDC=$(PNR_SDC) \
 	PNR_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
 	CTS_MODES="$(CTS_MODES)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
@@ -36,7 +32,7 @@ BACKEND_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_SDC=$(PNR_SDC) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) GRT_ITERATIONS=$(GRT_ITERATIONS) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
-	ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) FILL_GAP=$(FILL_GAP) FILL_EDGE=$(FILL_EDGE)
+	ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
 
 .PHONY: cts route eco finish gds handoff backend-force
 
@@ -73,7 +69,7 @@ $(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MO
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
 $(eval $(call backend_stage,9_1_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_route,ECO_INPUT=9_route ECO_STAGE=9_1_eco))
 $(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_1_eco,ECO_INPUT=9_1_eco ECO_STAGE=9_2_eco))
-$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(FILL_GAP) $(FILL_EDGE),9_2_eco))
+$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),,9_2_eco))
 
 backend-force:
 
