@@ -119,3 +119,12 @@ RTL, and ``clock_tree`` fails, because its timing session crashed on SRAM
 output buffer names that carried a slash (renamed since, in ea138f9). The
 floorplan check's top-layer and chain tests also stopped on the routed
 database; both were mended (ea138f9) and then pass, 44 of 44.
+
+The fill of ``flow/scripts/gds.py`` (commit 5c32e93) crosses each Activ
+square with a GatPoly bar, as the kit's own fill does. The kit's density deck
+reads Activ 37.3%, GatPoly 17.7%, Metal1 38.9%, Metal2 37.2% (the thinnest
+margin), Metal3 to Metal5 51 to 54% and TopMetal1 and TopMetal2 about 53% and
+49% on the 2,640 um layout, with no 800 um window under its bound. Sign-off's
+LVS of run final-3 passed with this fill in the GDS. Activ fill may stand
+within 11.2 um of a pad opening, which the deck checks for drawn Activ only;
+keeping it out would cost about one point of Activ density.
