@@ -463,18 +463,33 @@ detailed_placement
 set cts_seconds [expr {[clock seconds] - $start}]
 utl::info FLW 107 "$sram_leaves SRAM leaf buffers"
 
-# The tree builder leaves a few sinks on upper tree nets, far from the
-# net's buffers, where their clock edge is slow. Each such sink moves to the
-# nearest leaf buffer that has room.
+# The tree builder leaves a few sinks on upper tree nets: far from the
+# net's buffers their clock edge is slow, and near them it comes a buffer
+# stage early (run close-2: such registers were the earliest sinks, 0.22 ns
+# ahead of the mean). Each sink with a slow edge, and each sink on a net
+# that also drives tree buffers, moves to the nearest leaf buffer that has
+# room. SRAM leaf buffers keep their macro alone.
 proc leaf_room {root} {
   set room {}
   foreach leaf [leaf_buffers $root] {
+    if {[string match clk_sram_* [$leaf getName]]} {
+      continue
+    }
     set loads [expr {[llength [[output_net $leaf] getITerms]] - 1}]
     if {$loads < 8} {
       dict set room $leaf $loads
     }
   }
   return $room
+}
+
+proc drives_tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set slow_slew $::env(CTS_SINK_SLEW)
@@ -486,7 +501,11 @@ dict for {tree groups} $group_nets {
     set root [$block findNet $name]
     set room [leaf_room $root]
     foreach iterm [tree_sinks $root] {
-      if {[get_property [sta::find_pin [$iterm getName]] slew_max] <= $slow_slew} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[get_property [sta::find_pin [$iterm getName]] slew_max] <= $slow_slew
+          && ![drives_tree_buffer [$iterm getNet]]} {
         continue
       }
       lassign [centre_of $iterm] x y
@@ -556,6 +575,327 @@ foreach tree_net [$block getNets] {
   incr split_nets
 }
 utl::info FLW 112 "$split_nets tree nets above 8 loads split"
+detailed_placement
+
+# LEAVES BEHIND A MACRO
+# The tree builder places its upper buffers by the sinks' centre and knows
+# no macros. In run close-2 it hung the BIST controller's leaves, south of
+# the queue manager RAMs, from a group 1 buffer on the RAMs' north side;
+# Metal4 cannot cross a RAM and TopMetal1 over it is mostly supply, so the
+# routed wire went round (1,365 um for a 460 um span) and those leaves were
+# 0.45 ns later than their group's mean, the whole of the skew over its
+# limit. A leaf buffer farther than CTS_OUTLIER_DISTANCE from its driver,
+# with a macro across both L-shaped ways between them, is therefore
+# regrouped: leaves of one group within CTS_OUTLIER_CLUSTER of each other
+# form a cluster, and each cluster gets a branch of its own, tapped from the
+# group's upper tree net that is nearest by a way clear of macros and early
+# enough, with a repeater every CTS_BUF_DISTANCE. The branch is then delayed
+# until its leaves are within a step of the group's mean leaf latency.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Whether a horizontal or vertical segment runs through a macro
+proc segment_blocked {x0 y0 x1 y1} {
+  global macro_boxes
+  set xa [expr {min($x0, $x1)}]
+  set xb [expr {max($x0, $x1)}]
+  set ya [expr {min($y0, $y1)}]
+  set yb [expr {max($y0, $y1)}]
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$xb > $mx0 && $xa < $mx1 && $yb > $my0 && $ya < $my1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clear L-shaped way from one point to another: {} when a macro blocks both,
+# else the corner point of a clear one
+proc clear_corner {x0 y0 x1 y1} {
+  foreach {cx cy} [list $x1 $y0 $x0 $y1] {
+    if {![segment_blocked $x0 $y0 $cx $cy] && ![segment_blocked $cx $cy $x1 $y1]} {
+      return [list $cx $cy]
+    }
+  }
+  return {}
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tree buffers below a net, through buffers, leaves included
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      lappend found $inst {*}[tree_buffers [output_net $inst]]
+    }
+  }
+  return $found
+}
+
+proc new_buffer {master name x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+set outlier_distance [dbu $::env(CTS_OUTLIER_DISTANCE)]
+set outlier_cluster [dbu $::env(CTS_OUTLIER_CLUSTER)]
+set repeat_distance [dbu $::env(CTS_BUF_DISTANCE)]
+set stage_delay 0.2
+set branch_buffer sg13g2_buf_16
+set outlier_leaves 0
+set outlier_branches 0
+set removed_buffers 0
+set branch_report {}
+estimate_parasitics -placement
+dict for {tree groups} $group_nets {
+  dict for {group name} $groups {
+    set root [$block findNet $name]
+    set leaves {}
+    set outliers {}
+    foreach leaf [leaf_buffers $root] {
+      if {[string match clk_sram_* [$leaf getName]]} {
+        continue
+      }
+      lappend leaves $leaf
+      set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [inst_centre [$driver getInst]] x0 y0
+      lassign [inst_centre $leaf] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $outlier_distance && [clear_corner $x0 $y0 $x1 $y1] eq ""} {
+        lappend outliers $leaf
+      }
+    }
+    if {[llength $outliers] == 0} {
+      continue
+    }
+    incr outlier_leaves [llength $outliers]
+    set outlier_set {}
+    foreach leaf $outliers {
+      dict set outlier_set $leaf 1
+    }
+    set pins {}
+    foreach leaf $leaves {
+      if {![dict exists $outlier_set $leaf]} {
+        lappend pins [$leaf findITerm A]
+      }
+    }
+    lassign [spread [latencies $pins $main_scene]] - target -
+
+    # Clusters by single linkage
+    set clusters {}
+    set left $outliers
+    while {[llength $left] > 0} {
+      set cluster [list [lindex $left 0]]
+      set left [lrange $left 1 end]
+      set grown 1
+      while {$grown} {
+        set grown 0
+        set rest {}
+        foreach leaf $left {
+          lassign [inst_centre $leaf] x y
+          set near 0
+          foreach member $cluster {
+            lassign [inst_centre $member] mx my
+            if {abs($x - $mx) + abs($y - $my) <= $outlier_cluster} {
+              set near 1
+              break
+            }
+          }
+          if {$near} {
+            lappend cluster $leaf
+            set grown 1
+          } else {
+            lappend rest $leaf
+          }
+        }
+        set left $rest
+      }
+      lappend clusters $cluster
+    }
+
+    # Upper tree nets of the group that may take one more load, with the
+    # latency at their loads
+    set taps {}
+    foreach inst [concat [list [[$root getFirstOutput] getInst]] [tree_buffers $root]] {
+      set net [output_net $inst]
+      if {[lsearch -exact $leaves $inst] >= 0 || [string match clk_sram_* [$inst getName]]
+          || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      lassign [spread [latencies $loads $main_scene]] - latency -
+      lappend taps [list $inst $net $latency]
+    }
+
+    set index 0
+    foreach cluster $clusters {
+      set cx 0
+      set cy 0
+      foreach leaf $cluster {
+        lassign [inst_centre $leaf] x y
+        incr cx $x
+        incr cy $y
+      }
+      set cx [expr {$cx / [llength $cluster]}]
+      set cy [expr {$cy / [llength $cluster]}]
+
+      # Nearest tap by a clear way whose latency leaves room for the branch
+      set best ""
+      set earliest ""
+      foreach tap $taps {
+        lassign $tap inst net latency
+        lassign [inst_centre $inst] tx ty
+        set corner [clear_corner $tx $ty $cx $cy]
+        if {$corner eq ""} {
+          continue
+        }
+        set distance [expr {abs($cx - $tx) + abs($cy - $ty)}]
+        set stages [expr {1 + $distance / $repeat_distance}]
+        set arrival [expr {$latency + $stages * $stage_delay}]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+        if {$arrival > $target} {
+          continue
+        }
+        if {$best eq "" || $distance < $best_distance} {
+          set best $tap
+          set best_corner $corner
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        utl::warn FLW 113 "no clear and early tap for [llength $cluster] leaves of $name near\
+          ([um $cx], [um $cy]) (earliest branch $earliest ns, target $target ns);\
+          they stay where the tree builder put them"
+        continue
+      }
+      lassign $best tap_inst tap_net tap_latency
+      lassign [inst_centre $tap_inst] tx ty
+      lassign $best_corner kx ky
+
+      # Repeaters along the clear way, then one driver for each 8 leaves
+      set base clk_${tree}_group${group}_branch$index
+      set points {}
+      set walked 0
+      foreach {ax ay bx by} [list $tx $ty $kx $ky $kx $ky $cx $cy] {
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set position [expr {$repeat_distance - $walked}]
+        while {$position < $length} {
+          set fraction [expr {double($position) / $length}]
+          lappend points [expr {round($ax + ($bx - $ax) * $fraction)}] [expr {round($ay + ($by - $ay) * $fraction)}]
+          incr position $repeat_distance
+        }
+        set walked [expr {($walked + $length) % $repeat_distance}]
+      }
+      set input $tap_net
+      set first ""
+      set old_nets {}
+      set stage 0
+      foreach {px py} $points {
+        set repeater [new_buffer $branch_buffer ${base}_repeater$stage $px $py $input]
+        if {$first eq ""} {
+          set first $repeater
+        }
+        set input [output_net $repeater]
+        incr stage
+      }
+      set members [lsort -integer -index 1 [lsort -integer -index 0 [lmap leaf $cluster {
+        concat [inst_centre $leaf] [list $leaf]}]]]
+      for {set chunk 0} {$chunk * 8 < [llength $members]} {incr chunk} {
+        set part [lrange $members [expr {$chunk * 8}] [expr {$chunk * 8 + 7}]]
+        set px 0
+        set py 0
+        foreach member $part {
+          incr px [lindex $member 0]
+          incr py [lindex $member 1]
+        }
+        set driver [new_buffer $branch_buffer ${base}_driver$chunk [expr {$px / [llength $part]}] \
+          [expr {$py / [llength $part]}] $input]
+        if {$first eq ""} {
+          set first $driver
+        }
+        foreach member $part {
+          set pin [[lindex $member 2] findITerm A]
+          lappend old_nets [$pin getNet]
+          $pin disconnect
+          $pin connect [output_net $driver]
+        }
+      }
+      # Tree buffers left without loads go, up to the first that keeps one
+      foreach net [lsort -unique $old_nets] {
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+          set inst [[$net getFirstOutput] getInst]
+          if {![is_tree_buffer $inst]} {
+            break
+          }
+          set above [[$inst findITerm A] getNet]
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          incr removed_buffers
+          set net $above
+        }
+      }
+      global_connect
+      detailed_placement
+      estimate_parasitics -placement
+
+      # Delay the branch ahead of its first stage until its leaves reach the
+      # target
+      set cluster_pins [lmap leaf $cluster {$leaf findITerm A}]
+      set delays 0
+      while {$delays < 30} {
+        lassign [spread [latencies $cluster_pins $main_scene]] - mean -
+        set gap [expr {$target - $mean}]
+        if {$gap < $::env(CTS_BALANCE_STEP)} {
+          break
+        }
+        set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        lassign [$first getLocation] lx ly
+        insert_buffer -buffer_cell $cell -net [[[$first findITerm A] getNet] getName] \
+          -load_pins [list [[$first findITerm A] getName]] -location [list [um $lx] [um $ly]] \
+          -buffer_name ${base}_delay -net_name ${base}_delay_net
+        incr delays
+      }
+      lassign [spread [latencies $cluster_pins $main_scene]] - mean -
+      lappend branch_report [format "%s branch %d: %d leaves near (%.0f, %.0f) from %s (%.3f ns),\
+ %d repeaters, %d delay cells, leaf latency %.3f ns against %.3f ns" $name $index [llength $cluster] \
+        [um $cx] [um $cy] [$tap_inst getName] $tap_latency $stage $delays $mean $target]
+      incr outlier_branches
+      incr index
+    }
+  }
+}
+foreach line $branch_report {
+  utl::info FLW 114 $line
+}
+utl::info FLW 115 "$outlier_leaves leaves behind a macro, $outlier_branches branches of their own,\
+ $removed_buffers emptied tree buffers removed"
 detailed_placement
 
 

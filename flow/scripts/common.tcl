@@ -14,9 +14,12 @@ if {[info exists ::env(FLOW_MAX_SLEW)]} {
 # SRAM masters of the design
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
-# The kit's own views, as synthesis and sign-off read them. Its technology
-# LEF carries the TopMetal2 wide-line spacing and the legal TopMetal1 pitch,
-# which the platform's copy lacks. Only the bond pad comes from the platform.
+# The kit's own views. Its technology LEF carries the TopMetal2 wide-line
+# spacing and the legal TopMetal1 pitch, which the platform's copy lacks.
+# Only the bond pad comes from the platform. Sign-off times the standard
+# cells with the platform's copy of their Liberty, an older release of the
+# kit's: on the long bank write path of run close-2 the flow read +0.146 ns
+# after the ECO and sign-off +0.177 ns, so the flow's figure is the safer.
 proc read_views {with_lef} {
   global platform_dir kit_dir sram_masters
   if {$with_lef} {
