@@ -585,12 +585,17 @@ detailed_placement
 # routed wire went round (1,365 um for a 460 um span) and those leaves were
 # 0.45 ns later than their group's mean, the whole of the skew over its
 # limit. A leaf buffer farther than CTS_OUTLIER_DISTANCE from its driver,
-# with a macro across both L-shaped ways between them, is therefore
-# regrouped: leaves of one group within CTS_OUTLIER_CLUSTER of each other
-# form a cluster, and each cluster gets a branch of its own, tapped from the
-# group's upper tree net that is nearest by a way clear of macros and early
-# enough, with a repeater every CTS_BUF_DISTANCE. The branch is then delayed
-# until its leaves are within a step of the group's mean leaf latency.
+# with a macro inside the box between them, is therefore regrouped: leaves
+# of one group within CTS_OUTLIER_CLUSTER of each other form a cluster, and
+# each cluster gets a branch of its own, tapped from the group's upper tree
+# net that is nearest by an L-shaped way that keeps CTS_OUTLIER_HALO from
+# every macro and is early enough, with a repeater every CTS_BUF_DISTANCE.
+# The branch is then delayed until its leaves are within a step of the
+# group's mean leaf latency. A way along a macro's edge does not count as
+# clear: in a trial on close-2's placed design two leaves had one 7 um
+# beside the link RAM, in the crowded column gap, and global routing still
+# took their net round the descriptor RAM (0.34 ns on that net against
+# 0.18 ns estimated from placement).
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -599,27 +604,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Whether a horizontal or vertical segment runs through a macro
-proc segment_blocked {x0 y0 x1 y1} {
+# Whether a box (a segment, or the span of two points) comes within halo
+# of a macro. A macro whose halo holds one of the ends (a leaf beside a
+# RAM) counts only where the box enters the macro itself.
+proc segment_blocked {x0 y0 x1 y1 {halo 0} {ends {}}} {
   global macro_boxes
-  set xa [expr {min($x0, $x1)}]
-  set xb [expr {max($x0, $x1)}]
-  set ya [expr {min($y0, $y1)}]
-  set yb [expr {max($y0, $y1)}]
   foreach box $macro_boxes {
     lassign $box mx0 my0 mx1 my1
-    if {$xb > $mx0 && $xa < $mx1 && $yb > $my0 && $ya < $my1} {
+    set margin $halo
+    foreach {ex ey} $ends {
+      if {$ex > $mx0 - $halo && $ex < $mx1 + $halo && $ey > $my0 - $halo && $ey < $my1 + $halo} {
+        set margin 0
+      }
+    }
+    if {max($x0, $x1) + $margin > $mx0 && min($x0, $x1) - $margin < $mx1
+        && max($y0, $y1) + $margin > $my0 && min($y0, $y1) - $margin < $my1} {
       return 1
     }
   }
   return 0
 }
 
-# Clear L-shaped way from one point to another: {} when a macro blocks both,
-# else the corner point of a clear one
+# Clear L-shaped way from one point to another: {} when a macro or its halo
+# blocks both, else the corner point of a clear one
 proc clear_corner {x0 y0 x1 y1} {
+  global outlier_halo
   foreach {cx cy} [list $x1 $y0 $x0 $y1] {
-    if {![segment_blocked $x0 $y0 $cx $cy] && ![segment_blocked $cx $cy $x1 $y1]} {
+    set ends [list $x0 $y0 $x1 $y1]
+    if {![segment_blocked $x0 $y0 $cx $cy $outlier_halo $ends]
+        && ![segment_blocked $cx $cy $x1 $y1 $outlier_halo $ends]} {
       return [list $cx $cy]
     }
   }
@@ -657,6 +670,7 @@ proc new_buffer {master name x y input} {
 
 set outlier_distance [dbu $::env(CTS_OUTLIER_DISTANCE)]
 set outlier_cluster [dbu $::env(CTS_OUTLIER_CLUSTER)]
+set outlier_halo [dbu $::env(CTS_OUTLIER_HALO)]
 set repeat_distance [dbu $::env(CTS_BUF_DISTANCE)]
 set stage_delay 0.2
 set branch_buffer sg13g2_buf_16
@@ -681,7 +695,7 @@ dict for {tree groups} $group_nets {
       }
       lassign [inst_centre [$driver getInst]] x0 y0
       lassign [inst_centre $leaf] x1 y1
-      if {abs($x1 - $x0) + abs($y1 - $y0) > $outlier_distance && [clear_corner $x0 $y0 $x1 $y1] eq ""} {
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $outlier_distance && [segment_blocked $x0 $y0 $x1 $y1]} {
         lappend outliers $leaf
       }
     }
