@@ -59,7 +59,7 @@ trunk nets keep the default width and spacing. With twice both, sign-off's
 extraction left a gap in the wider wire of two trunk nets (run final-2), and
 single width holds their delay within a few picoseconds.
 
-We first kept these nets to Metal5 and TopMetal1 alone. TopMetal1 is the
+These nets were first kept to Metal5 and TopMetal1 alone. TopMetal1 is the
 only vertical layer over the SRAM rows, and the bank buses cross the rows
 there too, so global routing of an earlier netlist ended 50 rounds with
 6,286 overflows (3,830 on Metal4 and 2,270 on TopMetal1, in the bank rows).
@@ -80,7 +80,7 @@ group gets a tree of its own and the trunks are left alone. The IHP fanout
 limit of 8 holds on clock nets, so leaves take at most 8 sinks within 60 um
 (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), and the upper levels get a
 buffer every 300 um at most (``CTS_BUF_DISTANCE``). After the tree is built
-the stage changes it in four places:
+the stage changes it in five places:
 
 - Each gate gets an ``sg13g2_buf_16`` beside it. The gate cell alone drove
   the wire to its tree's root with a 350 ps edge.
@@ -90,9 +90,34 @@ the stage changes it in four places:
   ahead of their flops. Each SRAM then gets a leaf buffer of its own, a copy
   of the nearest leaf buffer on that buffer's input net, so it sits at leaf
   depth.
-- The tree builder leaves a few sinks on upper tree nets, far from the
-  buffers that drive them. Every sink whose slow-corner slew is over 200 ps
-  (``CTS_SINK_SLEW``) moves to the nearest leaf with room.
+- The tree builder leaves some sinks on upper tree nets. Far from the
+  buffers that drive them their edge is slow, and near them it comes a
+  buffer stage early: in run close-2 such registers were the earliest core
+  sinks, 0.22 ns ahead of the mean. Every sink on a net that also drives
+  tree buffers, and every sink whose slow-corner slew is over 200 ps
+  (``CTS_SINK_SLEW``), moves to the nearest leaf with room (105 sinks in
+  run close-3). SRAM leaf buffers keep their macro alone.
+- The tree builder places its upper buffers by the sinks' centre and knows
+  no macros. In run close-2 it hung the BIST controller's eight leaves,
+  south of the queue manager RAMs, from group 1 buffers on the RAMs' north
+  side. Metal4 cannot cross a RAM and TopMetal1 over it carries mostly
+  supply, so the routed net went round the descriptor RAM (1,365 um for a
+  460 um span), and those registers were the latest core sinks, 0.46 ns
+  after the mean. A leaf farther than 300 um from its driver
+  (``CTS_OUTLIER_DISTANCE``) with a macro inside the box between them now
+  counts as behind a macro. Such leaves of one group, within 150 um of each
+  other (``CTS_OUTLIER_CLUSTER``), get a branch of their own: it is tapped
+  from the group's upper tree net nearest to them by an L-shaped way that
+  keeps 20 um from every macro (``CTS_OUTLIER_HALO``) and is early enough,
+  has an ``sg13g2_buf_16`` every 300 um and one for each eight leaves, and
+  is delayed ahead of its first stage (``sg13g2_buf_2``, or a delay cell
+  while the gap is over 0.8 ns) until its leaves are within 60 ps of the
+  group's mean leaf latency. A way that runs along a macro's edge does not
+  count as clear: in a trial on close-2's placement two leaves had one 7 um
+  beside the link RAM, and global routing still took their net round the
+  descriptor RAM. In run close-3, 16 leaves got six branches; group 1's
+  BIST branch runs from the group's root driver down the column gap
+  between the two RAMs.
 - The shift-phase counters get a delay branch down to the leaves' latency,
   so that they are ordinary sinks for skew. Their outputs reach only the
   gate enables, whose latches stay closed for half a period after the edge.
@@ -113,10 +138,10 @@ target.
   ``capture``, so they need few hold buffers (finding B3 of the design
   review).
 
-We have not moved the SRAMs ahead of their bank slice's flops. With their
-own leaf buffers they sit at 2.78 to 2.94 ns, around the core mean of
-2.80 ns, and their inputs needed few hold buffers, so the early clock would
-only help the read path, which is not yet the worst one.
+The SRAMs are not clocked ahead of their bank slice's flops. With their
+own leaf buffers they sit at leaf depth, around the core mean, and their
+inputs need few hold buffers; an early clock would only help the read
+path, which is not the worst one.
 
 Repair after the tree
 ---------------------
@@ -135,7 +160,7 @@ hold repair as well as the functional ones.
    * - step
      - setting
    * - setup repair
-     - margin 0.1 ns (``SETUP_MARGIN``), the worst ``SETUP_TNS_PERCENT`` of the violating endpoints (100 by default)
+     - margin 0.2 ns (``SETUP_MARGIN``), the worst ``SETUP_TNS_PERCENT`` of the violating endpoints (100 by default)
    * - hold repair
      - margin 0.05 ns (``HOLD_MARGIN``), setup margin 0
    * - detailed placement
@@ -147,52 +172,69 @@ number), which the hold-buffer check counts.
 Figures
 -------
 
-The figures below come from the clock stage's own report
-(``reports/7_cts_clock_repaired.rpt``) on the full netlist, with parasitics
-estimated from placement, at the slow corner. Latency is the late arrival of
-the rising edge, counted from the clock port, so it includes the board
-driver that the SDC puts on the port (about 0.1 ns). Sign-off and the
-``clock_tree`` check measure on extracted parasitics and from the pad.
+The tree stage's own report (``reports/7_cts_clock_repaired.rpt``) gives
+the figures below on the full netlist, with parasitics estimated from
+placement at sign-off's slow-corner scale, after repair. Latency is the
+late arrival of the rising edge from the clock port, so it includes the
+board driver that the SDC puts on the port (about 0.1 ns). Run close-2 is
+the tree before the changes for sinks on upper nets and leaves behind a
+macro, run close-3 the tree with them, both on the same placed database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - core tree
-     - interface tree
-   * - sinks (flops, SRAM clock pins, phase counters)
+     - close-2
+     - close-3
+   * - core sinks (flops, SRAM clock pins, phase counters)
      -
      - 4,912
-     - 1,686
-   * - insertion, minimum / mean / maximum
+     - 4,912
+   * - core insertion, minimum / mean / maximum
      - 3.5 ns at most
-     - 2.61 / 2.80 / 2.98 ns
-     - 2.66 / 2.82 / 3.05 ns
-   * - skew over every sink
+     - 2.571 / 2.729 / 2.937 ns
+     - 2.652 / 2.740 / 2.833 ns
+   * - core skew over every sink
      - 0.6 ns at most
-     - 0.36 ns
-     - 0.39 ns
+     - 0.367 ns
+     - 0.180 ns
+   * - interface insertion, minimum / mean / maximum
+     -
+     - 2.594 / 2.747 / 2.808 ns
+     - 2.698 / 2.744 / 2.808 ns
+   * - interface skew
+     -
+     - 0.214 ns
+     - 0.110 ns
    * - SRAM clock pins
      - within the skew
-     - 2.78 to 2.94 ns
-     -
-   * - interface against core at the port regions
+     - 2.719 to 2.934 ns
+     - 2.683 to 2.833 ns
+   * - interface against core at the port regions (``capture``)
      - within 0.3 ns
-     -
-     - -0.03 to +0.05 ns
+     - -0.025 to +0.009 ns
+     - -0.041 to -0.004 ns
    * - worst clock pin slew, slow corner
      - 150 ps at the typical corner
-     - 183 ps
-     - 152 ps
-   * - hold buffers
+     - 192 ps
+     - 94 ps
+   * - hold buffers at the tree stage
      - under 10% of cell area
-     - 191 cells, 3,119 um2, 0.37%
-     -
+     - 215 cells, 0.39%
+     - 172 cells, 0.31%
 
-The stage's tree work took 40 s and its hold repair 20 s. Setup repair,
-limited to the worst 20% of the violating endpoints for this run, took
-278 s. Slack after repair at placement, in ns:
+Estimates from placement do not see a wire that routing takes round a
+macro, which is how close-2's 0.367 ns became 0.680 ns once extracted. The
+same tree measured on global routes (``estimate_parasitics
+-global_routing``, slow corner, from the pad) gives 0.396 ns of core skew
+in a trial with a first form of the rule (a leaf counted as behind a macro
+only when a macro crossed both L-shaped ways, which left two BIST leaves on
+their old net), and 0.212 ns with the rule as above; the routed and extracted figures of run close-3 are in
+``runs/closure.rst``.
+
+Worst slack after the tree stage's repair in run close-3, in ns, with
+placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -203,36 +245,29 @@ limited to the worst 20% of the violating endpoints for this run, took
      - setup, fast
      - hold, fast
    * - ``func``
-     - -3.54
-     - 0.063
-     - 3.48
-     - 0.046
+     - +0.041
+     - +0.080
+     - +5.173
+     - +0.047
    * - ``capture``
-     - -3.83
-     - 0.063
-     - 3.23
-     - 0.045
+     - +0.224
+     - +0.062
+     - +4.965
+     - +0.047
    * - ``shift``
-     - -3.83
-     - 0.080
-     - 3.23
-     - 0.045
+     - +0.224
+     - +0.062
+     - +4.965
+     - +0.048
    * - ``bist``
-     - -5.58
-     - 0.063
-     - -2.02
-     - 0.046
+     - +0.041
+     - +0.080
+     - +5.173
+     - +0.047
 
-Hold is met in every mode at both corners with the 0.05 ns margin. Setup
-is not met. The worst endpoints are the uplink outputs (``p0_txd``) on the
-interface clock in ``bist`` and ``func``, and before repair the reset
-distribution into data inputs, which the tree cannot mend.
-
-These figures are not yet confirmed on a routed layout. Global routing of
-the full netlist left 58 overflows after 50 rounds (40 minutes),
-most of them in the right-hand column beside bank rows 2 and 3, and we have
-no extracted tree figures, typical-corner slew or sign-off clock check on
-it yet.
+The setup figures include the flow's 0.2 ns repair margin (``SETUP_MARGIN``)
+only as a goal: repair stops where no move gains, and global routing and
+the ECO rounds take the design on from here.
 
 Flow
 ----
@@ -252,6 +287,10 @@ Flow
      - ``8_grt.tcl``, ``9_route.tcl``
      - ``8_grt.odb``, ``9_route.odb``
      - global route, antenna repair, detailed route
+   * - ``eco``
+     - ``9_eco.tcl``
+     - ``9_1_eco.odb``, ``9_2_eco.odb``
+     - two rounds on the routed database: long clock nets split, setup and hold repair on extracted parasitics, design rules, incremental route
    * - ``finish``
      - ``10_finish.tcl``
      - ``6_final.odb``
@@ -261,6 +300,6 @@ Flow
      - ``6_final.gds``
      - stream-out, seal ring, fill
 
-The stages run on 6 threads (``BACKEND_THREADS``). Their stamps follow the
+The stages run on 8 threads (``BACKEND_THREADS``). Their stamps follow the
 front half's: a hash of the scripts, the settings and the previous stage's
 stamp.
