@@ -593,4 +593,7 @@ marked unused in ``bist``, and a doctored committed table.
 
 In run close-2 the IR check ran on the final trace: VDD 0.100% and VSS
 0.101% at 1.25 times 15.91 mW, and the other checks as listed in the run's
-record (Closure runs, Sign-off of run close-2).
+record (Closure runs, Sign-off of run close-2). In run close-3 every own
+check passed: the IR check read VDD 0.100% and VSS 0.103% at 1.25 times
+15.90 mW, and the clock-tree check 0.447 ns of skew and 2.707 ns of
+insertion at the slow corner (Closure runs, Sign-off of run close-3).

@@ -29,9 +29,9 @@ outside what was timed.
 Supplies
 --------
 
-Sign-off computed 114.3 mW at the testbench's sustained workload (all ports
-at line rate) in run close-2, and 113.4 mW in run final-3, whose split
-follows, at the typical corner (1.2 V core, 3.3 V pads,
+Sign-off computed 114.4 mW at the testbench's sustained workload (all ports
+at line rate) in run close-3, 114.3 mW in run close-2 and 113.4 mW in run
+final-3, whose split follows, at the typical corner (1.2 V core, 3.3 V pads,
 25 C). Its power table gives one figure per cell, without splitting a pad cell
 between its core and IO supplies. We book the output pads to IOVDD, because
 their power is almost all the 10 pF board load at 3.3 V, and every other cell
@@ -127,7 +127,7 @@ Clock insertion
 
 ``clk_core`` enters at pad 1 and runs through the clock mux in the lower-left
 corner and a trunk to the four group gates at the core's centre. The flow's
-clock report of run close-2 (``reports/10_clock.rpt``, sign-off's parasitic
+clock report of run close-3 (``reports/10_clock.rpt``, sign-off's parasitic
 scaling) gives these latencies from the clock port, late rising edge:
 
 .. list-table::
@@ -140,29 +140,28 @@ scaling) gives these latencies from the clock port, late rising edge:
      - interface tree mean
      - interface tree latest
    * - slow (1.08 V, 125 C)
-     - 2.64 ns
-     - 3.10 ns
-     - 0.68 ns
      - 2.63 ns
-     - 2.78 ns
+     - 2.86 ns
+     - 0.45 ns
+     - 2.55 ns
+     - 2.62 ns
    * - typical (1.2 V, 25 C)
-     - 1.71 ns
-     - 2.07 ns
-     - 0.50 ns
-     - 1.71 ns
-     - 1.82 ns
+     - 1.69 ns
+     - 1.86 ns
+     - 0.32 ns
+     - 1.64 ns
+     - 1.70 ns
    * - fast (1.32 V, -40 C)
-     - 1.17 ns
-     - 1.47 ns
-     - 0.40 ns
+     - 1.16 ns
+     - 1.28 ns
+     - 0.24 ns
+     - 1.13 ns
      - 1.18 ns
-     - 1.26 ns
 
 The specification allows 3.5 ns of insertion and 0.6 ns of skew. The
 project's own clock-tree check, on sign-off's extraction and from the pad,
-reads 2.948 ns latest insertion and 0.680 ns skew at the slow corner, so the
-slow corner's skew is over the limit, from one late branch of group 1 (open
-items below). ``test_clk`` drives both trees through the same muxes in the
+reads 2.707 ns latest insertion and 0.447 ns skew at the slow corner, so
+both limits are met at every corner. ``test_clk`` drives both trees through the same muxes in the
 scan modes and is not reported separately.
 
 Reset sequencing
@@ -305,15 +304,10 @@ Registers).
 Open items
 ----------
 
-Run close-2 passes the sign-off command in every mode at every corner, with
-DRC and LVS clean. What a board or tester sees of each item that is still
-open:
+Run close-3 passes the sign-off command in every mode at every corner, with
+DRC and LVS clean, and every own check of the project. What a board or
+tester should know of the limitations that remain:
 
-- Core clock skew is 0.680 ns at the slow corner against the 0.6 ns limit
-  (0.504 ns typical, 0.404 ns fast). The late registers are the BIST
-  controller's, and every timing check through them passes at sign-off, so
-  the part meets 115 MHz at 1.08 V and 125 C as timed; the skew limit itself
-  is not met.
 - The interval between a ``shift`` and ``capture`` code change and the next
   ``test_clk`` edge is our choice of one period. Sign-off times each mode with
   ``test_mode`` constant, so the change itself is not timed.

@@ -459,6 +459,12 @@ Interface note and reaches the other three.
   mutant is equivalent, but the prover did not finish within its time limit
   in ``bench-5`` and the command counts it as a survivor.
 
+Sign-off's run on the layout of run close-3 (commit 0122178, the current
+bench) gave the same coverage and caught 28 of 30 and 19 of 20 mutants. Its
+prover showed the three that the bench did not catch equivalent: the drop
+toggle, the unpacker's link queue condition and port 3's settings
+handshake (mutants 13, 30 and 97 of that run).
+
 Of the 21 branches not reached, two belong to the scan modes with the resets
 released. The others are a full receive queue at a frame's end, an empty free
 list, an admission request before the ready flag, a start or end entry where

@@ -144,6 +144,33 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - DRC and LVS clean; SIGNOFF PASS; own clock-tree check fails on 0.680 ns skew
      - 927,492
+   * - tree-a
+     - 917570f (tree stage only, on close-2's placed database, no setup repair)
+     - clock tree, global route (estimate, not saved)
+     - --
+     - --
+     - --
+     - --
+     - -- (core skew 0.180 ns placement estimate, 0.396 ns on global routes)
+     - --
+   * - tree-b
+     - c51e306 (tree stage only, on close-2's placed database, no setup repair)
+     - clock tree, global route (estimate, not saved)
+     - --
+     - --
+     - --
+     - --
+     - -- (core skew 0.180 ns placement estimate, 0.212 ns on global routes)
+     - --
+   * - close-3
+     - c51e306 (flow)
+     - GDS, whole sign-off run and own checks
+     - +0.181 (sign-off, func and bist)
+     - 0
+     - +0.118 (sign-off, fast)
+     - 0
+     - DRC and LVS clean; SIGNOFF PASS; every own check passes (core skew 0.447 ns)
+     - 926,204
 
 Records of the runs that decided something:
 
@@ -154,4 +181,5 @@ Records of the runs that decided something:
 - ``floorplan_ring.rst``: the move to the bank ring, run fp2.
 - ``signoff_fp2.rst``: the first whole sign-off run and the fixes it called for.
 - ``final_runs.rst``: the runs on the 2,640 um die.
-- ``closure.rst``: runs close-1 and close-2, the first sign-off pass.
+- ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
+  tree trials tree-a and tree-b, and run close-3.

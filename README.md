@@ -8,9 +8,9 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Routed chip, run close-2](runs/layout_close2.png)
+![Routed chip, run close-3](runs/layout_close3.png)
 
-The routed chip (run close-2): 95 pads on a 2,640 um die, the eight 512x64
+The routed chip (run close-3): 95 pads on a 2,640 um die, the eight 512x64
 banks two to each core edge with their pins facing the centre, the two
 512x16 RAMs in the middle, and the standard cells.
 
@@ -22,12 +22,10 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Status
 
-The sign-off command passes: run close-2 gives **SIGNOFF PASS** for
-`madiun` in every mode at every corner (30 checks, DRC and LVS clean). The
-design is **not yet signed off by the project's own bar**, because one own
-check fails: the core clock skew is 0.680 ns at the slow corner against
-0.6 ns. It stands in `signoff/pending` with its cause; every other own
-check passes on the same layout.
+The chip is signed off. Run close-3 gives **SIGNOFF PASS** for `madiun`
+in every mode at every corner (30 checks, DRC and LVS clean), and every
+own check of the project passes on the same layout, the core clock skew
+included (0.447 ns against 0.6 ns). `signoff/pending` is empty.
 
 RTL freeze is declared on the RTL of commit f621311. One change followed,
 for a reason from a failing review case: a port's drop counter now counts
@@ -35,58 +33,65 @@ same-cycle drops from the port interface and from the queue manager
 separately (commit 80cffe7), and bench, equivalence and mutants were rerun
 on it.
 
-Figures come from run close-2 (sign-off command version 1.6d), recorded in
-`runs/closure.rst`, unless the row names another run. Run close-2 was built
-from synthesis to GDS with the flow scripts of commit 59d388f, and every
-stage stamp equals the one that the current commit computes; RTL and
-constraints are those of the current commit. Sign-off judged the bench of
-commit c6b86a4; the current bench only waits longer for quiet pins in two
-runs, and run bench-5 (lock, design, bench, coverage, mutants) passes on it
-with 97.7% of lines, 97.6% of branches and 28 of 30 and 18 of 20 mutants
-(one equivalent mutant left unproved at the prover's time limit, see
-`doc/testbench.rst`).
+Figures come from run close-3 (sign-off command version 1.6d), recorded in
+`runs/closure.rst` and `runs/reports_close3.rst`. Run close-3 was built
+from synthesis to GDS with the flow scripts of commit c51e306, and
+`make signoff SIGNOFF_ARGS=--record` then ran at commit 0122178, whose
+flow is the same, and rebuilt nothing. The commits since change only
+documents, run records and `runs/signoff.csv`, so sign-off judged the
+current RTL, bench and constraints.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 115 MHz, setup at the slow corner with 5% OCV and 0.26 ns uncertainty, every mode | +0.177 ns in `func` and `bist`, +0.542 ns in `shift` and `capture` | close-2, sign-off |
-| hold at the fast corner, every mode | +0.101 ns worst, met in every mode at every corner | close-2, sign-off |
-| interface clock 50 MHz, port budgets at the pins | met; sign-off `clocks`, `sdc`, `constrained` and `exceptions` pass | close-2, sign-off |
-| slew, capacitance and fanout | met at every corner (`electrical` passes) | close-2, sign-off |
-| shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,668 / 1,632 / 1,622 / 1,652 scan flops; scan shift simulation passes on the final netlist | close-2 |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns | insertion 2.948 ns latest (slow); skew **0.680 ns** at slow, 0.504 ns typical, 0.404 ns fast | close-2, own check |
-| hold buffers under 10% of cell area | 1.02% (580 cells) | close-2, own check |
-| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's 114.3 mW | close-2, sign-off |
-| static IR drop in shift at 1.25 x shift power | VDD 0.100%, VSS 0.101% at 15.9 mW x 1.25 | close-2, own check |
-| starting utilization at most 52% | 51.57% on the 2,640 um die (the locked outline) | close-2, own check |
-| Metal1 to TopMetal2, TopMetal2 wide-line spacing | routing on Metal2 to TopMetal2; 0 spacing faults | close-2, own check |
-| GDS with seal ring and fill, DRC and LVS | DRC clean with the kit's deck (density included), LVS passes | close-2, sign-off |
-| four-state simulation after reset | passes on the synthesized and final netlists | close-2, own check |
-| BIST simulation on the final netlist | passes: done after 5,130 core cycles, no macro fails | close-2, own check |
-| line rate at least 99% (sustained workload) | 100.00% | close-2, sign-off bench |
-| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | close-2, sign-off bench |
-| bench, coverage, mutants | every run passes on RTL and on both netlists; lines 97.7%, branches 97.6%; mutants 28 of 30 and 19 of 20 caught, the rest proved equivalent by the sign-off command | close-2, sign-off |
-| equivalence, crossings, structure, faults special to the chip | pass; 4 of 4 planted faults caught | close-2, sign-off |
+| core clock 115 MHz, setup at the slow corner with 5% OCV and 0.26 ns uncertainty, every mode | +0.181 ns in `func` and `bist`, +0.717 ns in `shift` and `capture` | close-3, sign-off |
+| hold at the fast corner, every mode | +0.118 ns worst, met in every mode at every corner | close-3, sign-off |
+| interface clock 50 MHz, port budgets at the pins | met; sign-off `clocks`, `sdc`, `constrained` and `exceptions` pass | close-3, sign-off |
+| slew, capacitance and fanout | met at every corner (`electrical` passes) | close-3, sign-off |
+| shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,668 / 1,632 / 1,622 / 1,652 scan flops; scan shift simulation passes on the final netlist | close-3 |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns | insertion 2.707 ns latest (slow); skew 0.447 ns at slow, 0.317 ns typical, 0.238 ns fast | close-3, own check |
+| clock pin slew at most 150 ps at the typical corner | 63 ps worst | close-3, sign-off |
+| hold buffers under 10% of cell area | 0.95% (536 cells) | close-3, own check |
+| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's 114.4 mW (0.38% at the workload) | close-3, sign-off |
+| static IR drop in shift at 1.25 x shift power | VDD 0.100%, VSS 0.103% at 15.9 mW x 1.25 | close-3, own check |
+| starting utilization at most 52% | 51.57% on the 2,640 um die (the locked outline) | close-3, own check |
+| Metal1 to TopMetal2, TopMetal2 wide-line spacing | routing on Metal2 to TopMetal2; 0 spacing faults | close-3, own check |
+| GDS with seal ring and fill, DRC and LVS | DRC clean with the kit's deck (density included), LVS passes | close-3, sign-off |
+| four-state simulation after reset | passes on the synthesized and final netlists | close-3, own check |
+| BIST simulation on the final netlist | passes: done after 5,130 core cycles, no macro fails | close-3, own check |
+| line rate at least 99% (sustained workload) | 100.00% | close-3, sign-off bench |
+| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | close-3, sign-off bench |
+| bench, coverage, mutants | every run passes on RTL and on both netlists; lines 97.7%, branches 97.6%; mutants 28 of 30 and 19 of 20 caught, the other three proved equivalent by the sign-off command | close-3, sign-off |
+| equivalence, crossings, structure, faults special to the chip | pass; 4 of 4 planted faults caught | close-3, sign-off |
+| hand-off views | 13 views written and read back | close-3, `make handoff` |
 
-What is open (each stands in `signoff/pending`):
+What is closed in run close-3: the core clock skew (0.680 ns in close-2).
+The tree builder had hung the BIST controller's leaves from buffers on the
+far side of the descriptor RAM, and left registers on upper tree nets a
+buffer stage early; the tree stage now gives leaves behind a macro a
+branch of their own and moves such registers to leaves
+(`doc/clocking.rst`, `runs/closure.rst`).
 
-- Core clock skew 0.680 ns at the slow corner (limit 0.6 ns). The latest
-  sinks are the BIST controller's registers in group 1, under bank 4; the
-  group 1 tree reaches them over a net that detours around the bank
-  (1,365 um routed for 460 um straight). Two ECO splits of that net did not
-  move them; the fix is a branch of their own from the trunk at the tree
-  stage, which needs a run from the clock tree on (`runs/closure.rst`).
-- Detailed routing still starts about 0.7 ns behind global routing on the
-  long write path, which the two ECO rounds close. The global-route
-  estimate keeps the platform's 2 ohm cuts; we have not measured how much of
-  the step they explain.
+Known weaknesses, none of them a missed target:
+
+- Detailed routing still starts about 0.45 ns behind global routing on the
+  long write path (0.70 ns in close-2), which the two ECO rounds close;
+  the first ECO round repairs on nets that have no parasitics yet and
+  ended at -0.367 ns before the second brought +0.089 ns (flow figures).
+  The global-route estimate keeps the platform's 2 ohm cuts, and how much
+  of the step they explain has not been measured.
 - The flow reads the kit's standard-cell Liberty and sign-off the
-  platform's copy, so the flow is about 0.2 ns pessimistic at setup; the
-  comment in `flow/scripts/common.tcl` that says sign-off reads the kit's
-  views is wrong and waits for the next change of that file, which reruns
-  every stage.
-- In run bench-5 port 3's settings-handshake mutant survives: it delays the
-  settings by one core cycle, and a bound that tight would depend on the
-  synchronizers' phases (`doc/testbench.rst`).
+  platform's copy, so the flow's setup figure is the lower one (+0.089 ns
+  against sign-off's +0.181 ns in close-3).
+- The tree stage sets the delay of its new branches on placement
+  estimates; group 2's one-leaf branch came out 0.21 ns early once routed,
+  and gives the earliest core sinks.
+- Three mutants are not caught by the bench: room 3's drop toggle
+  without its reset, a link queue condition in room 3's unpacker, and port
+  3's settings handshake with its acknowledge set by the interface reset
+  (a one-cycle delay of settings; a bound that tight would depend on the
+  synchronizers' phases). Sign-off's prover shows all three equivalent in
+  run close-3. In the earlier run bench-5 it did not prove the handshake
+  mutant and left mutant 101 undecided (`doc/testbench.rst`).
 - Two benches at 6 and 10 banks run the longest frames into a nearly full
   buffer, but no mutant is tried on them (the mutated top is the 8-bank
   one).
