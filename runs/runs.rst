@@ -171,6 +171,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - DRC and LVS clean; SIGNOFF PASS; every own check passes (core skew 0.447 ns)
      - 926,204
+   * - release-1.0
+     - d13fe73 (close-3's build folder, no stage rebuilt)
+     - ``make signoff SIGNOFF_ARGS=--release``: sign-off with release bars, own checks, hand-off, reports
+     - +0.181 (sign-off, func and bist)
+     - 0
+     - +0.118 (sign-off, fast)
+     - 0
+     - DRC and LVS clean; SIGNOFF PASS with release bars, 31 checks; every own check passes
+     - 926,204
 
 Records of the runs that decided something:
 
@@ -183,3 +192,4 @@ Records of the runs that decided something:
 - ``final_runs.rst``: the runs on the 2,640 um die.
 - ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
   tree trials tree-a and tree-b, and run close-3.
+- ``release_1_0.rst``: the release run of commit d13fe73.

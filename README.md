@@ -20,6 +20,17 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 `doc/integration.rst`, the unit notes in `doc/units/`, the floorplan in
 `doc/floorplan.rst` and the review table in `doc/design_review.rst`.
 
+## Release
+
+Release 1.0 is commit d13fe73 (tag `v1.0`). At that commit
+`make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** with the
+release bars (`signoff run signoff/madiun.toml --release`: 31 checks
+passed, nothing open, figures within 2% of `runs/signoff.csv`) and every
+own check passing, on run close-3's layout (`runs/release_1_0.rst`). The
+release run reused close-3's build folder, whose stage stamps equal the
+release commit's; a rebuild from an empty build folder was not run for
+the release.
+
 ## Status
 
 The chip is signed off. Run close-3 gives **SIGNOFF PASS** for `madiun`
@@ -125,6 +136,7 @@ the bond pad. No kit file is copied into the repository.
 | `make scan-sim`, `make bist-sim`, `make own-checks` | the project's own checks on the final layout, each with a `-faults` target that must see it fail |
 | `make model` | the Murphi models of the queue manager (rumur) |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/madiun.toml`, the project's own checks, the hand-off views and the reports |
+| `make signoff SIGNOFF_ARGS=--record`, `SIGNOFF_ARGS=--release` | the same, recording the main figures in `runs/signoff.csv`, or judging the release bars |
 
 `build/` holds every generated file. Keep it as a link to a folder outside
 the checkout; each stage reruns only when the content of its inputs changes.
