@@ -45,10 +45,12 @@ separately (commit 80cffe7), and bench, equivalence and mutants were rerun
 on it.
 
 Figures come from run close-3 (sign-off command version 1.6d), recorded in
-`runs/closure.rst` and `runs/reports_close3.rst`. Run close-3 was built
-from synthesis to GDS with the flow scripts of commit c51e306, and
-`make signoff SIGNOFF_ARGS=--record` then ran at commit 0122178, whose
-flow is the same, and rebuilt nothing. The commits since change only
+`runs/closure.rst` and `runs/reports_close3.rst`. Every stage of run close-3
+carries the stamp of commit c51e306's flow scripts: synthesis is close-2's
+(its inputs have not changed), floorplan to placement ran again and gave
+close-2's placed database byte for byte, and the tree stage to the GDS ran
+in a clone of c51e306. `make signoff SIGNOFF_ARGS=--record` then ran at
+commit 0122178, whose flow is the same, and rebuilt nothing. The commits since change only
 documents, run records and `runs/signoff.csv`, so sign-off judged the
 current RTL, bench and constraints.
 
