@@ -266,7 +266,7 @@ final report and from the own check on sign-off's parasitics:
    * - tree stage, placement estimate (from the port)
      - 0.180
      - 2.652 / 2.833
-   * - detailed route, before the ECO
+   * - detailed route, before the ECO, flow extraction at sign-off's slow scale (from the pad)
      - 0.437
      - 2.283 / 2.720
    * - final database, flow extraction (``10_clock.rpt``, from the port)
@@ -287,11 +287,12 @@ then bank 6's SRAM. The earliest are three registers of the tag engine's
 strip unit on ``clknet_leaf_56_clk_core_group2``, the one leaf of group
 2's second branch, 0.21 ns ahead of the group mean: the stage set the
 branch's delay on placement estimates, which read its long wire slower
-than the routed upper-layer wire. The BIST branch sits at its group's mean: its
-registers arrive at 2.478 to 2.492 ns, against group 1's mean of
-2.479 ns (the same timing session as the figures of close-2 above). Balancing the
-branches on global-route estimates, and a lower distance bar, would take
-both tails in; neither is needed for the 0.6 ns bar.
+than the routed upper-layer wire. The BIST branch sits at its group's
+mean: its registers arrive at 2.478 to 2.492 ns against group 1's mean of
+2.479 ns. That figure comes from a timing session of our own on the same
+SPEF and views, whose earliest sink equals the check's to the picosecond.
+Balancing the branches on global-route estimates, and a lower distance
+bar, would take both tails in; neither is needed for the 0.6 ns bar.
 
 Design rules
 ------------
