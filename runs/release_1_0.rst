@@ -52,11 +52,37 @@ The project's own checks, run by the same target:
     own checks passed
     make signoff passed
 
-What was not run: a rebuild of d13fe73 from an empty build folder. The
-release run reused close-3's stages, whose scripts and settings hash to the
-same stamps. Of those stages, floorplan to placement ran again at commit
-917570f (the same ``common.tcl`` as the release) and gave close-2's
-``5_place.odb`` byte for byte, the tree stage onwards ran in a clone of
-c51e306, and synthesis is close-2's, whose inputs have not changed since.
-The CI dry run (``.ci/run`` in a clean clone with an empty HOME) passed at
-d13fe73 in 595 s.
+Rebuild from an empty build folder
+----------------------------------
+
+After the release run, ``make gds`` ran at tag ``v1.0`` in a fresh clone
+with an empty build folder (8 threads, as every run here). Each stage's
+database was compared with close-3's, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis (``1_synth.v``)
+     - identical
+   * - floorplan, grid, scan, global and detailed placement (``2_floorplan.odb`` to ``5_place.odb``)
+     - identical
+   * - clock tree (``7_cts.odb``)
+     - identical
+   * - global route (``8_grt.odb``)
+     - identical
+   * - detailed route (``9_route.odb``)
+     - identical
+   * - ECO rounds (``9_1_eco.odb``, ``9_2_eco.odb``)
+     - identical
+   * - finish (``6_final.odb``, ``6_final.v``, ``6_final.def``)
+     - identical
+   * - GDS (``6_final.gds``)
+     - identical in size and in every record but the creation and modification dates of the library and its cells (16,372,045 records compared)
+
+The rebuild took 66 minutes. Since every database and the GDS's shapes
+equal the ones that the release run judged, that run's verdict holds for
+the release commit built from nothing. The sign-off command and the own
+checks were not run again on the rebuilt folder. The CI dry run (``.ci/run`` in a clean clone
+with an empty HOME) passed at d13fe73 in 595 s.

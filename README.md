@@ -27,9 +27,10 @@ Release 1.0 is commit d13fe73 (tag `v1.0`). At that commit
 release bars (`signoff run signoff/madiun.toml --release`: 31 checks
 passed, nothing open, figures within 2% of `runs/signoff.csv`) and every
 own check passing, on run close-3's layout (`runs/release_1_0.rst`). The
-release run reused close-3's build folder, whose stage stamps equal the
-release commit's; a rebuild from an empty build folder was not run for
-the release.
+release run reused close-3's build folder. `make gds` at `v1.0` from an
+empty build folder then gave every stage's database byte for byte, and the
+GDS equal in every record but its dates (66 minutes); sign-off was not run
+again on that copy.
 
 ## Status
 
