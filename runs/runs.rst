@@ -180,6 +180,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - DRC and LVS clean; SIGNOFF PASS with release bars, 31 checks; every own check passes
      - 926,204
+   * - rebuild-1.0
+     - d13fe73 (tag v1.0, fresh clone, empty build folder)
+     - GDS; every database byte for byte equal to close-3's, GDS equal but for its dates
+     - --
+     - --
+     - --
+     - 0
+     - -- (not judged again)
+     - 926,204
 
 Records of the runs that decided something:
 
