@@ -10,6 +10,7 @@ all: ci
 include flow/synth.mk
 -include flow/pnr.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/reports/reports.mk
 -include scripts/pinout/pinout.mk
@@ -37,7 +38,7 @@ ci: bench ci-flow early check-floorplan check-pinout
 SIGNOFF_OUT := build/signoff/madiun
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \

@@ -1,4 +1,4 @@
-include = "signoff/madiun.limits.toml"
+include = ["signoff/madiun.limits.toml", "signoff/madiun_eco.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,7 +7,7 @@ patience = 4
 pnr = "build/madiun"
 
 [files]
-synth = "build/madiun/1_synth.v"
+synth = "$pnr/1_synth.v"
 odb = "$pnr/6_final.odb"
 gds = "$pnr/6_final.gds"
 
@@ -193,3 +193,9 @@ top = "madiun_tb"
 files = ["tb/ref_model.sv", "tb/madiun_tb.sv"]
 defines = { MADIUN_BANKS = 10 }
 plusargs = ["+test=banks +seed=31", "+test=basic +seed=32", "+test=errors +seed=33"]
+
+# SPARE CELLS
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "Spare gate clusters of the release 1.1 ECO wait for a later metal-only fix. Their inputs are tied low through each cluster's own tie cell and their outputs are open."

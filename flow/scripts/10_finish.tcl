@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
-read_db $out_dir/9_2_eco.odb
+read_db $out_dir/$::env(FINISH_INPUT).odb
 set block [ord::get_db_block]
 
 # CORNERS
@@ -31,7 +31,50 @@ set_rc_corners
 # and rows without gaps leave no NWell notch.
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set start [clock seconds]
-filler_placement $fill_masters
+
+# After an ECO the start layout's fill comes back, name and place, wherever
+# no cell now stands. The gaps that are left get new fill.
+set fill_kept 0
+set fill_dropped {}
+if {$::env(FILL_RESTORE) ne ""} {
+  set occupied {}
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        dict set occupied [list $x [$box yMin]] 1
+      }
+    }
+  }
+  set handle [open $::env(FILL_RESTORE)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name master orient x y
+    set lib_master [[ord::get_db] findMaster $master]
+    set free 1
+    for {set site $x} {$site < $x + [$lib_master getWidth]} {incr site $site_width} {
+      if {[dict exists $occupied [list $site $y]]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      lappend fill_dropped $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $lib_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr fill_kept
+  }
+  close $handle
+  set handle [open $report_dir/10_fill_dropped.txt w]
+  puts $handle [join $fill_dropped "\n"]
+  close $handle
+  utl::info FLW 132 "$fill_kept fill cells of the start layout kept, [llength $fill_dropped] made way"
+}
+filler_placement -prefix $::env(FILL_PREFIX) $fill_masters
 
 global_connect
 check_placement -verbose
@@ -168,6 +211,8 @@ close $handle
 set handle [open $report_dir/10_finish.rpt w]
 puts $handle "fill_s $fill_seconds"
 puts $handle "fill_cells $fill_cells"
+puts $handle "fill_kept $fill_kept"
+puts $handle "fill_dropped [llength $fill_dropped]"
 puts $handle "cell_area_um2 [format %.0f [core_cell_area]]"
 close $handle
 utl::info FLW 131 "$fill_cells fill cells in $fill_seconds s"

@@ -43,13 +43,25 @@ foreach row [$block getRows] {
   set bbox [$row getBBox]
   set row_area [expr {$row_area + [um2 [$bbox dx] [$bbox dy]]}]
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# Spare cells that an ECO added to the layout count as netlist cells
+set spare_area 0.0
+if {[info exists ::env(CHECK_SPARE_REPORT)] && $::env(CHECK_SPARE_REPORT) ne ""} {
+  require_file $check $::env(CHECK_SPARE_REPORT)
+  set handle [open $::env(CHECK_SPARE_REPORT)]
+  set found [regexp -line {^spare_area_um2 ([0-9.]+)$} [read $handle] -> spare_area]
+  close $handle
+  if {!$found} {
+    verdict $check 0 "$::env(CHECK_SPARE_REPORT) gives no spare cell area"
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 
 set report [open $check_out/$check.rpt w]
 puts $report "database        $::env(CHECK_DB)"
 puts $report [format "core            %.2f x %.2f um, %.0f um2" [ord::dbu_to_microns [$core dx]] \
   [ord::dbu_to_microns [$core dy]] $core_area]
 puts $report [format "cells           %d, %.0f um2 (%d placed)" $cell_count $cell_area $placed]
+puts $report [format "spare cells     %.0f um2" $spare_area]
 puts $report [format "macros          %d, %.0f um2" $macro_count $macro_area]
 puts $report [format "rows after cut  %.0f um2, cells fill %.1f%% of them" $row_area [expr {100.0 * $cell_area / $row_area}]]
 puts $report [format "utilization     %.2f%%" $utilization]
@@ -61,5 +73,5 @@ if {$placed > 0} {
   verdict $check 0 [format "utilization %.2f%%, but %d cells are placed, so this is no floorplan database" \
     $utilization $placed]
 }
-verdict $check [expr {$utilization <= $limit_pct}] [format "starting utilization %.2f%% (limit %.0f%%), cells %.0f um2 and macros %.0f um2 over a core of %.0f um2" \
-  $utilization $limit_pct $cell_area $macro_area $core_area]
+verdict $check [expr {$utilization <= $limit_pct}] [format "starting utilization %.2f%% (limit %.0f%%), cells %.0f um2, spare cells %.0f um2 and macros %.0f um2 over a core of %.0f um2" \
+  $utilization $limit_pct $cell_area $spare_area $macro_area $core_area]

@@ -1,0 +1,109 @@
+# RELEASE 1.0 BASE
+# Release 1.1 is release 1.0's layout with a functional ECO. The start
+# database is rebuilt from release 1.0's commit (tag v1.0) in a folder of its
+# own, by that commit's own makefiles, which rebuild it byte for byte.
+BASE_COMMIT ?= d13fe739bf66f6a7c3ae17893a9de247b9a93d38
+BASE_DIR    ?= build/base
+BASE_OUT    := $(BASE_DIR)/build/madiun
+
+# SPARE CELLS
+SPARE_PITCH ?= 220
+SPARE_HALO  ?= 20
+
+# REPAIR ROUNDS AFTER THE PATCH
+ECO_ROUNDS ?= 2
+
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_INSERTED := 'u_core.g_pin*.u_scan_out.u_cell/A1'
+
+.PHONY: base eco-patch eco-force
+
+eco-force:
+
+base: $(BASE_DIR)/source.stamp
+	@cd $(BASE_DIR) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory gds
+
+$(BASE_DIR)/source.stamp: eco-force
+	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	   echo "base: sources of $(BASE_COMMIT) into $(BASE_DIR)"; \
+	   find $(BASE_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name source.stamp.new -exec rm -rf {} +; \
+	   git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
+	   mv $@.new $@; fi
+
+# PATCH
+# The start layout, release 1.0's netlist and the new netlist are written
+# one pin a line, and the patch is derived from them.
+eco-patch: $(PNR_OUT)/12_patch.tcl
+
+$(PNR_OUT)/12_patch.stamp: eco-force base $(PNR_OUT)/1_synth.stamp
+	@mkdir -p $(PNR_OUT)/logs
+	@{ echo "$(ECO_INSERTED)"; $(OPENROAD) -version; python3 --version; \
+	   sha256sum flow/scripts/common.tcl flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
+	     $(BASE_OUT)/6_final.stamp $(BASE_OUT)/1_synth.stamp $(PNR_OUT)/1_synth.stamp; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ECO_DUMP_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_THREADS=$(BACKEND_THREADS)
+
+$(PNR_OUT)/12_patch.tcl: $(PNR_OUT)/12_patch.stamp | $(PNR_OUT)/1_synth.v
+	@echo "eco_patch.py > $(PNR_OUT)/logs/12_patch.log"
+	@{ $(ECO_DUMP_ENV) DUMP_DB=$(BASE_OUT)/6_final.odb DUMP_OUT=$(PNR_OUT)/12_layout.txt \
+	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
+	   $(ECO_DUMP_ENV) DUMP_NETLIST=$(BASE_OUT)/1_synth.v DUMP_OUT=$(PNR_OUT)/12_base.txt \
+	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
+	   $(ECO_DUMP_ENV) DUMP_NETLIST=$(PNR_OUT)/1_synth.v DUMP_OUT=$(PNR_OUT)/12_new.txt \
+	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
+	   python3 flow/scripts/eco_patch.py --layout $(PNR_OUT)/12_layout.txt --base $(PNR_OUT)/12_base.txt \
+	     --new $(PNR_OUT)/12_new.txt --liberty $(ECO_LIBERTY) --inserted $(ECO_INSERTED) \
+	     --tcl $@.tmp --report $(PNR_OUT)/reports/12_patch.rpt; } > $(PNR_OUT)/logs/12_patch.log 2>&1 \
+	  || { tail -n 30 $(PNR_OUT)/logs/12_patch.log; exit 1; }
+	@tail -n 1 $(PNR_OUT)/logs/12_patch.log | sed 's/^/  /'
+	@mv $@.tmp $@
+
+# ECO STAGES
+# 12_1_eco applies the patch, adds the spare cells, places the new cells
+# around the fixed ones and routes the touched nets. 12_2_eco extracts the
+# result and repairs timing inside the patch's cells and nets only.
+ECO_ENV := $(BACKEND_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BASE_DB=$(BASE_OUT)/6_final.odb ECO_PATCH=$(PNR_OUT)/12_patch.tcl \
+	SPARE_PITCH=$(SPARE_PITCH) SPARE_HALO=$(SPARE_HALO)
+
+define eco_stage
+$(PNR_OUT)/$(1).stamp: eco-force $(3) $(PNR_OUT)/$(4).stamp
+	@{ echo "$(strip $(5))"; $(OPENROAD) -version; \
+	   sha256sum flow/scripts/common.tcl flow/scripts/$(2) $(3) $(PNR_OUT)/$(4).stamp; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(6)
+	@echo "openroad $(2) > $(PNR_OUT)/logs/$(1).log"
+	@start=$$$$(date +%s); \
+	 $(ECO_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2) > $(PNR_OUT)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(PNR_OUT)/logs/$(1).log; exit 1; }; \
+	 echo "  $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	@grep -h "FLW-0" $(PNR_OUT)/logs/$(1).log | sed 's/^/  /' || true
+	@touch $$@
+endef
+
+$(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC),12_patch,$(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(SPARE_PITCH) $(SPARE_HALO),$(PNR_OUT)/12_patch.tcl))
+$(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,12_1_eco,$(CTS_MODES) $(ECO_ROUNDS) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
+
+# FROZEN LIST
+# Sign-off's [frozen] section names every start cell that the ECO removed
+# and the fill that made way. The committed copy must equal the one that
+# the run writes.
+ECO_FROZEN := signoff/madiun_eco.toml
+
+.PHONY: eco-frozen eco-frozen-update
+
+$(PNR_OUT)/madiun_eco.toml: $(PNR_OUT)/6_final.odb flow/scripts/eco_frozen.py
+	@python3 flow/scripts/eco_frozen.py --start $(BASE_OUT)/6_final.odb \
+	  --removed $(PNR_OUT)/reports/12_1_eco_removed.txt --fill-dropped $(PNR_OUT)/reports/10_fill_dropped.txt \
+	  --out $@
+
+eco-frozen: $(PNR_OUT)/madiun_eco.toml
+	@cmp -s $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from this run's list: make eco-frozen-update, then commit it"; exit 1; }
+	@echo "$(ECO_FROZEN) matches this run"
+
+eco-frozen-update: $(PNR_OUT)/madiun_eco.toml
+	cp $< $(ECO_FROZEN)
