@@ -220,7 +220,10 @@ module packer #(
             // load a full word, or the partial last word at the frame end;
             // it requests the crossbar at once when its cell is known
             if (load_fill || (end_now && fill_count != 4'd0)) begin
-                word_state <= direct ? W_REQ : W_LOADED;
+                // a refusal in the cycle of the first load discards that word
+                if (!rejected) begin
+                    word_state <= direct ? W_REQ : W_LOADED;
+                end
                 wr_req     <= direct;
                 word_ok    <= (frame_state == F_OPEN) | (admit_ack & admit_ok);
                 word_last  <= end_now;

@@ -19,7 +19,8 @@ register. A full fill register moves to the word register, which requests the
 crossbar in the next cycle with the cell from ``write_cell`` and the bank that
 counts the word's place in its cell. While the admission is open the packer
 holds up to 16 bytes (fill and word register) and then stalls its input. A
-refused frame is discarded to its end.
+refused frame is discarded to its end, together with a word that the refusal
+finds loaded or that is loaded in the refusal's own cycle.
 
 After a grant the packer reports ``word_done`` in the next cycle and waits one
 more cycle before it takes ``write_cell`` again, so that the queue manager has
