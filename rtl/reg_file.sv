@@ -5,7 +5,9 @@ module reg_file (
 
     input  logic            write,
     input  logic [7:0]      address,
-    input  logic [31:0]     write_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0]     write_data,         // bits 31:10 belong to no field
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [31:0]     read_data,          // registered, one cycle after the address
     output logic            read_hit,
 
@@ -72,7 +74,7 @@ module reg_file (
 
     // WRITE VALUE LIMITS
     always_comb begin
-        if (write_data[31:5] != 27'd0 || write_data[4:0] > 5'd16) begin
+        if (write_data[4:0] > 5'd16) begin
             rate_clamped = 5'd16;
         end else if (write_data[4:0] < 5'd4) begin
             rate_clamped = 5'd4;
@@ -82,9 +84,7 @@ module reg_file (
     end
 
     always_comb begin
-        if (write_data[31:8] != 24'd0) begin
-            threshold_clamped = 8'd255;
-        end else if (write_data[7:0] < 8'd8) begin
+        if (write_data[7:0] < 8'd8) begin
             threshold_clamped = 8'd8;
         end else begin
             threshold_clamped = write_data[7:0];

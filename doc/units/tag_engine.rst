@@ -238,9 +238,10 @@ the unpacker for four cycles at the tag, and an answer stalls it for 25 cycles.
 Register file
 -------------
 
-Writes take the written 32-bit value whole. ``RATE`` is set to 4 below 4 and to
-16 above 16. ``THRESHOLD`` is set to 8 below 8 and to 255 above 255. Other
-fields take the low bits of the written value. Counters are 16 bits and wrap.
+A write takes the bits of the register's fields and ignores the bits above
+them. ``RATE`` takes bits 4:0 and is then set to 4 below 4 and to 16 above
+16, so a write of 0x108 gives 8. ``THRESHOLD`` takes bits 7:0 and is set to
+8 below 8. Counters are 16 bits and wrap.
 A write clears a counter, and an event in the same cycle is counted after the
 clear. Events and clears only select the counter's next value, so the write
 decode never enters the carry chain. ``RX_DROPS`` of port 0 has two sources
