@@ -422,9 +422,12 @@ module queue_manager #(
                 end
             end
         end
+        // A reader whose enable bit changed gets no pick until it has taken
+        // the bit, which it does only in an idle cycle without its pick.
         if (!grant_valid) begin
             for (int r = 3; r >= 0; r--) begin
-                if (r_state[r] == R_IDLE && (l_busy[r] || shared_waiting[r])) begin
+                if (r_state[r] == R_IDLE && (l_busy[r] || shared_waiting[r])
+                        && r_active[r] == enable[r]) begin
                     grant_valid = 1'b1;
                     grant_op    = OP_PICK;
                     grant_port  = 2'(r);

@@ -179,7 +179,9 @@ an error. The rate rule compares the egress's transmit rate (``RATE``, or
 (``RX_RATE``, or ``RATE`` before any measurement), both taken at the pick.
 
 An egress takes its enable bit only between frames, in an idle engine cycle that
-grants no admission and no pick for it. A room that turns disabled moves to the
+grants no admission and no pick for it. An egress whose enable bit differs from
+the one it holds gets no pick, so a change is taken at its next frame boundary
+even while it has frames waiting. A room that turns disabled moves to the
 end of the shared list and its pending count is cleared. Frames on its own list
 are still sent; shared frames that it has not started are not.
 
