@@ -29,6 +29,9 @@ module port_tx (
         TX_TAIL
     } tx_state_t;
 
+    // Yosys chooses an encoding from how the state is used. It is fixed here
+    // so that a change of its users keeps the placed state flops.
+    (* fsm_encoding = "one-hot" *)
     tx_state_t   state;
     logic [4:0]  effective_rate;
     logic [4:0]  slot_rate;

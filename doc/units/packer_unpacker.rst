@@ -144,11 +144,13 @@ The queue manager signals are described in its note (Ports).
    * - ``tx_good``, ``tx_error``
      - out
      - 1, 1
-     - counter events, with the end entry
+     - events with the end entry, not used by the counters
 
 A frame that the port interface ends early because its transmit queue ran dry
-is not known here. The unpacker counts by its own end entry, so that case must
-be counted by the port interface.
+is not known here, and a frame that an interface reset cuts is still ended
+here. ``TX_FRAMES`` and ``TX_ERRORS`` therefore count the port interface's
+events, which come with the frame's last FCS byte at the pins, and
+``madiun_core`` leaves the unpacker's ``tx_good`` and ``tx_error`` unused.
 
 Cut-through latency
 -------------------

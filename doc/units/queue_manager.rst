@@ -286,7 +286,7 @@ from flops.
 ``rx_stored`` pulses when a frame ends without an error. ``rx_dropped`` pulses
 when an admission is refused (no enabled egress, queue or multicast limit,
 reservation, or before ``ready``) and when a frame ends with an error, whether
-or not an egress had started it. The unpackers give the transmit events.
+or not an egress had started it. The port interfaces give the transmit events.
 
 Timing
 ------
