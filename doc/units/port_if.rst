@@ -116,7 +116,7 @@ Ports
      - in
      - 1, 5, 8
      - core
-     - port enable, ``RATE`` and ``GAP`` registers (quasi-static)
+     - port enable, transmit rate limit (``RATE``, or ``RX_RATE`` when measured and lower) and ``GAP`` (quasi-static)
    * - ``rx_valid``, ``rx_ready``, ``rx_kind``, ``rx_data``
      - out, in, out, out
      - 1, 1, 2, 8
@@ -225,9 +225,15 @@ the next frame's entries.
 
 Slots come from a 4-bit phase accumulator. Each cycle the rate code is added,
 and a slot falls in the cycle where the sum reaches 16. The rate used is the
-smaller of ``RATE`` and the last measured code (when one exists). It is taken
-over only between frames, so it holds for the whole frame. The gap is counted
-in slots, and its counter starts at 255 after reset.
+smaller of ``cfg_rate`` and the port's own last measured code (when one
+exists). It is taken over only between frames, so it holds for the whole
+frame. The gap is counted in slots, and its counter starts at 255 after reset.
+
+The core gives ``cfg_rate`` as the smaller of ``RATE`` and ``RX_RATE`` (when
+one is measured). An interface reset clears the port's own code, while
+``RX_RATE`` keeps its value and reaches the port again with the settings, so
+the port goes on sending at the measured rate. The port's own code still
+takes effect as soon as its frame ends, ahead of ``RX_RATE``.
 
 Each slot in a frame sends the next data entry. When the slot finds an end
 entry, a start entry or an empty queue, the frame is closed and that slot
