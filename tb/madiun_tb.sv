@@ -797,6 +797,16 @@ module madiun_tb;
     cfg_write(port_reg(1, OFS_GAP), 32'h0000_01FF);
     cfg_write(port_reg(3, OFS_QLIMIT), 32'hFFFF_FFFF);
 
+    // bits above the field are ignored before the clamp
+    values = '{32'h0000_0108, 32'h0000_0020, 32'h8000_002C};
+    foreach (values[i])
+      cfg_write(port_reg(1, OFS_RATE), values[i]);
+    check_reg(port_reg(1, OFS_RATE));
+    values = '{32'h0000_010C, 32'h0001_0005};
+    foreach (values[i])
+      cfg_write(port_reg(2, OFS_THRESHOLD), values[i]);
+    check_reg(port_reg(2, OFS_THRESHOLD));
+
     // distinct values everywhere, then read back to find aliases
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (p != 0)

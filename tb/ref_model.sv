@@ -356,6 +356,11 @@ package ref_model;
       return 0;
     endfunction
 
+    // Bits above a field are dropped before the clamp
+    function logic [31:0] clamp_field(logic [31:0] field, int low, int high);
+      return (field < low) ? low : ((field > high) ? high : field);
+    endfunction
+
     function void write(int addr, logic [31:0] data);
       int port;
       int offset;
@@ -367,9 +372,9 @@ package ref_model;
       offset = addr & 'hF;
       if (addr >= 'h10 && port < NUM_PORTS) begin
         case (offset)
-          OFS_RATE:      rate[port] = (data < 4) ? 4 : ((data > 16) ? 16 : data);
+          OFS_RATE:      rate[port] = clamp_field(data & 32'h1F, 4, 16);
           OFS_GAP:       gap[port] = data & 32'hFF;
-          OFS_THRESHOLD: threshold[port] = (data < 8) ? 8 : (data & 32'hFF);
+          OFS_THRESHOLD: threshold[port] = clamp_field(data & 32'hFF, 8, 255);
           OFS_QLIMIT:    qlimit[port] = data & 32'h3FF;
           default:       ;
         endcase
