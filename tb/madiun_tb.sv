@@ -1372,6 +1372,27 @@ module madiun_tb;
     check_rx_rate(1, 4);
     check_rx_rate(3, 11);
     check_rx_rate(0, 16);
+
+    // An interface reset alone keeps RX_RATE, and room 1 goes on sending at
+    // the lower of RATE (16) and its last measurement (4). The uplink now
+    // measures 8, so a downstream frame to room 1 goes by cut-through, and
+    // would run dry at any rate above 8.
+    phy_rate[0] = 8;
+    void'(send(0, 100, 'h4));
+    drain();
+    check_rx_rate(0, 8);
+    sb.measurement_kept = 1'b1;
+    random_delay();
+    pulse_reset(1'b0, 1'b1);
+    wait_ready();
+    check_rx_rate(1, 4);
+    down = send(0, 600, 'h2);
+    drain();
+    if (down.record.tx_rate[1] != 4 || down.record.good_mask != 'h2)
+      fail($sformatf("room 1 sent at rate %0d (good ports %04b) after an interface reset, with RATE 16 and a measured 4",
+                     down.record.tx_rate[1], 4'(down.record.good_mask)));
+    check_rx_rate(1, 4);
+
     check_status(1'b1);
     cfg_read(REG_CONTROL, value);
   endtask

@@ -622,6 +622,10 @@ package ref_model;
     int            cfg_drops;
     int            cfg_drops_ambiguous;
 
+    // Readings of the Interface note that most runs leave open, held
+    // exactly by the runs that test them
+    bit            measurement_kept;        // an interface reset alone keeps the measured rate
+
     // admission
     bit            congested[NUM_PORTS + 1];   // index 4 is the multicast list
     bit            check_admission;
@@ -660,6 +664,7 @@ package ref_model;
       cfg_drops            = 0;
       cfg_drops_ambiguous  = 0;
       check_admission      = 1;
+      measurement_kept     = 0;
       cut_latency          = -1;
       cut_frames           = 0;
       stored_frames        = 0;
@@ -1180,8 +1185,9 @@ package ref_model;
           tx_ambiguous[e] += 2;
       end
       // the interface side may or may not keep its measurement
-      for (int p = 0; p < NUM_PORTS; p++)
-        measurement_may_be(t, p, 0);
+      if (!measurement_kept)
+        for (int p = 0; p < NUM_PORTS; p++)
+          measurement_may_be(t, p, 0);
     endfunction
 
     function void if_release(longint t);
