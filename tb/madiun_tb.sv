@@ -1526,6 +1526,7 @@ module madiun_tb;
 
   task automatic run_counters();
     rx_item errored[$];
+    rx_item item;
     bring_up();
     for (int p = 1; p < NUM_PORTS; p++)
       cfg_write(port_reg(p, OFS_RATE), 16);
@@ -1582,6 +1583,53 @@ module madiun_tb;
     wait_cycles(50);
     check_all_counters();
     check_status(1'b1);
+
+    // TRANSMIT COUNTS AT THE PINS
+    // From here TX_FRAMES and TX_ERRORS must match the pins exactly: every
+    // answer counts on the uplink, a frame that runs dry counts as an error,
+    // and a frame cut by an interface reset counts in neither.
+    sb.exact_transmit_counts = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_TX_FRAMES), 0);
+      cfg_write(port_reg(p, OFS_TX_ERRORS), 0);
+    end
+    check_counter(0, OFS_TX_FRAMES);
+
+    // Room 2 was measured at 400 Mb/s and retrains to 150 Mb/s. Its next
+    // frame starts into the uplink by cut-through on the old figure and runs
+    // dry at the pins.
+    phy_rate[2] = 16;
+    void'(send(2, 100));
+    drain();
+    phy_rate[2] = 6;
+    item = send(2, 600);
+    drain();
+    if (item.record.bad_mask != 'h1)
+      fail("the frame after room 2 retrained did not run dry at the uplink");
+    check_counter(0, OFS_TX_FRAMES);
+    check_counter(0, OFS_TX_ERRORS);
+    phy_rate[2] = 16;
+
+    // An interface reset cuts a stored frame on room 1's pins at 100 Mb/s,
+    // long after its ingress ended
+    cfg_write(port_reg(1, OFS_RATE), 4);
+    item = send(0, 1000, 'h2);
+    wait_sent(item);
+    wait_cycles(STORE_DELAY + 200);
+    if (!tx_active[1])
+      fail("room 1 was not sending when the interface reset came");
+    random_delay();
+    pulse_reset(1'b0, 1'b1);
+    wait_ready();
+    void'(send(0, 200, 'h2));
+    drain();
+    if (item.record.good_mask != 0 || item.record.bad_mask != 0)
+      fail("the frame cut by the interface reset left room 1 whole");
+    check_counter(1, OFS_TX_FRAMES);
+    check_counter(1, OFS_TX_ERRORS);
+    check_counter(0, OFS_TX_FRAMES);
+    check_counter(0, OFS_TX_ERRORS);
+    cfg_write(port_reg(1, OFS_RATE), 16);
   endtask
 
   // RUN: BIST

@@ -624,6 +624,7 @@ package ref_model;
 
     // Readings of the Interface note that most runs leave open, held
     // exactly by the runs that test them
+    bit            exact_transmit_counts;   // TX_FRAMES and TX_ERRORS follow the pins
     bit            measurement_kept;        // an interface reset alone keeps the measured rate
 
     // admission
@@ -664,6 +665,7 @@ package ref_model;
       cfg_drops            = 0;
       cfg_drops_ambiguous  = 0;
       check_admission      = 1;
+      exact_transmit_counts = 0;
       measurement_kept     = 0;
       cut_latency          = -1;
       cut_frames           = 0;
@@ -1181,7 +1183,7 @@ package ref_model;
             record.count_ambiguous = 1;
           end
         end
-        if (busy)
+        if (busy && !exact_transmit_counts)
           tx_ambiguous[e] += 2;
       end
       // the interface side may or may not keep its measurement
@@ -1274,6 +1276,7 @@ package ref_model;
       frame_record record;
       bit          in_stream;
       int          sent;
+      bit          uncounted;
 
       e     = frame.port;
       n     = frame.bytes.size();
@@ -1283,6 +1286,10 @@ package ref_model;
       frame.core_reset_hit = core_hit >= 0;
       frame.reset_hit      = core_hit >= 0 || if_hit >= 0;
       frames_checked++;
+
+      // A fragment cut by an interface reset left with neither FCS, so the
+      // exact counts take it as no frame at all.
+      uncounted = exact_transmit_counts && core_hit < 0 && frame.state == FCS_BAD;
 
       // start and pacing
       if (transmit_closed(frame.first(), 16))
@@ -1352,7 +1359,8 @@ package ref_model;
         if (!frame.reset_hit)
           fail($sformatf("port %0d sent a frame of %0d bytes at cycle %0d that no ingress frame explains",
                          e, n, frame.first()));
-        tx_ambiguous[e]++;
+        if (!uncounted)
+          tx_ambiguous[e]++;
         return;
       end
       if (e == 0 && tag != tag_control(TYPE_DATA, 1 << record.ingress) && !frame.reset_hit)
@@ -1367,7 +1375,8 @@ package ref_model;
       if (frame.reset_hit && frame.state != FCS_GOOD) begin
         void'(take_from_stream(record, e, frame.last()));
         record.dropped_mask |= 1 << e;
-        tx_ambiguous[e]++;
+        if (!uncounted)
+          tx_ambiguous[e]++;
         if (core_hit >= 0 && if_hit < 0) begin
           if (!closed_padded(frame.bytes, record.body))
             fail($sformatf("port %0d frame %h closed by the core reset is not its ingress frame padded to 60 bytes (%0d bytes)",
@@ -1547,6 +1556,12 @@ package ref_model;
       if (offset == OFS_TX_FRAMES) begin
         low  = tx_good[port];
         high = low + tx_ambiguous[port] + ((port == 0) ? answers_sent : 0);
+        // Answers leave with a good FCS and count, except the one that
+        // carries this value, which leaves after it was read.
+        if (exact_transmit_counts && port == 0) begin
+          low  = tx_good[0] + answers_sent - 1;
+          high = low + tx_ambiguous[0];
+        end
       end
       if (offset == OFS_TX_ERRORS) begin
         low  = tx_bad[port];
