@@ -1403,6 +1403,8 @@ module madiun_tb;
     rx_item item;
     rx_item unicast[$];
     rx_item shared[$];
+    rx_item own[$];
+    longint settled_at;
     int     delivered;
     bring_up();
     for (int p = 1; p < NUM_PORTS; p++)
@@ -1477,6 +1479,63 @@ module madiun_tb;
     check_status(1'b1);
     check_counter(2, OFS_TX_FRAMES);
     check_counter(2, OFS_TX_ERRORS);
+
+    // ROOM DISABLED WITH A BACKLOG
+    // Room 2 at 100 Mb/s holds two frames on its own list, then shared
+    // frames and a frame for it alone that joined the shared list behind
+    // them. It is disabled early in its first frame. Its own frames must
+    // still leave, and none of the shared frames may start at room 2 once
+    // the write has settled, while room 1 still sends them all.
+    cfg_write(port_reg(2, OFS_RATE), 4);
+    wait_cycles(SETTLE);
+    own = {};
+    shared = {};
+    own.push_back(send(0, 600, 'h4));
+    own.push_back(send(0, 100, 'h4));
+    for (int i = 0; i < 4; i++)
+      shared.push_back(send(0, random_length(100, 150), 'h6));
+    item = send(0, 80, 'h4);
+    wait_rx_idle();
+    cfg_write(REG_CONTROL, 'hB);
+    settled_at = if_cycle;
+    if (!tx_active[2] || own[0].record.tx_start[2] >= 0)
+      fail("room 2 was not sending its first frame when it was disabled");
+    drain(400);
+    foreach (own[i])
+      if (own[i].record.good_mask != 'h4)
+        fail($sformatf("a frame on room 2's own list left ports %04b after the room was disabled",
+                       4'(own[i].record.good_mask)));
+    foreach (shared[i]) begin
+      if (shared[i].record.tx_start[2] > settled_at)
+        fail($sformatf("room 2 started shared frame %h %0d cycles after it was disabled",
+                       shared[i].record.id, shared[i].record.tx_start[2] - settled_at));
+      if (!shared[i].record.good_mask[1])
+        fail($sformatf("shared frame %h did not leave room 1", shared[i].record.id));
+    end
+    if (item.record.tx_start[2] > settled_at)
+      fail("room 2 sent its frame from the shared list after it was disabled");
+    cfg_write(REG_CONTROL, 'hF);
+    cfg_write(port_reg(2, OFS_RATE), 16);
+    check_status(1'b1);
+
+    // UPLINK DISABLED WITH A BACKLOG
+    // The uplink at 200 Mb/s holds frames from every room when it is
+    // disabled. Room frames that start after the write has settled must be
+    // refused, while the backlog still leaves. The uplink then refuses
+    // requests as well, so a core reset ends the step.
+    cfg_write(port_reg(0, OFS_RATE), 8);
+    for (int i = 0; i < 3; i++)
+      for (int room = 1; room < NUM_PORTS; room++)
+        void'(send(room, 200));
+    wait_rx_idle();
+    cfg_write(REG_CONTROL, 'hE);
+    for (int room = 1; room < NUM_PORTS; room++)
+      void'(send(room, 100));
+    drain();
+    pulse_reset(1'b1, 1'b0);
+    wait_ready();
+    check_status(1'b1);
+    check_reg(REG_CONTROL);
   endtask
 
   // RUN: COUNTERS
