@@ -956,6 +956,9 @@ module madiun_tb;
   task automatic run_errors();
     logic [31:0] value;
     rx_item      item;
+    rx_item      upstream;
+    rx_item      followers[$];
+    longint      start;
     bring_up();
     for (int p = 1; p < NUM_PORTS; p++)
       cfg_write(port_reg(p, OFS_RATE), 16);
@@ -1038,6 +1041,45 @@ module madiun_tb;
       check_counter(p, OFS_RX_DROPS);
     end
     cfg_read(port_reg(1, OFS_RX_DROPS), value);
+
+    // REFUSAL IN THE UPLINK PACKER'S LOAD CYCLE
+    // A tag that names only room 3, which is disabled, is refused at
+    // admission. Once the tag is read the uplink's packer takes the address
+    // bytes in a burst and loads its first word eight core cycles after it
+    // asks for admission, normally after the answer. A room 1 frame that
+    // reaches its packer three core cycles earlier puts that room's
+    // admission and spare-cell refill ahead in the queue manager, and the
+    // refusal lands on the load cycle. Offset 15 gives that alignment, and
+    // the sweep around it allows for the phase of the two clocks. The
+    // uplink's next frame must leave intact every time.
+    cfg_write(REG_CONTROL, 'h7);
+    phy_rate[0] = 16;
+    phy_rate[1] = 16;
+    followers = {};
+    for (int round = 0; round < 4; round++)
+      for (int offset = 13; offset <= 17; offset++) begin
+        start = if_cycle + 12 + longint'($urandom_range(0, 1));
+        item = data_item(0, 64, 'h8, 0);
+        item.not_before = start;
+        rx_queue[0].push_back(item);
+        item = data_item(0, random_length(64, 100), 'h2, 0);
+        rx_queue[0].push_back(item);
+        followers.push_back(item);
+        upstream = data_item(1, 64, 0, 0);
+        upstream.not_before = start + offset;
+        rx_queue[1].push_back(upstream);
+        wait_sent(item);
+        wait_sent(upstream);
+      end
+    drain();
+    foreach (followers[i])
+      if (followers[i].record.good_mask != 'h2)
+        fail($sformatf("uplink frame %h after a refused one left ports %04b, expected 0010",
+                       followers[i].record.id, 4'(followers[i].record.good_mask)));
+    cfg_write(REG_CONTROL, 'hF);
+    check_status(1'b1);
+    check_counter(1, OFS_RX_FRAMES);
+    check_counter(1, OFS_RX_DROPS);
   endtask
 
   // Traffic in both directions that no queue limit refuses: rooms at half
