@@ -55,6 +55,41 @@ input and output pins):
     shift  VDD      15.90     19.88     1.220   0.102%  1301.3 1307.9, Metal1, FILLER_249_1948
     shift  VSS      15.90     19.88     1.370   0.114%  1301.3 1296.5, Metal1, FILLER_246_1948
 
+The power in the IR rows is the core's alone: the standard cells and SRAMs
+at the typical corner, with sign-off's workload activity in ``func`` and the
+shift simulation's in ``shift``. VDD carries that current and VSS returns
+it, so both rails show the same figure, and each grid session solves 1.25
+times it. The pads draw from the IO supply and are left out of the core
+grid, but the power sessions report them too (``ir/func/power.txt`` reads
+``power func 68.01 1.25 46.91``: core, scale and pads). Sign-off's 114.4 mW
+is the whole chip at the workload, pads included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at typ_1p20V_25C (mW)
+     - func
+     - shift
+   * - core, on VDD and again on VSS
+     - 68.01
+     - 15.90
+   * - core times 1.25, solved on each rail
+     - 85.01
+     - 19.88
+   * - pads, from the IO supply
+     - 46.91
+     - 14.01
+   * - whole chip, core and pads of the power sessions
+     - 114.92
+     - 29.91
+   * - whole chip, sign-off
+     - 114.38
+     - --
+
+Sign-off's report of run release-1.0 on this layout gives the pads
+46.91 mW as well, so the 0.54 mW between the two chip figures lies in the
+core (67.48 mW in sign-off's engine). We have not traced that difference.
+
 Hand-off views
 --------------
 
