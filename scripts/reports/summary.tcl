@@ -90,13 +90,16 @@ dict for {key groups} $trees {
 # IR DROP
 lappend text ""
 lappend text "Static IR drop at typ_1p20V_25C, fed at the bond pads"
-lappend text [format "%-6s %-4s %9s %9s %9s %8s  %s" mode rail "power mW" "x1.25 mW" "worst mV" percent "worst node (x y um, layer, instance)"]
+lappend text "Core power is the standard cells and SRAMs, carried by VDD and returned by VSS, so it is the same on both rails."
+lappend text "The pads draw from the IO supply and are left out of the grids. Sign-off's chip power counts core and pads together."
+lappend text [format "%-6s %-4s %9s %9s %9s %9s %8s  %s" mode rail "core mW" "x1.25 mW" "pads mW" "worst mV" percent \
+  "worst node (x y um, layer, instance)"]
 foreach mode {func shift} {
-  lassign [lindex [read_lines $reports_dir/ir/$mode/power.txt] 0] - - core_power
+  lassign [lindex [read_lines $reports_dir/ir/$mode/power.txt] 0] - - core_power - pad_power
   foreach rail {VDD VSS} {
     lassign [lindex [read_lines $reports_dir/ir/$mode/$rail.txt] 0] - - - sources total drop percent place layer instance
-    lappend text [format "%-6s %-4s %9.2f %9.2f %9.3f %7.3f%%  %s, %s, %s" $mode $rail $core_power $total $drop $percent \
-      $place $layer $instance]
+    lappend text [format "%-6s %-4s %9.2f %9.2f %9.2f %9.3f %7.3f%%  %s, %s, %s" $mode $rail $core_power $total $pad_power \
+      $drop $percent $place $layer $instance]
   }
 }
 
