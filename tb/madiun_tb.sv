@@ -1045,13 +1045,13 @@ module madiun_tb;
     // REFUSAL IN THE UPLINK PACKER'S LOAD CYCLE
     // A tag that names only room 3, which is disabled, is refused at
     // admission. Once the tag is read the uplink's packer takes the address
-    // bytes in a burst and loads its first word eight core cycles after it
-    // asks for admission, normally after the answer. A room 1 frame that
-    // reaches its packer three core cycles earlier puts that room's
-    // admission and spare-cell refill ahead in the queue manager, and the
-    // refusal lands on the load cycle. Offset 15 gives that alignment, and
-    // the sweep around it allows for the phase of the two clocks. The
-    // uplink's next frame must leave intact every time.
+    // bytes in a burst and loads its first word eight core cycles after its
+    // start entry, normally after the answer. A room 1 frame that reaches
+    // its packer three core cycles earlier puts that room's admission and
+    // spare-cell refill ahead in the queue manager, and the refusal lands on
+    // the load cycle. Offset 15 gives that alignment, and the sweep around
+    // it allows for the phase of the two clocks. The uplink's next frame
+    // must leave intact every time.
     cfg_write(REG_CONTROL, 'h7);
     phy_rate[0] = 16;
     phy_rate[1] = 16;
