@@ -125,7 +125,8 @@ only in these cases.
   be lost. After a core release a frame may be taken or dropped until the
   stated bound (600 core cycles plus 4 interface cycles), and after an
   interface release until the tenth edge. A port may or may not keep its
-  measured rate over a reset. A room that has nothing queued for it and
+  measured rate over a reset, except from the interface-reset step of
+  ``rates`` on, which keeps it. A room that has nothing queued for it and
   ended no frame in the last 16 cycles keeps exact transmit counts over an
   interface reset.
 - Closing after a core reset. The interface side sees the core reset through
@@ -135,8 +136,11 @@ only in these cases.
 - Retrains. A frame slower than the rate its port measured last may start by
   cut-through on the old figure, run dry and leave with an inverted FCS.
 - Uplink counters. Whether ``RX_FRAMES`` and ``RX_DROPS`` of the uplink count
-  configuration requests, and whether ``TX_FRAMES`` of the uplink counts
-  answers, is not stated, so those widen the expected range.
+  configuration requests is not stated, so requests widen the expected
+  range. Answers leave with a good FCS, so ``TX_FRAMES`` of the uplink counts
+  them, but only the last step of ``counters`` holds it to that. The other
+  runs still let the count include them or not, and let an interface reset
+  add up to two frames to the transmit counts of a busy port.
 - The accumulator may restart at a frame start, so the gap bound allows the
   next frame one cycle after the last empty slot.
 
@@ -160,17 +164,17 @@ Runs
      - Frames on the pins, Forwarding, Cut-through and latency
      - O1, O3, O5
    * - ``registers``
-     - Reset value of every register, unknown addresses and operations (status 1), writes to read-only registers, every clamp (``RATE`` 0, 3, 17, 31 and all ones, ``THRESHOLD`` 0 and 7), field widths, a distinct value in every writable register and a read-back of all of them, and a counter cleared by a write.
+     - Reset value of every register, unknown addresses and operations (status 1), writes to read-only registers, every clamp (``RATE`` 0, 3, 17, 31 and all ones, ``THRESHOLD`` 0 and 7), field widths, writes with bits above the field (``RATE`` 0x108, 0x20 and 0x8000002C, ``THRESHOLD`` 0x10C and 0x10005), a distinct value in every writable register and a read-back of all of them, and a counter cleared by a write.
      - Configuration, Registers
-     - L5
+     - L5, E5
    * - ``config``
      - Two requests behind one held request (dropped and counted), requests with a corrupted FCS, an inverted FCS, 63 and 1527 bytes (dropped and counted), a 300-byte request (answered), a burst of requests while the rooms oversubscribe the uplink, and a clear of ``RX_FRAMES`` swept from 60 cycles before to 60 cycles after a counted frame.
      - Configuration, Registers
      - L5
    * - ``errors``
-     - Bad FCS at 100 and 1000 bytes, runts of 20 and 56 to 63 bytes with a good FCS into idle egress ports, 1522 and 1523 bytes from a room, 1526 and 1527 from the uplink, a 2000-byte endless strobe, masks naming no room or only the uplink, an untagged frame, tags of type answer and reserved, a disabled room at both ends, ``THRESHOLD`` written to 3 and 0, and the uplink queue oversubscribed at ``QLIMIT`` 40. Each group ends with 512 free cells and its counters.
+     - Bad FCS at 100 and 1000 bytes, runts of 20 and 56 to 63 bytes with a good FCS into idle egress ports, 1522 and 1523 bytes from a room, 1526 and 1527 from the uplink, a 2000-byte endless strobe, masks naming no room or only the uplink, an untagged frame, tags of type answer and reserved, a disabled room at both ends, ``THRESHOLD`` written to 3 and 0, and the uplink queue oversubscribed at ``QLIMIT`` 40. Each group ends with 512 free cells and its counters. Last, twenty uplink frames whose tag names only disabled room 3, each refused at admission while a room 1 frame starts at one of five offsets, one of which puts the refusal on the uplink packer's first-word load cycle. Each is followed by an uplink frame that must leave intact.
      - Frames on the pins, Forwarding, Buffer and admission
-     - O3, L3, R5
+     - O3, L3, R5, E1
    * - ``reset_if``
      - Three interface resets of 160 ns in mid-traffic in both directions. In two of them the PHYs stop and a frame on every port starts on the tenth edge after the release, and must pass. In the third the PHYs keep sending through the reset. Registers must keep their values. A fourth reset comes with the receive pins idle while every egress, at 100 Mb/s with a gap of 100 slots, holds stored frames. After every reset each port must resume within the restart bound.
      - Resets
@@ -184,21 +188,69 @@ Runs
      - Resets
      - L2, R1
    * - ``rates``
-     - ``RATE`` of the uplink written up and down during cut-through frames, a room whose PHY retrains from 400 to 150 and then 300 Mb/s, ``RX_RATE`` at 100, 150, 200, 275, 300 and 400 Mb/s, and ``RATE`` capping a higher measured rate.
-     - Frames on the pins, Cut-through and latency, Registers
-     - L4, R3
+     - ``RATE`` of the uplink written up and down during cut-through frames, a room whose PHY retrains from 400 to 150 and then 300 Mb/s, ``RX_RATE`` at 100, 150, 200, 275, 300 and 400 Mb/s, and ``RATE`` capping a higher measured rate. Last, an interface reset after room 1 was measured at 100 Mb/s under a ``RATE`` of 16, after which ``RX_RATE`` must still read 4 and a downstream frame must go to room 1 by cut-through at rate 4.
+     - Frames on the pins, Cut-through and latency, Registers, Resets
+     - L4, R3, E4
    * - ``multicast``
-     - 48 broadcast frames, whose reservations add up to more than twice the buffer, then 512 free cells. A room at 100 Mb/s holding shared frames at ``MCAST_LIMIT`` 40 while unicast frames to another room pass. A room disabled while it sends a shared frame, which must still leave whole, and enabled again.
+     - 48 broadcast frames, whose reservations add up to more than twice the buffer, then 512 free cells. A room at 100 Mb/s holding shared frames at ``MCAST_LIMIT`` 40 while unicast frames to another room pass. A room disabled while it sends a shared frame, which must still leave whole, and enabled again. A room at 100 Mb/s disabled with two frames on its own list and five on the shared list, where its own frames must leave and no shared frame may start once the write has settled. The uplink disabled with nine room frames stored, after which room frames must be refused, then a core reset.
      - Forwarding, Buffer and admission, Registers
-     - O1, O2, O4, R2
+     - O1, O2, O4, R2, E3
    * - ``bist``
      - ``capture`` and ``shift`` with both resets asserted, where every ``pN_txv`` must stay low. Then ``test_mode`` 01 from reset. ``p0_txv`` must rise between 8 n and 14 n core cycles after the release (n = 512) with ``p0_txd[7]`` high and ``p0_txd[3:0]`` 15, and every other transmit pin low. Eleven more BIST runs follow, each from a reset, with one read bit held at zero in each macro in turn and then in bank 6 and the descriptor RAM together. Each must clear ``p0_txd[7]`` and name the lowest failing macro.
      - Modes, Resets
      -
    * - ``counters``
-     - Drops at every ingress (frames while a room is disabled, runts of 3, 4, 5 and 40 bytes, a bad FCS) with every counter of every port read. A write to each of the 16 counters, which must then read 0. On each room, eight pairs of a 300-byte frame with a bad FCS, during which the room is disabled, and a 64-byte frame that the room then refuses, 8 or 9 idle cycles later and from a random start. ``RX_DROPS`` must count both frames of every pair. After an interface reset, one runt, one good frame and one bad 1000-byte frame by cut-through for each room and a bad frame to the uplink, then a second interface reset with the pins idle, after which every count must be exact.
+     - Drops at every ingress (frames while a room is disabled, runts of 3, 4, 5 and 40 bytes, a bad FCS) with every counter of every port read. A write to each of the 16 counters, which must then read 0. On each room, eight pairs of a 300-byte frame with a bad FCS, during which the room is disabled, and a 64-byte frame that the room then refuses, 8 or 9 idle cycles later and from a random start. ``RX_DROPS`` must count both frames of every pair. After an interface reset, one runt, one good frame and one bad 1000-byte frame by cut-through for each room and a bad frame to the uplink, then a second interface reset with the pins idle, after which every count must be exact. Last, ``TX_FRAMES`` and ``TX_ERRORS`` held to the pins exactly: answers on the uplink, a frame that runs dry at the uplink after room 2 retrains from 400 to 150 Mb/s, and a stored frame that an interface reset cuts on room 1's pins.
      - Registers, Resets
-     -
+     - E2
+
+Review cases of release 1.0
+---------------------------
+
+The review of release 1.0's RTL against the Interface note found five cases
+(E1 to E5 in the Design review). Sign-off takes at most twelve runs, so each
+case is a step at the end of the run closest to it, and each of those five
+runs fails on the RTL of release 1.0. The steps judge only pins and
+registers. Two of them hold the model to a reading that the other runs leave
+open, from the step on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what must hold
+   * - E1
+     - ``errors``
+     - the uplink frame after a refused one leaves intact, with 512 free cells at the end
+   * - E2
+     - ``counters``
+     - ``TX_FRAMES`` and ``TX_ERRORS`` equal the good and inverted frames at the pins, answers included, and a frame cut by an interface reset counts in neither
+   * - E3
+     - ``multicast``
+     - a room disabled with a backlog starts no shared frame once the write has settled, and an uplink disabled with a backlog admits no room frame
+   * - E4
+     - ``rates``
+     - an interface reset alone keeps ``RX_RATE``, and the port sends at the lower of ``RATE`` and that measurement
+   * - E5
+     - ``registers``
+     - a write of 0x108 to ``RATE`` reads back 8, and bits above ``THRESHOLD``'s field are ignored too
+
+E1 needs an admission refusal in the cycle in which the uplink's packer loads
+its first word. Once the tag is read, the packer takes the address bytes in a
+burst and loads that word eight core cycles after the frame's start entry.
+With the queue manager idle, the answer to its admission request comes four
+cycles after the start. A room 1 frame whose start reaches its own packer
+three core cycles earlier wins the queue manager for its admission and then
+for the refill of its spare cell, which delays the uplink's answer by four
+cycles onto the load cycle. The step sweeps the room frame's start from 13 to 17
+interface cycles after the uplink frame's in four rounds, and offset 15 gives
+the alignment in every round. The bench cannot see this cycle, so a probe
+bound into the packers from a build outside the bench counts it
+(``tests/probes``, run with the models that a sign-off bench build writes).
+On the RTL of release 1.0 it counted four refusals in the load cycle in every
+``errors`` run we made (seeds 5, 15, 23, 25, 33, 105, 205 and 305, and seeds
+23 and 33 at 6 and 10 banks), and each gave one failure of the step.
 
 Bank counts
 -----------
@@ -385,6 +437,11 @@ of a port), every restart met its bound. The largest time above the held
 bytes was 23 cycles, on the uplink with nothing held ahead, against the 32
 that the Interface note allows.
 
+Run tests-e (commit e735225) ran the bench with the review steps on the RTL of
+release 1.0. The five runs with a step failed and the other seven passed, in
+5.1 s together; the longest, ``counters``, now simulates 891 us in 0.74 s.
+Its record gives the time of each run and the lines that each step printed.
+
 Coverage and mutants
 --------------------
 
@@ -429,41 +486,55 @@ The ``bist`` run now catches the fail flag of bank 6 that never set (mutant
 18 of ``bench-5``), because the bench's RAM models hold a read bit of each
 macro at zero in turn. On the mutated design of run ``cov3``, where it
 survived, the ``bist`` run fails with that mutant on and passes without it.
-Four survivors remain. The prover left one of them undecided within its time
-in this run, and we found no check at the pins that follows from the
-Interface note and reaches the other three.
+Four mutants of ``bench-5`` were not caught, and they are still the ones
+that the bench does not catch. We ran the mutants check alone on the bench of
+commit 18a56e6 (before the review steps) and the RTL of release 1.0::
 
-- The toggle of room 3's drop events without its reset (``event_sync``). The
-  interface reset also raises the interface side's view of the core reset,
-  which clears the toggle on every ``clk_if`` edge of the reset and on at
-  least two after it, before the core side stops masking the toggle. We take
-  the mutant to be equivalent. The ``counters`` run would see a count
-  added over the reset.
-- The link queue condition in room 3's unpacker, stuck at 0 for the byte
-  count only. It also writes the count into the second slot when that slot
-  is empty, and an empty slot is written again before it is read. We take
-  this one to be equivalent as well. The short stored frames in ``basic``
-  exercise the path.
-- Port 3's settings handshake with the acknowledge set instead of cleared by
-  the interface reset. The settings then reach the interface side one core
-  cycle later after that reset. The Interface note now bounds when stored
-  frames restart after an interface reset, and ``reset_if`` checks the bound
-  after all four of its resets, but the mutant still survives. A build with
-  a probe, outside the bench, saw the settings valid on the sixth or seventh
-  ``clk_if`` edge after the release, far inside the 32 cycles, and a restart
-  also waits for eight entries of the next frame in the transmit queue and
-  for a transmit slot. A bound tight enough to see one core cycle would need
-  the synchronizers' exact phases, which the Interface note does not fix.
-- ``RX_DROPS`` of a room taking its add when no drop event came (mutant 101,
-  ``drop_events != 2'd0`` stuck at 1). The add is then of zero, so the
-  mutant is equivalent, but the prover did not finish within its time limit
-  in ``bench-5`` and the command counts it as a survivor.
+   signoff run signoff/madiun.toml --only mutants -j 4 --out build/signoff/mut
 
-Sign-off's run on the layout of run close-3 (commit 0122178, the current
-bench) gave the same coverage and caught 28 of 30 and 19 of 20 mutants. Its
-prover showed the three that the bench did not catch equivalent: the drop
-toggle, the unpacker's link queue condition and port 3's settings
-handshake (mutants 13, 30 and 97 of that run).
+It caught 28 of 30 and 19 of 20 in 687 s. Mutants 13, 30 and 97 survived,
+and the prover showed 101 equivalent. A run from a clean clone of the same
+commit left 101 undecided and counted it as a survivor (18 of 20), so which of
+the two figures a run gives depends on the prover's time. We found no test
+that follows the Interface note and reaches any of the four:
+
+- Mutant 13, the toggle of room 3's drop events without its reset
+  (``event_sync``). The interface reset also raises the interface side's
+  view of the core reset, which clears the toggle on every ``clk_if`` edge
+  of the reset and on at least two after it, before the core side stops
+  masking the toggle. The toggle therefore differs only between the reset's
+  falling edge and the next ``clk_if`` edge, while the core side already
+  masks it. The ``counters`` run already does the direct test: one runt on
+  each room after an interface reset (an odd count on room 3), a second
+  interface reset, then a read of ``RX_DROPS``, and it passes with the
+  mutant on. Only a reset with no ``clk_if`` edge in it would show the
+  mutant, and the Interface note asks for 8 cycles.
+- Mutant 30, the link queue condition in room 3's unpacker stuck at 0 for
+  the byte count only. The count is then also written into the second slot
+  when the condition holds. After such a cycle the second slot is empty, and
+  it is only read after a later link has written all of its fields, so the
+  extra write is never read. The mutant is equivalent. The short stored
+  frames in ``basic`` exercise the path.
+- Mutant 97, port 3's settings handshake with the acknowledge set instead of
+  cleared by the interface reset. The settings then reach the interface side
+  one core cycle later after that reset. A build with a probe, outside the
+  bench, saw the settings valid on the sixth or seventh ``clk_if`` edge after
+  the release, and the Interface note allows the first accepted frame from
+  the tenth and a restart of stored frames up to 32 cycles after the
+  release. ``reset_if`` checks both after all four of its resets. A bound
+  tight enough to see one core cycle would need the synchronizers' exact
+  phases, which the Interface note does not fix.
+- Mutant 101, ``RX_DROPS`` of a room taking its add when no drop event came
+  (``drop_events != 2'd0`` stuck at 1). The add is then of zero, so the
+  mutant is equivalent.
+
+The sign-off run on the layout of run close-3 (commit 0122178) recorded 28
+of 30 and 19 of 20 with 13, 30 and 97 proved equivalent. Neither run since
+repeated those proofs, so we count the three as survivors.
+
+With the review steps in, five runs fail on the RTL of release 1.0, and the
+mutants check needs every run to pass with no mutant on, so it is judged
+again once the fixes are in.
 
 Of the 21 branches not reached, two belong to the scan modes with the resets
 released. The others are a full receive queue at a frame's end, an empty free

@@ -202,3 +202,5 @@ Records of the runs that decided something:
 - ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
   tree trials tree-a and tree-b, and run close-3.
 - ``release_1_0.rst``: the release run of commit d13fe73.
+- Run tests-e: the bench steps for the review cases of release 1.0, run on
+  that release's RTL.
