@@ -157,9 +157,41 @@ twelve runs passed with the design's seeds and with the seeds raised by 20
 and by 30, the ``errors`` runs at 6 and 10 banks passed, and the probe still
 counted four refusals in the load cycle in each ``errors`` run.
 
+The sign-off command on a copy of commit 6a6b619 with that trial RTL
+(``--only bench,coverage,mutants -j 4``) gave an estimate of what the bench
+will show once the fixes are in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial fix, bench of commit 6a6b619
+     - release 1.0, bench of commit 18a56e6
+   * - bench
+     - all 12 runs pass
+     - all 12 runs pass
+   * - lines
+     - 97.68% (1681 of 1721)
+     - 97.68% (1683 of 1723, ``bench-5``)
+   * - branches
+     - 97.59% (851 of 872)
+     - 97.59% (852 of 873, ``bench-5``)
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20 (18 of 20 from a clean clone)
+
+The survivors are the same three in both draws (room 3's drop toggle, room
+3's link queue condition and port 3's settings handshake), and the drop
+counter's add of zero was proved equivalent in both. The Testbench note
+(Coverage and mutants) gives the reason that no test reaches them.
+
 Not run
 -------
 
-- The passing lines after the fix, gate-level runs and the mutants check on
-  this bench. Mutants need every run to pass with no mutant on.
-- Coverage on the RTL of release 1.0 (above).
+- The passing lines after the project's fix, and gate-level runs.
+- Coverage and mutants on the RTL of release 1.0 with these steps. Coverage
+  needs every run to pass, and the mutants check needs the same with no
+  mutant on.
