@@ -11,7 +11,7 @@ SPARE_PITCH ?= 220
 SPARE_HALO  ?= 20
 
 # REPAIR ROUNDS AFTER THE PATCH
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_INSERTED := 'u_core.g_pin*.u_scan_out.u_cell/A1'

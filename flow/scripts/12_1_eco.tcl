@@ -210,12 +210,12 @@ utl::info FLW 147 "$cluster spare clusters, [llength $spare_cells] spare cells a
  [format %.0f $spare_area] um2"
 
 # PLACEMENT
-# A new register starts at the centre of the placed cells that feed its
+# A new register starts at the middle of the placed cells that feed its
 # D input through the patch's gates, so that each register sits by its own
 # logic and a crossing's long wire falls on the path into the next domain.
-# A new gate then starts at the centre of the placed cells that share its
+# A new gate then starts at the middle of the placed cells that share its
 # nets, leaving out nets of over 30 pins such as resets, and is moved to the
-# centre of its neighbours a few times more. Only new cells may then move.
+# middle of its neighbours a few times more. Only new cells may then move.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -263,16 +263,18 @@ proc cone_sources {inst depth} {
   return $sources
 }
 
+# The median of the anchors' centres, which stays with the bulk of a
+# cell's connections where one of them lies far away
 proc place_at_center {inst anchors} {
-  set x_sum 0
-  set y_sum 0
+  set xs {}
+  set ys {}
   foreach anchor $anchors {
     lassign [center $anchor] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
+    lappend xs $x
+    lappend ys $y
   }
-  set count [llength $anchors]
-  $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  set middle [expr {[llength $anchors] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
   $inst setPlacementStatus PLACED
 }
 
@@ -502,8 +504,7 @@ if {$crowded_leaves > 0} {
 
 # BUFFERING
 # The patch's long nets are buffered on placement estimates before they
-# are routed, with every other net held, so that routing runs once on
-# nets of sensible length. Start cells that repair resized are set back.
+# are routed, so that routing runs on nets of sensible length.
 set modes $::env(CTS_MODES)
 read_scenes $modes
 set_rc_corners
@@ -516,14 +517,7 @@ dict for {net -} $touched {
     dict set scope_names [$net getName] 1
   }
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $scope_names [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-foreach inst $spare_cells {
-  $inst setDoNotTouch 1
-}
+hold_outside_scope $scope_names $before
 set cells_before [llength [$block getInsts]]
 foreach mode $modes {
   set_mode $mode
@@ -538,12 +532,7 @@ foreach mode $modes {
   set_case_analysis $high [get_ports {test_mode[1]}]
   set_case_analysis $low [get_ports {test_mode[0]}]
 }
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+release_all
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] && ![dict exists $is_new $inst] && ![string match spare_* $name]} {
@@ -557,9 +546,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lassign [settle_resized $before] resize_kept resize_restored
-utl::info FLW 155 "[expr {[llength [$block getInsts]] - $cells_before}] buffers on the patch's nets;\
- start cells resized: $resize_kept kept in place, $resize_restored set back"
+set restored [restore_start_sizes $before]
+utl::info FLW 155 "[expr {[llength [$block getInsts]] - $cells_before}] buffers on the patch's nets,\
+ $restored start cells set back to their size"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
@@ -575,18 +564,18 @@ check_placement -verbose
 supply_connections
 
 # ROUTING
-# Nets left without any pin are deleted, and every touched net is routed
-# again. The rest keep their wires.
+# Every touched net is routed again. The rest keep their wires.
 set rerouted 0
 set touched_names {}
+set empty_nets {}
 dict for {net -} $touched {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    continue
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend empty_nets $net
+    continue
   }
   lappend touched_names [$net getName]
   incr rerouted
@@ -602,6 +591,12 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   incr rounds
 }
 set antenna_violations [check_antennas]
+
+# Nets that the patch left without a pin go once routing is done, since the
+# incremental global route still holds them until it ends.
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
 write_db $out_dir/12_1_eco.odb
 
 # REPORT

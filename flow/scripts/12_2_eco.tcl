@@ -100,19 +100,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
 
-  # Every net outside the scope is held, so that repair buffers the patch's
-  # nets and sizes the gates on them only. A start cell that repair resized
-  # is set back to its start size after it, since it may not move.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $scope_nets [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
+  hold_outside_scope $scope_nets $start_cells
   set skips {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
   foreach mode $modes {
     set_mode $mode
@@ -133,12 +121,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[worst_slack min] < 0 && [catch {repair_timing -hold -hold_margin 0 -setup_margin 0 {*}$skips -verbose} message]} {
     utl::warn FLW 165 "repair_timing -hold stopped: $message"
   }
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
+  release_all
 
   # Whatever repair added joins the scope for the next round
   foreach inst [$block getInsts] {
@@ -153,14 +136,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
-  lassign [settle_resized $start_cells] resize_kept resize_restored
+  set restored [restore_start_sizes $start_cells]
   set fixes 0
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       incr fixes
     }
   }
-  utl::info FLW 170 "round $round: start cells resized: $resize_kept kept in place, $resize_restored set back"
+  utl::info FLW 170 "round $round: $restored start cells set back to their size"
 
   set locked {}
   foreach inst [$block getInsts] {
