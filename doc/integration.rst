@@ -301,6 +301,59 @@ is dropped and counted in ``CFG_DROPS``. The byte positions, the answer's
 addresses and every register are in the Interface note (Configuration,
 Registers).
 
+Spare cells
+-----------
+
+Release 1.1 carries spare gates for fixes that change metal only. They went
+in with the functional ECO of release 1.1: 48 clusters at a 220 um pitch over
+the standard-cell rows (clear of the SRAMs by 20 um) and one more beside
+each port, the crossbar and the queue manager, 54 in all. Each cluster
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+   * - ``spare_N_SITE_nand2_0``, ``_nand2_1``
+     - ``sg13g2_nand2_1``
+   * - ``spare_N_SITE_nor2_0``, ``_nor2_1``
+     - ``sg13g2_nor2_1``
+   * - ``spare_N_SITE_inv_0``, ``_inv_1``
+     - ``sg13g2_inv_1``
+   * - ``spare_N_SITE_mux2``
+     - ``sg13g2_mux2_1``
+   * - ``spare_N_SITE_buf``
+     - ``sg13g2_buf_8``
+   * - ``spare_N_SITE_flop``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``spare_N_SITE_tie``
+     - ``sg13g2_tielo``, holding every input of the cluster
+
+``N`` numbers the clusters and ``SITE`` is ``grid`` or the block that the
+cluster serves (``port0`` to ``port3``, ``xbar``, ``qm``). Every spare input,
+the flop's clock and reset included, is tied low through the cluster's tie
+cell, and every output is open. The 540 cells take 8,230 um2, 0.89% of
+release 1.0's 926,204 um2 of standard cells, and count in the starting
+utilization.
+
+A fix that the spares can carry is made as a metal-only ECO on the final
+database:
+
+1. Rebuild release 1.1 (``make finish``) and pick the spares nearest to the
+   logic to change, by name (``get_cells spare_*``).
+2. In a stage of its own, read ``6_final.odb`` and start an incremental
+   global route (``global_route -start_incremental``).
+3. Disconnect the chosen spare inputs from their tie net and connect them
+   and the outputs to the logic. A spare flop takes its clock from a leaf
+   buffer of its shift group's tree and goes into a chain of that group, as
+   the release 1.1 ECO does for new registers.
+4. Destroy the wires of every touched net (``odb::dbWire_destroy``), end the
+   incremental route and run ``detailed_route``.
+5. Write the fill and the GDS, and sign off with ``[frozen]`` keeping
+   ``placement`` and ``base_layers``, so that only metal and via layers may
+   differ.
+
 Open items
 ----------
 

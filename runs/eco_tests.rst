@@ -41,27 +41,27 @@ The first failing line of each step, from the logs under
    * - case
      - run
      - failing line at release 1.0
-     - passing line after the fix
+     - line after the fix
    * - E1
      - ``+test=errors +seed=5``
      - ``BENCH FAIL at 325142 ns: port 1 frame 5a000045 from port 0: 64 bytes differ from the 60 expected``
-     - not run yet
+     - ``BENCH PASS`` (run bench-e)
    * - E2
      - ``+test=counters +seed=12``
      - ``BENCH FAIL at 763934 ns: port 0 counter 7 reads 0, expected 8 to 8``
-     - not run yet
+     - ``BENCH PASS`` (run bench-e)
    * - E3
      - ``+test=multicast +seed=10``
      - ``BENCH FAIL at 456471 ns: room 2 started shared frame 5a00004c 1553 cycles after it was disabled``
-     - not run yet
+     - ``BENCH PASS`` (run bench-e)
    * - E4
      - ``+test=rates +seed=9``
      - ``BENCH FAIL at 362702 ns: port 1 frame of 124 bytes at cycle 18008 follows rate 16, expected one of 4``
-     - not run yet
+     - ``BENCH PASS`` (run bench-e)
    * - E5
      - ``+test=registers +seed=3``
      - ``BENCH FAIL at 228772 ns: register 00000020 reads 00000010, expected 00000008``
-     - not run yet
+     - ``BENCH PASS`` (run bench-e)
 
 Each run then goes on and reports the rest of its case:
 
@@ -195,3 +195,22 @@ Not run
 - Coverage and mutants on the RTL of release 1.0 with these steps. Coverage
   needs every run to pass, and the mutants check needs the same with no
   mutant on.
+
+After the fix
+-------------
+
+Run bench-e ran the bench on the fixed RTL at commit 56aa67a, which holds
+the five RTL fixes and the five steps:
+
+.. code-block:: sh
+
+   signoff run signoff/madiun.toml --only lock,design,bench --out build/signoff/bench-e
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 180 s
+
+Each of the five runs ends with ``BENCH PASS`` in its log. Coverage and
+mutants on the fixed RTL come from the release 1.1 sign-off run.
