@@ -9,8 +9,11 @@ set block [ord::get_db_block]
 set modes $::env(CTS_MODES)
 read_scenes $modes
 set_rc_corners
+# The two weakest buffers are left out: a patch load on a net at the fanout
+# limit of 8 made the tree's repair split it with buf_1 cells, which added
+# 0.3 to 0.5 ns to release 1.0 paths through that net (run eco-1).
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_buf_1 sg13g2_buf_2}
 
 # SCOPE
 # Repair may change only the patch's cells and the nets that the patch
@@ -69,6 +72,16 @@ proc rule_misses {} {
   return $pins
 }
 
+# WEAK BUFFERS
+# The patch stage's buffers of the two weakest sizes become buf_4 in the
+# first round, which legalizes them with the other new cells.
+set weak {}
+foreach inst [$block getInsts] {
+  if {[dict exists $scope_cells [$inst getName]] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    lappend weak $inst
+  }
+}
+
 # ROUNDS
 # Each round extracts the routed layout, repairs, legalizes the new and
 # resized cells and routes their nets again. Setup and hold repair run only
@@ -90,7 +103,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lappend summary [format "round %d before: %d design rule misses on the patch's nets, worst setup %.3f ns, worst hold %.3f ns" \
     $round [llength $misses] $setup_before $hold_before]
   utl::info FLW 166 [lindex $summary end]
-  if {[llength $misses] == 0 && $setup_before >= 0 && $hold_before >= 0} {
+  if {[llength $misses] == 0 && $setup_before >= 0 && $hold_before >= 0 && ($round > 1 || [llength $weak] == 0)} {
     break
   }
   incr rounds_run
@@ -99,7 +112,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-
+  if {$round == 1} {
+    foreach inst $weak {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+    utl::info FLW 171 "[llength $weak] buffers of the patch stage made buf_4"
+  }
   hold_outside_scope $scope_nets $start_cells
   set skips {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap}
   foreach mode $modes {
@@ -136,14 +154,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
-  set restored [restore_start_sizes $start_cells]
+  lassign [settle_resized $start_cells] resize_kept resize_restored
   set fixes 0
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       incr fixes
     }
   }
-  utl::info FLW 170 "round $round: $restored start cells set back to their size"
+  utl::info FLW 170 "round $round: resized start cells, $resize_kept kept in place, $resize_restored set back"
 
   set locked {}
   foreach inst [$block getInsts] {
