@@ -31,10 +31,12 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::info FLW 160 "repair scope: [dict size $scope_cells] cells and [dict size $scope_nets] nets"
 
-# Every cell outside the scope must stay where it is
+# Every cell outside the scope must stay where it is and keep its size
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $scope_cells [$inst getName]]} {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
