@@ -194,8 +194,3 @@ files = ["tb/ref_model.sv", "tb/madiun_tb.sv"]
 defines = { MADIUN_BANKS = 10 }
 plusargs = ["+test=banks +seed=31", "+test=basic +seed=32", "+test=errors +seed=33"]
 
-# SPARE CELLS
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "Spare gate clusters of the release 1.1 ECO wait for a later metal-only fix. Their inputs are tied low through each cluster's own tie cell and their outputs are open."

@@ -515,6 +515,10 @@ def main():
             commands.append(f'eco_net {register_q[key]}')
         return register_q[key]
 
+    # Layout nets that the patch's cells and rewired sinks read, which keep
+    # their drivers however few of their old loads remain
+    reused = set()
+
     def realize(net, load_hint):
         number = new_numbers[net]
         entry = keys.entries[number]
@@ -529,8 +533,10 @@ def main():
             added_cells.append((tie, master))
             return tie_net
         if number in layout_net:
+            reused.add(layout_net[number][0])
             return layout_net[number][0]
         if new_words[net] in layout_by_word:
+            reused.add(layout_by_word[new_words[net]][0])
             return layout_by_word[new_words[net]][0]
         if net in created:
             return created[net]
@@ -591,7 +597,7 @@ def main():
     # then drives nothing goes, with the buffers and diodes on its nets.
     def dead_cells(connections, removed):
         def live_loads(net):
-            result = []
+            result = [('', 'patch')] if net in reused else []
             for inst, pin in layout.loads.get(net, []):
                 if inst == '' or (inst not in removed and connections[inst].get(pin) == net
                                   and layout.kind(inst).role != 'sink_only'):
@@ -625,6 +631,9 @@ def main():
         if inst in connections:
             connections[inst][pin] = target
     removed = dead_cells(connections, set(removed_registers)) - dead_before
+    orphans = sorted(net for net in reused if layout.driver.get(net, ('', ''))[0] in removed)
+    if orphans:
+        sys.exit(f'eco_patch: the patch reads {len(orphans)} nets whose drivers it removes, such as {orphans[:5]}')
 
     # Scan bypass: whatever still loads a removed register's output, through
     # buffers that stay, is moved to the scan input of that register.
