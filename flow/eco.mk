@@ -89,17 +89,15 @@ $(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC) flow/scripts/eco_common
 $(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(CTS_MODES) $(ECO_ROUNDS) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
 
 # FROZEN LIST
-# Sign-off's [frozen] section names every start cell that the ECO removed
-# and the fill that made way. The committed copy must equal the one that
-# the run writes.
+# Sign-off's [frozen] section names every start cell that the ECO removed.
+# The committed copy must equal the one that the run writes.
 ECO_FROZEN := signoff/madiun_eco.toml
 
 .PHONY: eco-frozen eco-frozen-update
 
-$(PNR_OUT)/madiun_eco.toml: $(PNR_OUT)/6_final.odb flow/scripts/eco_frozen.py
+$(PNR_OUT)/madiun_eco.toml: $(PNR_OUT)/12_1_eco.odb flow/scripts/eco_frozen.py
 	@python3 flow/scripts/eco_frozen.py --start $(BASE_OUT)/6_final.odb \
-	  --removed $(PNR_OUT)/reports/12_1_eco_removed.txt --fill-dropped $(PNR_OUT)/reports/10_fill_dropped.txt \
-	  --out $@
+	  --removed $(PNR_OUT)/reports/12_1_eco_removed.txt --out $@
 
 eco-frozen: $(PNR_OUT)/madiun_eco.toml
 	@cmp -s $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from this run's list: make eco-frozen-update, then commit it"; exit 1; }
