@@ -34,22 +34,27 @@ $(BASE_DIR)/source.stamp: eco-force
 	   mv $@.new $@; fi
 
 # PATCH
-# The start layout, release 1.0's netlist and the new netlist are written
-# one pin a line, and the patch is derived from them.
+# A proof between release 1.0's netlist and the new one names the registers
+# whose next state changes. The start layout, release 1.0's netlist and the
+# new netlist are written one pin a line, and the patch is derived from them.
 eco-patch: $(PNR_OUT)/12_patch.tcl
 
 $(PNR_OUT)/12_patch.stamp: eco-force base $(PNR_OUT)/1_synth.stamp
 	@mkdir -p $(PNR_OUT)/logs
-	@{ echo "$(ECO_INSERTED)"; $(OPENROAD) -version; python3 --version; \
+	@{ echo "$(ECO_INSERTED)"; $(OPENROAD) -version; python3 --version; yosys -V; \
 	   sha256sum flow/scripts/common.tcl flow/scripts/eco_dump.tcl flow/scripts/eco_patch.py \
+	     flow/scripts/eco_equiv.tcl flow/scripts/eco_clock_gates.v \
 	     $(BASE_OUT)/6_final.stamp $(BASE_OUT)/1_synth.stamp $(PNR_OUT)/1_synth.stamp; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ECO_DUMP_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_THREADS=$(BACKEND_THREADS)
 
 $(PNR_OUT)/12_patch.tcl: $(PNR_OUT)/12_patch.stamp | $(PNR_OUT)/1_synth.v
+	@mkdir -p $(PNR_OUT)/reports
 	@echo "eco_patch.py > $(PNR_OUT)/logs/12_patch.log"
-	@{ $(ECO_DUMP_ENV) DUMP_DB=$(BASE_OUT)/6_final.odb DUMP_OUT=$(PNR_OUT)/12_layout.txt \
+	@{ FLOW_SCRIPTS=flow/scripts EQUIV_GOLD=$(BASE_OUT)/1_synth.v EQUIV_GATE=$(PNR_OUT)/1_synth.v \
+	     EQUIV_OUT=$(PNR_OUT)/reports/12_equiv.txt yosys -q -l $(PNR_OUT)/logs/12_equiv.log -c flow/scripts/eco_equiv.tcl && \
+	   $(ECO_DUMP_ENV) DUMP_DB=$(BASE_OUT)/6_final.odb DUMP_OUT=$(PNR_OUT)/12_layout.txt \
 	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
 	   $(ECO_DUMP_ENV) DUMP_NETLIST=$(BASE_OUT)/1_synth.v DUMP_OUT=$(PNR_OUT)/12_base.txt \
 	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
@@ -57,6 +62,7 @@ $(PNR_OUT)/12_patch.tcl: $(PNR_OUT)/12_patch.stamp | $(PNR_OUT)/1_synth.v
 	     $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_dump.tcl && \
 	   python3 flow/scripts/eco_patch.py --layout $(PNR_OUT)/12_layout.txt --base $(PNR_OUT)/12_base.txt \
 	     --new $(PNR_OUT)/12_new.txt --liberty $(ECO_LIBERTY) --inserted $(ECO_INSERTED) \
+	     --proof $(PNR_OUT)/reports/12_equiv.txt \
 	     --tcl $@.tmp --report $(PNR_OUT)/reports/12_patch.rpt; } > $(PNR_OUT)/logs/12_patch.log 2>&1 \
 	  || { tail -n 30 $(PNR_OUT)/logs/12_patch.log; exit 1; }
 	@tail -n 1 $(PNR_OUT)/logs/12_patch.log | sed 's/^/  /'
@@ -95,9 +101,8 @@ ECO_FROZEN := signoff/madiun_eco.toml
 
 .PHONY: eco-frozen eco-frozen-update
 
-$(PNR_OUT)/madiun_eco.toml: $(PNR_OUT)/12_1_eco.odb flow/scripts/eco_frozen.py
-	@python3 flow/scripts/eco_frozen.py --start $(BASE_OUT)/6_final.odb \
-	  --removed $(PNR_OUT)/reports/12_1_eco_removed.txt --out $@
+$(PNR_OUT)/madiun_eco.toml: $(PNR_OUT)/12_patch.tcl flow/scripts/eco_frozen.py
+	@python3 flow/scripts/eco_frozen.py --start $(BASE_OUT)/6_final.odb --patch $< --out $@
 
 eco-frozen: $(PNR_OUT)/madiun_eco.toml
 	@cmp -s $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from this run's list: make eco-frozen-update, then commit it"; exit 1; }

@@ -477,26 +477,20 @@ dict for {flop siblings} $registers {
   }
   [$flop findITerm CLK] connect $best
   dict set touched $best 1
-  set old [$successor getNet]
+
+  # The new register goes in right ahead of the successor's scan input, so
+  # any buffer or delay cell on the way from the predecessor stays in use
+  # and no start cell is removed here.
+  set scan_net [$successor getNet]
   $successor disconnect
-  dict set touched $old 1
   set q_net [output_net $flop]
   $successor connect $q_net
-  [$flop findITerm SCD] connect [output_net $nearest]
+  [$flop findITerm SCD] connect $scan_net
   [$flop findITerm SCE] connect [[$nearest findITerm SCE] getNet]
-  dict set touched [output_net $nearest] 1
+  dict set touched $scan_net 1
   dict set touched [[$nearest findITerm SCE] getNet] 1
   utl::info FLW 149 [format "%s at %.1f, %.1f um on %s (%.0f um from its buffer), scan after %s (%.0f um)" \
     [$flop getName] [um $x] [um $y] [$best getName] [um $best_score] [$nearest getName] [um $nearest_distance]]
-  # A buffer that fed only the moved scan input is left without a load
-  while {[sink_count $old] == 0} {
-    set buffer [driver_inst $old]
-    if {$buffer eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
-      break
-    }
-    set old [[$buffer findITerm A] getNet]
-    eco_remove [$buffer getName]
-  }
 }
 if {$crowded_leaves > 0} {
   utl::warn FLW 150 "$crowded_leaves new registers on a leaf that already has eight sinks"

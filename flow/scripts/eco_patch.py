@@ -431,6 +431,8 @@ def main():
     parser.add_argument('--prefix', default='eco11_')
     parser.add_argument('--inserted', action='append', default=[],
                         help='INSTANCE/PIN pattern of a pin that the scan stages connect')
+    parser.add_argument('--proof', required=True,
+                        help="Yosys equiv_status of release 1.0's netlist against the new one")
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -480,6 +482,25 @@ def main():
     # CHANGED SINKS
     new_sinks = sinks(new)
     changed = []
+    # Register inputs that the proof leaves unproven are changed, however
+    # their cones compare on the random patterns, which can miss a difference
+    # behind a wide condition (run eco-1: 72 queue manager registers).
+    unproven = set()
+    with open(args.proof) as handle:
+        text = handle.read()
+    if 'Found a total of' not in text and 'Equivalence successfully proven' not in text:
+        sys.exit(f'eco_patch: {args.proof} holds no equiv_status result')
+    for match in re.finditer(r'Unproven \$equiv \S+: \\(\S+)_gold \\\S+_gate', text):
+        name = match.group(1)
+        if '.' not in name:
+            continue
+        inst, pin = name.rsplit('.', 1)
+        unproven.add((inst.replace('[', '\\[').replace(']', '\\]'), pin))
+    # Unproven named wires inside the logic show up at the registers they
+    # feed, so only cell pins are kept
+    unproven_wires = sorted(f'{inst}.{pin}' for inst, pin in unproven if inst not in new.masters)
+    unproven = {(inst, pin) for inst, pin in unproven if inst in new.masters}
+
     inserted = []
     for (inst, pin), net in sorted(new_sinks.items()):
         if any(fnmatch.fnmatchcase(f'{inst}/{pin}', pattern) for pattern in args.inserted):
@@ -492,8 +513,9 @@ def main():
             layout_sink_net = layout.ports[pin][1] if pin in layout.ports else None
         else:
             layout_sink_net = layout.pins[inst].get(pin)
-        if layout_sink_net is None or (layout_numbers.get(layout_sink_net) != new_numbers[net]
-                                       and layout_words.get(layout_sink_net) != new_words[net]):
+        if (inst, pin) in unproven or layout_sink_net is None or (
+                layout_numbers.get(layout_sink_net) != new_numbers[net]
+                and layout_words.get(layout_sink_net) != new_words[net]):
             changed.append((inst, pin, net))
 
     # PATCH
@@ -535,9 +557,6 @@ def main():
         if number in layout_net:
             reused.add(layout_net[number][0])
             return layout_net[number][0]
-        if new_words[net] in layout_by_word:
-            reused.add(layout_by_word[new_words[net]][0])
-            return layout_by_word[new_words[net]][0]
         if net in created:
             return created[net]
         source = new.driver.get(net)
@@ -691,7 +710,9 @@ def main():
         handle.write(f'cells added          {len(added_cells)}\n')
         handle.write(f'cells removed        {len(removed)}\n')
         handle.write(f'scan pins bypassed   {len(bypass)}\n')
-        handle.write(f'inserted pins kept   {len(inserted)}\n\n')
+        handle.write(f'inserted pins kept   {len(inserted)}\n')
+        handle.write(f'unproven inputs      {len(unproven)}\n')
+        handle.write(f'unproven wires       {len(unproven_wires)}\n\n')
         handle.write('added by master\n')
         for master, count in sorted(masters.items()):
             handle.write(f'  {master:28s} {count}\n')
