@@ -13,6 +13,9 @@ SPARE_HALO  ?= 20
 # REPAIR ROUNDS AFTER THE PATCH
 ECO_ROUNDS ?= 3
 
+# The ECO stages run on 14 threads, and repeat exactly at that count
+ECO_THREADS ?= 14
+
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_INSERTED := 'u_core.g_pin*.u_scan_out.u_cell/A1'
 
@@ -72,7 +75,7 @@ $(PNR_OUT)/12_patch.tcl: $(PNR_OUT)/12_patch.stamp | $(PNR_OUT)/1_synth.v
 # 12_1_eco applies the patch, adds the spare cells, places the new cells
 # around the fixed ones and routes the touched nets. 12_2_eco extracts the
 # result and repairs timing inside the patch's cells and nets only.
-ECO_ENV := $(BACKEND_ENV) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BASE_DB=$(BASE_OUT)/6_final.odb ECO_PATCH=$(PNR_OUT)/12_patch.tcl \
+ECO_ENV := $(BACKEND_ENV) PNR_THREADS=$(ECO_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BASE_DB=$(BASE_OUT)/6_final.odb ECO_PATCH=$(PNR_OUT)/12_patch.tcl \
 	SPARE_PITCH=$(SPARE_PITCH) SPARE_HALO=$(SPARE_HALO)
 
 define eco_stage
@@ -91,8 +94,8 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(6)
 	@touch $$@
 endef
 
-$(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl,12_patch,$(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(SPARE_PITCH) $(SPARE_HALO),$(PNR_OUT)/12_patch.tcl))
-$(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(CTS_MODES) $(ECO_ROUNDS) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
+$(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl,12_patch,$(ECO_THREADS) $(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(SPARE_PITCH) $(SPARE_HALO),$(PNR_OUT)/12_patch.tcl))
+$(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(ECO_THREADS) $(CTS_MODES) $(ECO_ROUNDS) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
 
 # FROZEN LIST
 # Sign-off's [frozen] section names every start cell that the ECO removed.
