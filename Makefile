@@ -49,8 +49,9 @@ signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen)
 	echo "make signoff passed"
 
 # The shift activity for the IR check comes from the scan simulation, so
-# that runs first.
-signoff-checks:
+# that runs first. The utilization check reads the floorplan of the
+# synthesized netlist, which the ECO path does not otherwise build.
+signoff-checks: $(PNR_OUT)/2_floorplan.odb
 	@failed=""; \
 	for target in check-floorplan check-chains check-pinout scan-sim bist-sim own-checks; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DB=$(PNR_OUT)/6_final.odb SCAN_DB=$(PNR_OUT)/6_final.odb \

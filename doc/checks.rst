@@ -339,6 +339,11 @@ macros' halos cut them. A database with placed standard cells is refused,
 because repair has run on it. The figure equals the floorplan stage's own
 report.
 
+After the release 1.1 ECO the check adds the spare clusters' area, which
+it reads from the ECO stage's report (``spare_area_um2`` in
+``reports/12_1_eco.rpt``), and fails when that report or the line is
+missing. The floorplan database holds the resynthesized RTL.
+
 Bad input: the die and the core shrunk by 300 um in each direction.
 
 TopMetal2 wide-line spacing
@@ -597,3 +602,24 @@ record (Closure runs, Sign-off of run close-2). In run close-3 every own
 check passed: the IR check read VDD 0.100% and VSS 0.103% at 1.25 times
 15.90 mW, and the clock-tree check 0.447 ns of skew and 2.707 ns of
 insertion at the slow corner (Closure runs, Sign-off of run close-3).
+
+ECO patch and frozen list
+-------------------------
+
+Two checks guard the release 1.1 ECO, beside sign-off's ``frozen`` and
+``equiv``.
+
+- ``eco_patch.py`` stops when the patch reads a layout net whose driver it
+  removes. Bad input: a copy of the script whose dead-logic sweep leaves out
+  the patch's own reads, the form of run eco-1. It stopped with ``the patch
+  reads 70 nets whose drivers it removes``, the 70 undriven pins that
+  sign-off's ``structure`` check had found on eco-1's layout.
+- ``make eco-frozen`` compares ``signoff/madiun_eco.toml``, sign-off's list of
+  the cells that the ECO removed, with the list that the run writes, and
+  ``make signoff`` fails while they differ. Bad input: the committed list
+  with every gate name changed, which failed with ``signoff/madiun_eco.toml
+  differs from this run's list``.
+
+On release 1.0's own netlist the patch script finds nothing to change (0
+sinks, 0 cells), which shows that matching by name, structure and value
+holds across scan insertion, repair and the clock tree.

@@ -189,6 +189,79 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - -- (not judged again)
      - 926,204
+   * - tests-e
+     - e735225
+     - bench on the RTL of release 1.0 with the five review-case steps
+     - --
+     - --
+     - --
+     - --
+     - bench fails in exactly the five runs with a step
+     - --
+   * - bench-e
+     - 56aa67a
+     - bench on the fixed RTL
+     - --
+     - --
+     - --
+     - --
+     - bench passes, 17 of 17 items
+     - --
+   * - eco-t1
+     - flow of e23f42f, scratch RTL (E5 alone)
+     - ECO, repair, fill, GDS; sign-off ``structure``, ``crossings``, ``equiv``, ``frozen``, ``rtl``
+     - +0.088 (flow, as release 1.0)
+     - --
+     - +0.099 (flow)
+     - 0
+     - 0 routing markers; ``frozen`` failed on listed fill names only
+     - --
+   * - eco-t2
+     - flow of e23f42f, all five fixes
+     - ECO to the first repair round
+     - -7.49 func, -9.46 capture (flow, before repair)
+     - --
+     - --
+     - 0
+     - 720 design rule misses on the patch's nets
+     - --
+   * - eco-t3
+     - as eco-t2, registers placed by their inputs
+     - ECO to the first repair round
+     - -4.21 func, -8.01 capture (flow, before repair)
+     - --
+     - --
+     - 0
+     - 547 design rule misses
+     - --
+   * - eco-t4
+     - as eco-t3, patch's nets buffered before routing
+     - ECO, two repair rounds
+     - -1.10 func, -1.47 capture (flow, before repair)
+     - --
+     - --
+     - 0
+     - repair stalled
+     - --
+   * - eco-1
+     - flows of 2635d85 to 7a0dee8
+     - ECO, three repair rounds, fill, GDS, sign-off to ``structure``
+     - -0.015 func, -0.116 capture (flow)
+     - --
+     - +0.038 (flow)
+     - 0
+     - 70 undriven pins (``structure``); ``frozen`` passes
+     - --
+   * - eco-2
+     - 4c47b95 (flow)
+     - ECO, three repair rounds, fill, GDS; sign-off ``structure``, ``equiv``, ``frozen`` and timing
+     - +0.140 (sign-off); -0.053 (flow)
+     - --
+     - +0.081 (sign-off)
+     - 0
+     - ``equiv`` fails on 96 registers (E3, E4); link RAM ``A_BIST_ADDR[3]`` slew 0.607 ns over 0.595
+     - --
+@REL_ROW@
 
 Records of the runs that decided something:
 
@@ -202,5 +275,7 @@ Records of the runs that decided something:
 - ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
   tree trials tree-a and tree-b, and run close-3.
 - ``release_1_0.rst``: the release run of commit d13fe73.
+- ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-2, and
+  the release run release-1.1.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.
