@@ -357,15 +357,21 @@ database:
 Open items
 ----------
 
-Run close-3 passes the sign-off command in every mode at every corner, with
-DRC and LVS clean, and every own check of the project. What a board or
-tester should know of the limitations that remain:
+Release 1.0 (run close-3) passes the sign-off command in every mode at every
+corner, with DRC and LVS clean, and every own check of the project. Release
+1.1, its layout with the ECO, has no sign-off verdict yet (Release 1.1
+record). What a board or tester should know of the limitations that remain:
 
 - The interval between a ``shift`` and ``capture`` code change and the next
   ``test_clk`` edge is our choice of one period. Sign-off times each mode with
   ``test_mode`` constant, so the change itself is not timed.
 - Frames are delimited by an 8-cycle gap in the strobe, because the ring has
   no pads left for frame enables (Interface, Frames on the pins).
+- Release 1.0 carries the five defects E1 to E5 of the Design review
+  (Release 1.0 read-through), among them transmit counters that count
+  frames not seen at the pins and a rare frame one word too long. Release
+  1.1 fixes them. After a PHY retrains to a higher rate, release 1.1 keeps
+  the port at the old ``RX_RATE`` until the register updates.
 
 Hand-off
 --------

@@ -113,3 +113,19 @@ eco-frozen: $(PNR_OUT)/madiun_eco.toml
 
 eco-frozen-update: $(PNR_OUT)/madiun_eco.toml
 	cp $< $(ECO_FROZEN)
+
+# PATCH CHECK
+# Sign-off's logic checks on the patch alone, applied to the start database
+# by connectivity, ahead of the layout stages
+ECO_NETLIST_OUT := $(PNR_OUT)/eco_netlist
+
+.PHONY: eco-netlist-check
+
+eco-netlist-check: $(PNR_OUT)/12_patch.tcl
+	@ECO_BASE_DB=$(BASE_OUT)/6_final.odb ECO_PATCH=$< ECO_NETLIST_OUT=$(ECO_NETLIST_OUT) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_netlist.tcl > $(PNR_OUT)/logs/eco_netlist.log 2>&1 \
+	  || { tail -n 20 $(PNR_OUT)/logs/eco_netlist.log; exit 1; }
+	@cp $(PNR_OUT)/1_synth.v $(ECO_NETLIST_OUT)/1_synth.v
+	@touch $(ECO_NETLIST_OUT)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl,structure,crossings -D pnr=$(ECO_NETLIST_OUT) \
+	  --out build/signoff/eco-netlist

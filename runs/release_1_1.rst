@@ -41,9 +41,20 @@ nearest leaf of its shift group's tree with fewer than eight sinks, and
 joins a chain of that group after the nearest register of its clock. The
 patch's nets are buffered on placement estimates, every touched net is
 routed again, and the rest keep their wires. ``12_2_eco`` extracts the
-routed layout, then repairs in up to three rounds with every net and cell
-outside the patch held, and routes what repair changed. The finishing stage
-puts release 1.0's fill back wherever no new cell stands.
+routed layout, then repairs in up to three rounds and routes what repair
+changed. Repair holds every net outside the patch and every start cell
+without a pin on the patch's nets. A start cell on those nets that repair
+resized keeps its new size where it fits in place, and goes back otherwise,
+so no start cell moves. The finishing stage puts release 1.0's fill back
+wherever no new cell stands.
+
+Sign-off's ``[frozen]`` section keeps ``placement``, ``pins``, ``pin_order``
+and ``outline`` against ``build/base/build/madiun/6_final.odb``. Its
+``except`` list, ``signoff/madiun_eco.toml``, is written from the patch's
+removed cells by ``flow/scripts/eco_frozen.py`` and compared with the
+committed copy by ``make eco-frozen``. The fill that makes way is not
+listed: the check leaves fill cells out, and in run eco-t1 it failed on
+952 listed fill names that matched no change.
 
 The patch (``build/madiun/reports/12_patch.rpt``):
 
@@ -99,4 +110,81 @@ Runs that built the stage
      - -0.564 (worst mode, flow)
      - Three rounds ended at -0.053 ns (flow), 18 misses of the flow's 0.75 ns slew bound left. Sign-off on this layout (``--only structure,equiv,frozen,timing``): setup +0.140 ns, hold +0.081 ns, ``structure`` and ``frozen`` pass, and ``equiv`` fails on 96 registers of the queue manager (E3) and of the port settings (E4). The random patterns had missed E3's change behind the grant condition, and a net reused for equal patterns in the E4 cone differed. ``electrical`` found the link RAM's ``A_BIST_ADDR[3]`` at 0.607 ns, over its 0.595 ns limit, on a net that the ECO did not touch.
 
-@FINAL_RUN@
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
+(``/var/cache/madiun-rel11/src``) with an empty build folder:
+
+1. At commit 2635d85, ``make base`` rebuilt release 1.0's layout in
+   ``build/base`` (4,202 s). Its synthesized netlist and every stage database
+   (``5_place``, ``7_cts``, ``9_route``, ``9_2_eco``, ``6_final``) equal those
+   of the rebuild recorded for release 1.0, byte for byte.
+2. The clone moved to commit ddf4e7b, whose ``make base`` recipe and base
+   commit are the same, and ``make signoff SIGNOFF_ARGS=--release`` started
+   at 07:32. It found the base up to date, synthesized the new RTL, ran the
+   proof and the patch (the same patch as above, 15 minutes), and went on
+   with ``12_1_eco`` on 14 threads.
+3. ``make signoff`` at ddf4e7b does not build the floorplan database that
+   the utilization check reads, so ``make floorplan`` ran by hand in the
+   clone at the same commit (starting utilization 51.62% without the spare
+   cells). Commit ff6db1a makes ``make signoff`` build it.
+
+When this record was written (08:35), ``12_1_eco`` of the release run had
+placed the patch (739 buffers on its nets, 20 start cells set back to
+their size) and its detailed routing had 3 violations left after 27
+iterations. The patch of ddf4e7b is larger than eco-2's (3,235 cells
+added against 960), because a layout net is now reused only for equal
+structure. The stage fails if routing ends with markers, and the run was
+stopped before it finished. Release 1.1 therefore has no verdict.
+
+An earlier start of the release run, at commit 4c47b95 (the method of run
+eco-2), was stopped once eco-2's sign-off showed the equivalence failure;
+its ``12_1_eco`` database was byte for byte equal to eco-2's, which shows
+that the ECO stages repeat exactly at a fixed thread count.
+
+Check of the patch on its own
+-----------------------------
+
+Run eco-3n applied the patch of ddf4e7b to release 1.0's final database by
+connectivity alone, with each new register clocked from a leaf of its
+group, and wrote the result without placement or routing. Sign-off judged
+its netlist against the resynthesized RTL
+(``signoff run signoff/madiun.toml --only equiv,structure`` and
+``--only rtl,crossings``, with ``-D pnr=`` naming that folder). The same
+steps are now the target ``make eco-netlist-check``
+(``flow/scripts/eco_netlist.tcl``):
+
+::
+
+    PASS  structure    6 of 6 items passed, 12 s
+    PASS  equiv        6 of 6 items passed, 18 s
+    PASS  crossings    15 of 15 items passed, 24 s
+    PASS  rtl          6 of 6 items passed, 72 s
+
+So the proof-based patch gives the new RTL's function, where eco-2's patch
+did not. Placement, routing and repair add only buffers and sizes, which
+keep the function, but no layout with this patch has been judged.
+
+What is not signed off
+----------------------
+
+Release 1.1 has no sign-off verdict yet. What was judged:
+
+- The patch of ddf4e7b, by connectivity alone (run eco-3n): ``equiv``,
+  ``rtl``, ``structure`` and ``crossings`` pass.
+- eco-2's layout: setup +0.140 ns and hold +0.081 ns at sign-off in every
+  mode and corner, ``structure``, ``frozen``, ``corners``, ``parasitics``,
+  ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` pass. ``equiv``
+  failed on 96 registers, which the proof-based patch of ddf4e7b addresses,
+  and ``electrical`` found the link RAM's ``A_BIST_ADDR[3]`` at 0.607 ns
+  against 0.595 ns on a net that the ECO did not touch. The cause of that
+  slew has not been found, so it may recur.
+- The release 1.1 RTL and bench (CI dry run at ddf4e7b, 606 s): bench,
+  coverage (lines 97.7%, branches 97.6%) and mutants (28 of 30 and 19 of
+  20, survivors 16, 30 and 98) pass, with the flow through global
+  placement, ``signoff --early``, the floorplan check and the pinout
+  comparison.
+
+Not run on a release 1.1 layout: DRC, LVS, power, IR drop, gate-level
+simulation, the faults, the record and every own check but utilization.

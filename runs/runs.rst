@@ -261,7 +261,24 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - ``equiv`` fails on 96 registers (E3, E4); link RAM ``A_BIST_ADDR[3]`` slew 0.607 ns over 0.595
      - --
-@REL_ROW@
+   * - eco-3n
+     - ddf4e7b (patch only)
+     - the patch applied to release 1.0's database by connectivity, no placement or routing; sign-off ``equiv``, ``rtl``, ``structure``, ``crossings``
+     - --
+     - --
+     - --
+     - --
+     - all four pass
+     - --
+   * - release-1.1
+     - ddf4e7b (fresh clone; ``make base`` at 2635d85 with the same base recipe)
+     - ``make signoff SIGNOFF_ARGS=--release``: stopped in ``12_1_eco``, detailed routing at 3 violations after 27 iterations
+     - --
+     - --
+     - --
+     - --
+     - no verdict; the base equals release 1.0's byte for byte
+     - --
 
 Records of the runs that decided something:
 
@@ -275,7 +292,7 @@ Records of the runs that decided something:
 - ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
   tree trials tree-a and tree-b, and run close-3.
 - ``release_1_0.rst``: the release run of commit d13fe73.
-- ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-2, and
+- ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-3n, and
   the release run release-1.1.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.
