@@ -130,13 +130,18 @@ The release run is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
    clone at the same commit (starting utilization 51.62% without the spare
    cells). Commit ff6db1a makes ``make signoff`` build it.
 
-When this record was written (08:35), ``12_1_eco`` of the release run had
-placed the patch (739 buffers on its nets, 20 start cells set back to
-their size) and its detailed routing had 3 violations left after 27
-iterations. The patch of ddf4e7b is larger than eco-2's (3,235 cells
-added against 960), because a layout net is now reused only for equal
-structure. The stage fails if routing ends with markers, and the run was
-stopped before it finished. Release 1.1 therefore has no verdict.
+``12_1_eco`` of the release run took 3,592 s on 14 threads. It placed the
+patch and 739 buffers on its nets (20 start cells set back to their size),
+and its detailed routing went between 1 and 5 violations for ten
+iterations before it cleared them. It ended clean::
+
+    [INFO FLW-0151] ECO in 3592 s: 4563 cells added, 1555 removed, 0 moved, 6047 nets rerouted, 0 markers
+
+with no antenna violation. The patch of ddf4e7b is larger than eco-2's
+(3,235 cells added against 960), because a layout net is now reused only
+for equal structure. ``12_2_eco`` had started when this record was
+written, and the run was stopped before it finished. Release 1.1
+therefore has no verdict.
 
 An earlier start of the release run, at commit 4c47b95 (the method of run
 eco-2), was stopped once eco-2's sign-off showed the equivalence failure;
@@ -161,6 +166,10 @@ steps are now the target ``make eco-netlist-check``
     PASS  equiv        6 of 6 items passed, 18 s
     PASS  crossings    15 of 15 items passed, 24 s
     PASS  rtl          6 of 6 items passed, 72 s
+
+``make eco-netlist-check`` at commit 7b52d60 repeated the check from the
+committed target: its patch equals the release run's byte for byte, and
+structure, crossings, equiv and rtl pass again (equiv in 36 s, rtl in 77 s).
 
 So the proof-based patch gives the new RTL's function, where eco-2's patch
 did not. Placement, routing and repair add only buffers and sizes, which

@@ -29,10 +29,10 @@ release 1.0's routed layout with a functional ECO that fixes five defects
 of release 1.0's RTL (E1 to E5 below), and with 54 clusters of spare cells
 for later fixes in metal only. No cell of release 1.0 moves. The release
 run of that commit, `make signoff SIGNOFF_ARGS=--release` in a fresh clone,
-was still in its first ECO stage when this was written: detailed routing
-of the patch had 3 violations left after 27 iterations. It has given no
-sign-off verdict, so release 1.1 is not signed off, and no tag `v1.1` is
-set.
+finished its first ECO stage clean (0 routing markers, no antenna
+violation, no start cell moved) and was in the repair stage when this was
+written. It has given no sign-off verdict, so release 1.1 is not signed
+off, and no tag `v1.1` is set.
 
 What changed since release 1.0:
 
@@ -78,8 +78,8 @@ The release run of ddf4e7b ran in a fresh clone with an empty build folder,
 where `make base` first rebuilt release 1.0's layout (70 minutes, every
 database byte for byte equal to release 1.0's). `make signoff
 SIGNOFF_ARGS=--release` then found that base up to date and went on to
-synthesis, the proof and patch and the first ECO stage, where it was
-stopped before it finished (`runs/release_1_1.rst`). `signoff/pending` is empty, since
+synthesis, the proof and patch and the first ECO stage, and was stopped in
+the repair stage (`runs/release_1_1.rst`). `signoff/pending` is empty, since
 no sign-off verdict of the release 1.1 layout exists yet to list.
 
 | target (specification) | measured | run |
