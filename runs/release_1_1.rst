@@ -139,9 +139,26 @@ iterations before it cleared them. It ended clean::
 
 with no antenna violation. The patch of ddf4e7b is larger than eco-2's
 (3,235 cells added against 960), because a layout net is now reused only
-for equal structure. ``12_2_eco`` had started when this record was
-written, and the run was stopped before it finished. Release 1.1
-therefore has no verdict.
+for equal structure.
+
+``12_2_eco`` then read the extracted layout:
+
+::
+
+    round 1 before: 160 design rule misses on the patch's nets, worst setup -4.627 ns, worst hold 0.031 ns
+    func_slow      setup -4.627
+    capture_slow   setup -4.098
+
+Repair's own estimate after round 1 was -2.774 ns over 108 endpoints,
+worst at port 2's transmit event synchronizer (E2). Three rounds could not
+close that, so the run was stopped in the routing of round 1. Release 1.1
+therefore has no verdict. The cause is the larger patch: the E2 and E4
+cones are now copied whole from the new netlist, and they join the ports
+to the register file across the die, where eco-2 reused release 1.0's nets
+for most of them (eco-2 started repair at -0.564 ns). The next step is to
+reuse release 1.0's nets that are proved equal, not only those of equal
+structure, so that the copied cones stay as small as in eco-2 while the
+proof keeps them correct.
 
 An earlier start of the release run, at commit 4c47b95 (the method of run
 eco-2), was stopped once eco-2's sign-off showed the equivalence failure;
@@ -180,8 +197,10 @@ What is not signed off
 
 Release 1.1 has no sign-off verdict yet. What was judged:
 
-- The patch of ddf4e7b, by connectivity alone (run eco-3n): ``equiv``,
-  ``rtl``, ``structure`` and ``crossings`` pass.
+- The patch of ddf4e7b, by connectivity alone (run eco-3n and
+  ``make eco-netlist-check``): ``equiv``, ``rtl``, ``structure`` and
+  ``crossings`` pass. Placed and routed in the release run, it left
+  -4.627 ns of setup before repair (flow), which the repair did not close.
 - eco-2's layout: setup +0.140 ns and hold +0.081 ns at sign-off in every
   mode and corner, ``structure``, ``frozen``, ``corners``, ``parasitics``,
   ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` pass. ``equiv``

@@ -273,7 +273,7 @@ parasitics and ideal clocks. A dash means the run did not measure it.
    * - release-1.1
      - ddf4e7b (fresh clone; ``make base`` at 2635d85 with the same base recipe)
      - ``make signoff SIGNOFF_ARGS=--release``: ``12_1_eco`` clean (0 markers, 4,563 cells added, 1,555 removed, 0 moved); stopped in ``12_2_eco``
-     - --
+     - -4.627 func before repair, -2.774 after round 1 (flow)
      - --
      - --
      - --

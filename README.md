@@ -30,9 +30,11 @@ of release 1.0's RTL (E1 to E5 below), and with 54 clusters of spare cells
 for later fixes in metal only. No cell of release 1.0 moves. The release
 run of that commit, `make signoff SIGNOFF_ARGS=--release` in a fresh clone,
 finished its first ECO stage clean (0 routing markers, no antenna
-violation, no start cell moved) and was in the repair stage when this was
-written. It has given no sign-off verdict, so release 1.1 is not signed
-off, and no tag `v1.1` is set.
+violation, no start cell moved), but the repair stage started at -4.63 ns
+of setup (flow figure) and its first round reached only -2.77 ns, so the
+run was stopped there. It has given no sign-off verdict, so release 1.1 is
+not signed off, and no tag `v1.1` is set. The cause and the next step are
+in `runs/release_1_1.rst` (Release run).
 
 What changed since release 1.0:
 
@@ -79,7 +81,7 @@ where `make base` first rebuilt release 1.0's layout (70 minutes, every
 database byte for byte equal to release 1.0's). `make signoff
 SIGNOFF_ARGS=--release` then found that base up to date and went on to
 synthesis, the proof and patch and the first ECO stage, and was stopped in
-the repair stage (`runs/release_1_1.rst`). `signoff/pending` is empty, since
+the repair stage at -2.77 ns (`runs/release_1_1.rst`). `signoff/pending` is empty, since
 no sign-off verdict of the release 1.1 layout exists yet to list.
 
 | target (specification) | measured | run |
