@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import random
 import re
+import subprocess
 import sys
 import threading
 from collections import defaultdict
@@ -319,8 +320,8 @@ def net_numbers(netlist, keys):
 
 # SIGNATURES
 # Every leaf gets the same random words on both sides, and each net the
-# value of its function over them, one bit a pattern. Nets with equal words
-# are taken as equal, which the sign-off equivalence check then proves. A
+# value of its function over them, one bit a pattern. Equal words only name
+# candidates: a pair is used once Z3 proves it (PROOF OF REUSE). A
 # quarter of the patterns favour ones and a quarter zeros, so that wide
 # conditions are reached too.
 PATTERNS = 16384
@@ -391,9 +392,114 @@ def net_words(netlist, numbers, keys):
     return words
 
 
-def informative(word):
-    ones = bin(word).count('1')
-    return PATTERNS // 100 < ones < PATTERNS - PATTERNS // 100
+# PROOF OF REUSE
+# A net of the new netlist may be served by a layout net of another
+# structure when their words agree. Each such pair is proved by Z3 over the
+# shared table of keys: leaves (register, macro and pad outputs, ports) are
+# free variables, so a proved pair is equal for every state and input. A
+# pair that Z3 refutes, or does not decide in time, is not reused.
+class Prover:
+    def __init__(self, keys, timeout_ms=20000):
+        self.keys = keys
+        self.timeout_ms = timeout_ms
+        self.functions = {}
+        self.undecided = 0
+
+    def expression(self, number):
+        entry = self.keys.entries[number]
+        kind = entry[0]
+        if kind == 'const':
+            return 'true' if entry[1] else 'false'
+        if kind == 'inv':
+            return f'(not n{entry[1]})'
+        if kind == 'gate':
+            _, function, groups, parts = entry
+            names = {}
+            for group, numbers in zip(groups, parts):
+                for pin, inner in zip(group, numbers):
+                    names[pin] = f'n{inner}'
+            if function not in self.functions:
+                self.functions[function] = parse_function(function)
+            return self.smt(self.functions[function], names)
+        return None
+
+    def smt(self, tree, names):
+        kind = tree[0]
+        if kind == 'var':
+            return names[tree[1]]
+        if kind == 'const':
+            return 'true' if tree[1] else 'false'
+        if kind == 'not':
+            return f'(not {self.smt(tree[1], names)})'
+        operator = {'and': 'and', 'or': 'or', 'xor': 'xor'}[kind]
+        return f'({operator} {self.smt(tree[1], names)} {self.smt(tree[2], names)})'
+
+    def inputs(self, number):
+        entry = self.keys.entries[number]
+        if entry[0] == 'inv':
+            return [entry[1]]
+        if entry[0] == 'gate':
+            return [inner for numbers in entry[3] for inner in numbers]
+        return []
+
+    def prove(self, pairs):
+        # pairs: (first number, second number, inverted); the answer is one
+        # boolean a pair, True where first == second (or == not second)
+        if not pairs:
+            return []
+        order = []
+        seen = set()
+        for first, second, _ in pairs:
+            for root in (first, second):
+                stack = [(root, False)]
+                while stack:
+                    number, expanded = stack.pop()
+                    if expanded:
+                        order.append(number)
+                        continue
+                    if number in seen:
+                        continue
+                    seen.add(number)
+                    stack.append((number, True))
+                    stack.extend((inner, False) for inner in self.inputs(number) if inner not in seen)
+        lines = ['(set-logic QF_UF)', f'(set-option :timeout {self.timeout_ms})']
+        for number in order:
+            text = self.expression(number)
+            if text is None:
+                lines.append(f'(declare-const n{number} Bool)')
+            else:
+                lines.append(f'(define-fun n{number} () Bool {text})')
+        for first, second, inverted in pairs:
+            relation = f'(= n{first} n{second})' if inverted else f'(not (= n{first} n{second}))'
+            lines.append(f'(push 1)(assert {relation})(check-sat)(pop 1)')
+        try:
+            result = subprocess.run(['z3', '-in'], input='\n'.join(lines) + '\n', capture_output=True,
+                                    text=True, check=False)
+        except FileNotFoundError:
+            sys.exit('eco_patch: z3 is not installed, so no reuse can be proved')
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(a not in ('sat', 'unsat', 'unknown') for a in answers):
+            sys.exit(f'eco_patch: z3 gave {len(answers)} answers for {len(pairs)} pairs: '
+                     f'{result.stdout[:200]!r} {result.stderr[:200]!r}')
+        self.undecided += answers.count('unknown')
+        return [answer == 'unsat' for answer in answers]
+
+
+def self_test():
+    # The prover must refute a pair that differs and prove one that is
+    # equal before its answers are used
+    probe = Keys()
+    a = probe.intern(('port', 'a'))
+    b = probe.intern(('port', 'b'))
+    nand = probe.intern(('gate', '!(A*B)', (('A', 'B'),), ((a, b),)))
+    nor = probe.intern(('gate', '!(A+B)', (('A', 'B'),), ((a, b),)))
+    inv_a = probe.intern(('inv', a))
+    inv_b = probe.intern(('inv', b))
+    either = probe.intern(('gate', '(A+B)', (('A', 'B'),), ((inv_a, inv_b),)))
+    ored = probe.intern(('gate', '(A+B)', (('A', 'B'),), ((a, b),)))
+    answers = Prover(probe).prove([(nand, nor, False), (nand, either, False), (nor, ored, True)])
+    if answers != [False, True, True]:
+        sys.exit(f'eco_patch: the prover failed its self-test ({answers})')
 
 
 # SINKS
@@ -464,8 +570,10 @@ def main():
         buffered = source is not None and source[0] != '' and layout.kind(source[0]).role == 'buffer'
         if number not in layout_net or (not buffered and layout_net[number][1]):
             layout_net[number] = (net, buffered)
+        # Every word but a constant one may name a candidate, since each
+        # candidate is proved before it is used
         word = layout_words[net]
-        if informative(word) and (word not in layout_by_word or (not buffered and layout_by_word[word][1])):
+        if word not in (0, MASK) and (word not in layout_by_word or (not buffered and layout_by_word[word][1])):
             layout_by_word[word] = (net, buffered)
 
     # REGISTERS
@@ -501,7 +609,10 @@ def main():
     unproven_wires = sorted(f'{inst}.{pin}' for inst, pin in unproven if inst not in new.masters)
     unproven = {(inst, pin) for inst, pin in unproven if inst in new.masters}
 
+    self_test()
+    prover = Prover(keys)
     inserted = []
+    sink_pairs = []
     for (inst, pin), net in sorted(new_sinks.items()):
         if any(fnmatch.fnmatchcase(f'{inst}/{pin}', pattern) for pattern in args.inserted):
             inserted.append((inst, pin))
@@ -517,6 +628,48 @@ def main():
                 layout_numbers.get(layout_sink_net) != new_numbers[net]
                 and layout_words.get(layout_sink_net) != new_words[net]):
             changed.append((inst, pin, net))
+        elif layout_numbers.get(layout_sink_net) != new_numbers[net]:
+            # Equal words but another structure: kept only if proved
+            sink_pairs.append((inst, pin, net, layout_sink_net))
+    answers = prover.prove([(new_numbers[net], layout_numbers[layout_sink_net], False)
+                            for _, _, net, layout_sink_net in sink_pairs])
+    sinks_proved = sum(answers)
+    for (inst, pin, net, _), equal in zip(sink_pairs, answers):
+        if not equal:
+            changed.append((inst, pin, net))
+    changed.sort(key=lambda item: (item[0], item[1]))
+
+    # REUSE BY PROOF
+    # Inside the cones that the changed sinks read, a net of the new netlist
+    # with no structural counterpart is matched by its word, or its
+    # complement's, to a layout net; the pairs are proved in one batch.
+    candidates = {}
+    visited = set()
+    pending = [net for _, _, net in changed]
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        number = new_numbers[net]
+        if keys.entries[number][0] == 'const' or number in layout_net:
+            continue
+        word = new_words[net]
+        if word in layout_by_word:
+            candidates[net] = (layout_by_word[word][0], False)
+        elif MASK ^ word in layout_by_word:
+            candidates[net] = (layout_by_word[MASK ^ word][0], True)
+        source = new.driver.get(net)
+        if source is None or source[0] == '':
+            continue
+        kind = new.kind(source[0])
+        if kind.role in ('gate', 'buffer', 'inverter'):
+            pending.extend(new.pins[source[0]][p] for p in kind.inputs if p in new.pins[source[0]])
+    candidate_list = sorted(candidates.items())
+    answers = prover.prove([(new_numbers[net], layout_numbers[other], inverted)
+                            for net, (other, inverted) in candidate_list])
+    proved = {net: pair for (net, pair), equal in zip(candidate_list, answers) if equal}
+    refuted = len(candidate_list) - len(proved)
 
     # PATCH
     commands = []
@@ -559,6 +712,21 @@ def main():
             return layout_net[number][0]
         if net in created:
             return created[net]
+        if net in proved:
+            other, inverted = proved[net]
+            reused.add(other)
+            if not inverted:
+                created[net] = other
+                return other
+            cell = fresh('cell')
+            target = fresh('net')
+            created[net] = target
+            commands.append(f'eco_net {target}')
+            commands.append(f'eco_cell {cell} sg13g2_inv_1 {{{load_hint}}}')
+            commands.append(f'eco_connect {cell} Y {{{target}}}')
+            commands.append(f'eco_connect {cell} A {{{other}}}')
+            added_cells.append((cell, 'sg13g2_inv_1'))
+            return target
         source = new.driver.get(net)
         if source is None or source[0] == '':
             sys.exit(f'eco_patch: net {net} of the new netlist has no counterpart and no gate to copy')
@@ -712,7 +880,10 @@ def main():
         handle.write(f'scan pins bypassed   {len(bypass)}\n')
         handle.write(f'inserted pins kept   {len(inserted)}\n')
         handle.write(f'unproven inputs      {len(unproven)}\n')
-        handle.write(f'unproven wires       {len(unproven_wires)}\n\n')
+        handle.write(f'unproven wires       {len(unproven_wires)}\n')
+        handle.write(f'sinks proved equal   {sinks_proved} of {len(sink_pairs)}\n')
+        handle.write(f'reuse pairs proved   {len(proved)} of {len(candidate_list)} ({refuted} refuted or undecided, of which {prover.undecided} undecided)\n')
+        handle.write(f'reused layout nets   {len(reused)}\n\n')
         handle.write('added by master\n')
         for master, count in sorted(masters.items()):
             handle.write(f'  {master:28s} {count}\n')

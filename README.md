@@ -159,6 +159,7 @@ Open items and known weaknesses:
 | OpenROAD 26Q2 | floorplan to routed database |
 | KLayout 0.30 | GDS, fill, own layout checks |
 | Verilator 5.046, Icarus 13 | bench, four-state and scan simulations |
+| Z3 4.13 (Debian package `z3`) | proves each net that an ECO patch reuses from the start layout, in `make eco-patch` |
 | rumur (Debian package) | Murphi models, `make model`, outside CI |
 
 The IHP SG13G2 kit is read where it is installed (`$PDK_ROOT`), with the
