@@ -25,14 +25,21 @@ use the database's names: the start layout, release 1.0's netlist and the
 new one. Registers, macros, pads and the cells that the RTL instantiates keep
 their names through the flow and are the leaves, and every input of a leaf
 (clock pins and the scan pins that the scan stage wires aside) is a sink. A
-register input is changed when the proof leaves it unproven. A macro or pad
-input, which the proof does not reach, is changed when its cone differs from
-the layout's both in structure (buffers and inverter pairs aside) and in
-value on 16,384 random patterns. A changed sink gets the new netlist's cone,
-built from layout nets of the same structure where they exist and from new
-cells elsewhere. Gates that drive nothing afterwards go, and a removed
-register leaves its scan chain. The script stops if the patch reads a net
-whose driver it removes. On release 1.0's own netlist the patch is empty.
+register input is changed when the proof leaves it unproven. Every other
+sink is kept when its cone equals the layout's in structure (buffers and
+inverter pairs aside); where only the values on 16,384 random patterns
+agree, Z3 must prove the two cones equal, with every leaf a free variable,
+or the sink is changed. A changed sink gets the new netlist's cone, built
+from layout nets where they serve and from new cells elsewhere. A layout
+net serves when it has the same structure, or when its pattern values, or
+their complement, equal the new net's and Z3 proves the pair equal (a
+complement then costs one inverter). A pair that Z3 refutes or leaves
+undecided is not used, and the script refuses to run unless its prover
+first refutes a differing pair and proves two equal ones. Gates that drive
+nothing afterwards go, and a removed register leaves its scan chain. The
+script stops if the patch reads a net whose driver it removes. On release
+1.0's own netlist the patch of the earlier method (ddf4e7b) was empty; the
+present method has not been run on it.
 
 ``12_1_eco`` applies the patch and adds the spare clusters. New registers
 start at the middle of the cells that feed them, new gates at the middle of
@@ -56,19 +63,27 @@ committed copy by ``make eco-frozen``. The fill that makes way is not
 listed: the check leaves fill cells out, and in run eco-t1 it failed on
 952 listed fill names that matched no change.
 
-The patch (``build/madiun/reports/12_patch.rpt``):
+The patch (``build/madiun/reports/12_patch.rpt``, commit 198a547):
 
 ::
 
     registers added      44
     registers removed    30
     sinks changed        372
-    cells added          3235
-    cells removed        1555
+    cells added          1466
+    cells removed        1154
     scan pins bypassed   5
     inserted pins kept   16
     unproven inputs      284
     unproven wires       0
+    sinks proved equal   5612 of 5612
+    reuse pairs proved   1261 of 1496 (235 refuted or undecided, of which 0 undecided)
+    reused layout nets   847
+
+Z3 refuted 235 of the 1,496 candidate pairs, each a net whose pattern
+values matched a layout net that computes something else; those nets were
+built from new cells. The patch of ddf4e7b, which reused layout nets for
+equal structure only, added 3,235 cells and removed 1,555.
 
 The 44 new registers are each port's two transmit event synchronizers
 (E2) and its ``cut`` flag. The 30 removed are the unpacker's two event

@@ -139,21 +139,44 @@ switch $fault {
   broken_link {
     [$chain0_last findITerm SCD] disconnect
   }
+  spare_clocked {
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_\d+_\w+_flop$} [$inst getName]]} {
+        reconnect [$inst findITerm CLK] [gate_net 0 core]
+        break
+      }
+    }
+  }
   default {
     error "unknown fault $fault"
   }
 }
 
 # SCAN FLOPS
+# The spare cells' scan flops (spare_N_LABEL_flop) are no part of scan:
+# each must stay off the trees and the chains, every input held by a tie
+# cell, until a metal-only change uses it.
 set place_of {}
 set counters {}
 set orphans {}
+set spares 0
+set spares_not_tied {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
     continue
   }
   if {[regexp {u_crt\.(core|if)_phase} [$inst getName]]} {
     lappend counters $inst
+    continue
+  }
+  if {[regexp {^spare_\d+_\w+_flop$} [$inst getName]]} {
+    incr spares
+    foreach pin {CLK D SCD SCE RESET_B} {
+      set source [lindex [source_pin [[$inst findITerm $pin] getNet]] 0]
+      if {$source eq "" || ![regexp {^sg13g2_tie(lo|hi)$} [[[$source getInst] getMaster] getName]]} {
+        lappend spares_not_tied [plain_name $inst]/$pin
+      }
+    }
     continue
   }
   set place [clock_group [[$inst findITerm CLK] getNet]]
@@ -163,6 +186,8 @@ foreach inst [$block getInsts] {
     dict set place_of $inst $place
   }
 }
+result [expr {[llength $spares_not_tied] == 0}] "spare scan flops held by tie cells ($spares flops,\
+ [llength $spares_not_tied] pins not tied[expr {[llength $spares_not_tied] ? ": [lrange $spares_not_tied 0 2]" : ""}])"
 result [expr {[llength $orphans] == 0}] "every scan flop sits behind a group gate ([llength $orphans] do not[lrange $orphans 0 2])"
 
 set counter_scan 0

@@ -496,6 +496,12 @@ if {$crowded_leaves > 0} {
   utl::warn FLW 150 "$crowded_leaves new registers on a leaf that already has eight sinks"
 }
 
+# Removed and added registers leave the core chains of a group unequal:
+# tails move between them until they are within one register
+foreach net [balance_chains] {
+  dict set touched $net 1
+}
+
 # BUFFERING
 # The patch's long nets are buffered on placement estimates before they
 # are routed, so that routing runs on nets of sensible length.

@@ -74,6 +74,31 @@ proc rule_misses {} {
   return $pins
 }
 
+# Nets outside the patch with a pin over a slew limit tighter than the
+# flow's bound: a Liberty pin limit, such as an SRAM input's, which
+# sign-off holds. Release 1.0 met every such limit, so a miss there comes
+# from the ECO's routing, which may move a neighbouring net's wires (run
+# eco-4: the BIST address at two queue manager RAMs). Such a net joins the
+# scope.
+proc tight_slew_nets {} {
+  set slow_scenes [lsearch -all -inline [sta::scenes] *_slow]
+  tee -variable slew_log -quiet [list report_check_types -max_slew -violators -scenes $slow_scenes]
+  set nets {}
+  foreach line [split $slew_log "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name limit]
+        && [string is double -strict $limit] && $limit < $::env(FLOW_MAX_SLEW)} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $::scope_nets $net]} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # WEAK BUFFERS
 # The patch stage's buffers of the two weakest sizes become buf_4 in the
 # first round, which legalizes them with the other new cells.
@@ -99,6 +124,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   read_extracted $out_dir/$input.odb $out_dir/12_2_eco_round${round}_before.spef
   timing_summary $report_dir/12_2_eco_round${round}_before.rpt
+  set outside [tight_slew_nets]
+  foreach net $outside {
+    dict set scope_nets $net 1
+  }
+  if {[llength $outside] > 0} {
+    utl::info FLW 172 "round $round: [llength $outside] nets outside the patch over a pin's own slew limit join the scope: $outside"
+  }
   set misses [rule_misses]
   set setup_before [worst_slack max]
   set hold_before [worst_slack min]

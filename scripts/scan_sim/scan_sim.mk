@@ -43,7 +43,7 @@ check-chains: $(SCAN_DB)
 
 # Every fault spoils the database in memory and must add a failure that the
 # database as it is does not have
-CHAIN_FAULTS := cross_group cross_tree sync_end broken_link
+CHAIN_FAULTS := cross_group cross_tree sync_end broken_link spare_clocked
 
 check-chains-faults: $(SCAN_DB)
 	@mkdir -p $(SCAN_OUT)
