@@ -152,7 +152,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
     sta::with_output_to_variable annotation {
       report_parasitic_annotation -report_unannotated
     }
+    # An output pin on no net (a spare cell's) drives no wire and needs none
     set missing {}
+    set open_outputs 0
     foreach line [split $annotation "\n"] {
       set name [string trim $line]
       if {$name eq "" || [string match "Found *" $name]} {
@@ -168,10 +170,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
         continue
       }
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      if {$net eq "NULL"} {
+        incr open_outputs
+      } elseif {[llength [$net getBTerms]] == 0} {
         lappend missing $name
       }
     }
+    puts "RESULT [list open_outputs $corner $open_outputs]"
     if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
       verdict $check 0 "$corner: no parasitic annotation report from $spef"
     }

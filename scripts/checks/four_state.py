@@ -109,7 +109,9 @@ def prepare(netlist_path, out):
             position = span[1]
             paths = "".join(f" (IOPATH CLK {pin} ({FLOP_DELAY_NS}) ({FLOP_DELAY_NS}))"
                             for pin in ("Q", "Q_N") if pin in pins)
-            sdf_cells.append(f'(CELL (CELLTYPE "{cell}") (INSTANCE {plain}) (DELAY (ABSOLUTE{paths})))')
+            # A flop whose outputs are open (a spare) has no path to delay
+            if paths:
+                sdf_cells.append(f'(CELL (CELLTYPE "{cell}") (INSTANCE {plain}) (DELAY (ABSOLUTE{paths})))')
             kind = "flop without reset" if pins.get("RESET_B", "1'b1") in high else "flop with reset"
             probes.append((f"dut.{plain}.Q", kind, name))
         elif CLOCK_GATE.fullmatch(cell):
