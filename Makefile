@@ -38,7 +38,9 @@ ci: bench ci-flow early check-floorplan check-pinout
 SIGNOFF_OUT := build/signoff/madiun
 SIGNOFF_ARGS ?=
 
-signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen)
+# On the ECO path the flow does not otherwise build the placed database of
+# the new netlist, which the fault tm2_strap_pair_close starts from.
+signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen $(PNR_OUT)/5_1_gpl.odb)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \

@@ -45,11 +45,18 @@ present method has not been run on it.
 start at the middle of the cells that feed them, new gates at the middle of
 their neighbours, and only new cells are legalized. A new register takes the
 nearest leaf of its shift group's tree with fewer than eight sinks, and
-joins a chain of that group after the nearest register of its clock. The
+joins a chain of that group after the nearest register of its clock.
+Since removed and added registers leave a group's three core chains of
+unequal length, tails then move from the longest chain to the end of the
+shortest, by three pin moves each and no new cell, until the three are
+within one register; no chain may end on a crossing's first stage. The
 patch's nets are buffered on placement estimates, every touched net is
 routed again, and the rest keep their wires. ``12_2_eco`` extracts the
 routed layout, then repairs in up to three rounds and routes what repair
-changed. Repair holds every net outside the patch and every start cell
+changed. A net outside the patch joins the repair scope when one of its
+pins misses a slew limit tighter than the flow's 0.75 ns bound, that is, a
+Liberty pin limit that sign-off holds, such as an SRAM input's: release 1.0
+met all of those, so such a miss comes from the ECO's routing. Repair holds every net outside the patch and every start cell
 without a pin on the patch's nets. A start cell on those nets that repair
 resized keeps its new size where it fits in place, and goes back otherwise,
 so no start cell moves. The finishing stage puts release 1.0's fill back

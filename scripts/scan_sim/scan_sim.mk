@@ -13,11 +13,17 @@ SCAN_THREADS  ?= 3
 SCAN_SIM_SEED ?= 1
 SCAN_ACTIVITY ?= $(SCAN_OUT)/sim/shift.vcd
 
-.PHONY: check-chains check-chains-faults scan-sim scan-sim-faults scan-force
+.PHONY: check-chains check-chains-faults scan-sim scan-sim-faults scan-force scan-db-exists
 
 # The netlist and the map are written again on every run, because SCAN_DB
-# may name another database than the one they came from.
-$(SCAN_OUT)/madiun_scan.v: $(SCAN_DB) scan-force
+# may name another database than the one they came from. SCAN_DB is not a
+# prerequisite: these targets judge a database that exists and never start
+# the flow (in sign-off's fault copies the flow's inputs are not all there),
+# and a missing one fails.
+scan-db-exists:
+	@test -f $(SCAN_DB) || { echo "FAIL scan: $(SCAN_DB) does not exist"; exit 1; }
+
+$(SCAN_OUT)/madiun_scan.v: scan-force | scan-db-exists
 	@mkdir -p $(SCAN_OUT)
 	@SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit \
 		scripts/scan_sim/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log 2>&1 \
@@ -25,7 +31,7 @@ $(SCAN_OUT)/madiun_scan.v: $(SCAN_DB) scan-force
 
 # The map is kept when a chain rule fails, so that the simulation still
 # runs on the chains as they are.
-$(SCAN_MAP): $(SCAN_DB) scan-force
+$(SCAN_MAP): scan-force | scan-db-exists
 	@mkdir -p $(SCAN_OUT)
 	@rm -f $@
 	-@CHECK_DB=$(SCAN_DB) CHAIN_MAP=$@ $(OPENROAD) -no_init -no_splash -exit scripts/check_chains.tcl \
@@ -35,7 +41,7 @@ $(SCAN_MAP): $(SCAN_DB) scan-force
 scan-force:
 
 # CHAIN RULES
-check-chains: $(SCAN_DB)
+check-chains: scan-db-exists
 	@mkdir -p $(SCAN_OUT)
 	@status=0; CHECK_DB=$(SCAN_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_chains.tcl \
 		> $(SCAN_OUT)/check_chains.log 2>&1 || status=$$?; \
@@ -45,7 +51,7 @@ check-chains: $(SCAN_DB)
 # database as it is does not have
 CHAIN_FAULTS := cross_group cross_tree sync_end broken_link spare_clocked
 
-check-chains-faults: $(SCAN_DB)
+check-chains-faults: scan-db-exists
 	@mkdir -p $(SCAN_OUT)
 	@CHECK_DB=$(SCAN_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_chains.tcl 2>&1 \
 		| grep '^FAIL' > $(SCAN_OUT)/check_chains_clean.txt; \
