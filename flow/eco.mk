@@ -95,7 +95,7 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(6)
 endef
 
 $(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl,12_patch,$(ECO_THREADS) $(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(SPARE_PITCH) $(SPARE_HALO),$(PNR_OUT)/12_patch.tcl))
-$(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(ECO_THREADS) $(CTS_MODES) $(ECO_ROUNDS) $(FLOW_MAX_SLEW) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
+$(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(ECO_THREADS) $(CTS_MODES) $(ECO_ROUNDS) $(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
 
 # FROZEN LIST
 # Sign-off's [frozen] section names every start cell that the ECO removed.

@@ -131,6 +131,22 @@ Runs that built the stage
      - the sweep counts the patch's own reads and the patch script stops if it reads a net whose driver it removes
      - -0.564 (worst mode, flow)
      - Three rounds ended at -0.053 ns (flow), 18 misses of the flow's 0.75 ns slew bound left. Sign-off on this layout (``--only structure,equiv,frozen,timing``): setup +0.140 ns, hold +0.081 ns, ``structure`` and ``frozen`` pass, and ``equiv`` fails on 96 registers of the queue manager (E3) and of the port settings (E4). The random patterns had missed E3's change behind the grant condition, and a net reused for equal patterns in the E4 cone differed. ``electrical`` found the link RAM's ``A_BIST_ADDR[3]`` at 0.607 ns, over its 0.595 ns limit, on a net that the ECO did not touch.
+   * - eco-4n
+     - the patch of 198a547, reusing layout nets that Z3 proves equal
+     - --
+     - Applied by connectivity alone (``flow/scripts/eco_netlist.tcl``, as ``make eco-netlist-check``): sign-off ``structure``, ``crossings``, ``equiv`` and ``rtl`` pass (98 s).
+   * - eco-4
+     - that patch placed, routed and repaired (``12_1_eco`` and ``12_2_eco`` on 7 threads, finish, GDS)
+     - -1.057 (func, flow)
+     - ``12_1_eco``: 2,347 cells added, 1,154 removed, 0 moved, 3,008 nets rerouted, 0 markers. Repair ended at -0.090 ns (flow). Whole sign-off run with ``--record``: setup +0.120 ns, hold +0.078 ns, DRC (with the extra rules) and LVS clean, ``equiv``, ``frozen`` (2,357 added, 1,154 removed, 9 resized, 0 moved, 5,283 nets rerouted), ``power`` (114.4 mW) and ``ir`` pass. Failed: ``electrical``, the BIST address ``A_BIST_ADDR[5]`` at the queue manager's descriptor and link RAMs (0.629 and 0.611 ns against 0.595), on a net whose wires the router had changed; and ``faults``, whose commands walked make back into ``make base`` in sign-off's copy and failed there. Own checks: the chains of each group spread by up to 25 registers, and three checks failed on the spare cells (``four_state``, ``clock_tree``, ``check-chains``).
+   * - eco-5
+     - chain balance in ``12_1_eco``, slew-limited nets outside the patch join the repair scope (53b0ead, 7 threads)
+     - -0.868 (func, flow)
+     - The chains came out within one register (417/417/416, 407/407/406, 396/395/395, 412/412/412). The two BIST address nets joined the scope. Repair ended at -0.324 ns (flow), at a ``TX_FRAMES`` counter bit whose path runs through release 1.0's register address decode: repair_design had changed nets of that path in rounds 2 and 3, which then had no parasitics, and setup repair found no miss.
+   * - eco-6 to eco-9
+     - data nets of the paths that miss setup join the scope; setup repair follows the round's extracted slack; placement estimates under the extraction; setup repair ahead of slew repair
+     - -0.868 (func, flow)
+     - Stopped. The estimates under the extraction stopped both repairs with EST-0104 (inconsistent parasitics state) in eco-7 to eco-9, so that line was taken out again.
 
 Release run
 -----------

@@ -99,6 +99,37 @@ proc tight_slew_nets {} {
   return [dict keys $nets]
 }
 
+# Data nets of every path that misses setup at the slow corner, from its
+# end back to the start register's output. Release 1.0 met setup, so each
+# such path ends in or runs through the patch's cones; its start cells'
+# nets join the scope, so that repair may buffer them and size their cells
+# in place (run eco-5: a TX_FRAMES counter path spent 1.8 ns in release
+# 1.0's buf_1 chain of the register address decode, outside the scope).
+proc critical_path_nets {} {
+  set nets {}
+  foreach scene [lsearch -all -inline [sta::scenes] *_slow] {
+    foreach end [find_timing_paths -path_delay max -scenes $scene -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+          break
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+          break
+        }
+        if {![dict exists $::scope_nets [$net getName]]} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # WEAK BUFFERS
 # The patch stage's buffers of the two weakest sizes become buf_4 in the
 # first round, which legalizes them with the other new cells.
@@ -130,6 +161,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   if {[llength $outside] > 0} {
     utl::info FLW 172 "round $round: [llength $outside] nets outside the patch over a pin's own slew limit join the scope: $outside"
+  }
+  set critical [critical_path_nets]
+  foreach net $critical {
+    dict set scope_nets $net 1
+  }
+  if {[llength $critical] > 0} {
+    utl::info FLW 181 "round $round: [llength $critical] nets of paths that miss setup join the scope"
   }
   set misses [rule_misses]
   set setup_before [worst_slack max]
@@ -167,10 +205,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set_case_analysis $high [get_ports {test_mode[1]}]
     set_case_analysis $low [get_ports {test_mode[0]}]
   }
-  if {[worst_slack max] < 0 && [catch {repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_TNS_PERCENT) {*}$skips -verbose} message]} {
+  # Setup repair follows the extracted slack of the round start. The nets
+  # that repair_design changed have no parasitics now and read too well
+  # (run eco-5 then found no setup miss at -0.34 ns extracted), so setup
+  # repair aims at a margin.
+  if {$setup_before < 0 && [catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) {*}$skips -verbose} message]} {
     utl::warn FLW 164 "repair_timing -setup stopped: $message"
   }
-  if {[worst_slack min] < 0 && [catch {repair_timing -hold -hold_margin 0 -setup_margin 0 {*}$skips -verbose} message]} {
+  if {$hold_before < 0 && [catch {repair_timing -hold -hold_margin 0 -setup_margin 0 {*}$skips -verbose} message]} {
     utl::warn FLW 165 "repair_timing -hold stopped: $message"
   }
   release_all
