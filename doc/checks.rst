@@ -126,7 +126,10 @@ The simulated copy of each netlist differs from the netlist in two ways:
   trees have no delay in simulation, and without this delay a flop behind
   more clock buffers than its neighbour takes the neighbour's new value on
   the same edge. Icarus's SDF reader splits instance names at every dot,
-  hence the new names. Any SDF message fails the check.
+  hence the new names. Any SDF message fails the check. A flop whose
+  outputs are open (the release 1.1 spare flops) has no path to delay and
+  gets no SDF entry; an empty entry for each of them had given 108 SDF
+  messages on run eco-4's netlist.
 - Bond pads (``bondpad_70x70``) are left out. They have no function, and the
   kit has no Verilog model for them.
 
@@ -238,7 +241,9 @@ Each session reads the SPEF and queries the timer with three precautions:
   name map uses the new names.
 - After the SPEF is read, every net except those between a pin and its pad
   must carry parasitics (``report_parasitic_annotation``). Otherwise the
-  check fails and names the first driver without them.
+  check fails and names the first driver without them. An output on no
+  net (the release 1.1 spare cells' 486 open outputs) drives no wire, so it
+  is counted apart (``RESULT open_outputs``) and not as a miss.
 - The timing graph is brought up to date (``sta::find_timing``) before an
   arrival is read, because reading a pin's arrival first crashes this
   OpenROAD build with a segmentation fault.
@@ -342,7 +347,9 @@ report.
 After the release 1.1 ECO the check adds the spare clusters' area, which
 it reads from the ECO stage's report (``spare_area_um2`` in
 ``reports/12_1_eco.rpt``), and fails when that report or the line is
-missing. The floorplan database holds the resynthesized RTL.
+missing. The floorplan database holds the resynthesized RTL. Until commit
+90003d6, ``make own-checks`` did not hand that report to the check, which
+then counted 0 um2 of spares (run eco-4).
 
 Bad input: the die and the core shrunk by 300 um in each direction.
 

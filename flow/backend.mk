@@ -79,7 +79,7 @@ $(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tc
 # release 1.1) or the flow's own last round (flow, a fresh run).
 LAYOUT_SOURCE ?= eco
 ifeq ($(LAYOUT_SOURCE),eco)
-$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),12_2_eco,FINISH_INPUT=12_2_eco FILL_RESTORE=$(PNR_OUT)/12_start_fill.txt FILL_PREFIX=ECOFILL_))
+$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),12_3_eco,FINISH_INPUT=12_3_eco FILL_RESTORE=$(PNR_OUT)/12_start_fill.txt FILL_PREFIX=ECOFILL_))
 else
 $(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),9_2_eco,FINISH_INPUT=9_2_eco FILL_RESTORE= FILL_PREFIX=FILLER_))
 endif

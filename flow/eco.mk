@@ -75,6 +75,8 @@ $(PNR_OUT)/12_patch.tcl: $(PNR_OUT)/12_patch.stamp | $(PNR_OUT)/1_synth.v
 # 12_1_eco applies the patch, adds the spare cells, places the new cells
 # around the fixed ones and routes the touched nets. 12_2_eco extracts the
 # result and repairs timing inside the patch's cells and nets only.
+# 12_3_eco gives a macro input that still misses its own slew limit a
+# buffer of its own, on the routed database.
 ECO_ENV := $(BACKEND_ENV) PNR_THREADS=$(ECO_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_BASE_DB=$(BASE_OUT)/6_final.odb ECO_PATCH=$(PNR_OUT)/12_patch.tcl \
 	SPARE_PITCH=$(SPARE_PITCH) SPARE_HALO=$(SPARE_HALO)
 
@@ -96,6 +98,7 @@ endef
 
 $(eval $(call eco_stage,12_1_eco,12_1_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl,12_patch,$(ECO_THREADS) $(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(SPARE_PITCH) $(SPARE_HALO),$(PNR_OUT)/12_patch.tcl))
 $(eval $(call eco_stage,12_2_eco,12_2_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_1_eco,$(ECO_THREADS) $(CTS_MODES) $(ECO_ROUNDS) $(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_1_eco.odb))
+$(eval $(call eco_stage,12_3_eco,12_3_eco.tcl,$(PNR_SDC) flow/scripts/eco_common.tcl flow/scripts/extract.tcl,12_2_eco,$(ECO_THREADS) $(CTS_MODES) $(FLOW_MAX_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),$(PNR_OUT)/12_2_eco.odb))
 
 # FROZEN LIST
 # Sign-off's [frozen] section names every start cell that the ECO removed.

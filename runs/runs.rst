@@ -270,6 +270,51 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - --
      - all four pass
      - --
+   * - eco-4n
+     - 198a547 (patch only)
+     - the proved-reuse patch applied to release 1.0's database by connectivity; sign-off ``equiv``, ``rtl``, ``structure``, ``crossings``
+     - --
+     - --
+     - --
+     - --
+     - all four pass
+     - --
+   * - eco-4
+     - 198a547 (flow), 7 threads
+     - ECO, three repair rounds, fill, GDS; whole sign-off run with ``--record``; own checks
+     - +0.120 (sign-off); -0.090 (flow)
+     - --
+     - +0.078 (sign-off)
+     - 0
+     - DRC and LVS clean; ``electrical`` fails (BIST address slew at two RAMs), ``faults`` errs (commands reached ``make base``); chains unbalanced
+     - 943,410
+   * - eco-5
+     - 53b0ead (flow), 7 threads
+     - ECO with chain balance and slew scope, three repair rounds
+     - -0.324 (flow)
+     - --
+     - +0.042 (flow)
+     - 0
+     - --
+     - --
+   * - eco-6 to eco-9
+     - working copies between 53b0ead and 0c86108
+     - ``12_2_eco`` trials, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - eco-10
+     - 0c86108 (flow), 14 threads, on the release run's ``12_1_eco`` database (equal byte for byte)
+     - ``12_2_eco``
+     - +0.029 (flow)
+     - --
+     - +0.042 (flow)
+     - 0
+     - --
+     - --
    * - release-1.1
      - ddf4e7b (fresh clone; ``make base`` at 2635d85 with the same base recipe)
      - ``make signoff SIGNOFF_ARGS=--release``: ``12_1_eco`` clean (0 markers, 4,563 cells added, 1,555 removed, 0 moved); stopped in ``12_2_eco``

@@ -88,14 +88,26 @@ fails when:
   is not tied low,
 - the three core chains of a group differ by more than one flop,
 - the largest group holds more than 5% more scan flops than the mean of the
-  four groups.
+  four groups,
+- a spare scan flop (``spare_N_LABEL_flop``, added by the release 1.1 ECO)
+  has a clock, data, scan or reset input that no tie cell holds. Spare flops
+  are otherwise no scan flops: they are on no tree and no chain until a
+  metal-only change uses one.
 
 The last figure is our own. The plan asks for equal groups, which whole units
 cannot give exactly, and 5% keeps the worst shift edge close to a quarter of
 the flops. ``SCAN_GROUP_MARGIN`` overrides it for a trial.
-``make check-chains-faults`` spoils the database in four ways (a chain flop on
+``make check-chains-faults`` spoils the database in five ways (a chain flop on
 another group's clock, one on the other tree, a chain that ends on a
-``meta`` flop, a broken scan link) and expects each to add a failure.
+``meta`` flop, a broken scan link, a spare flop clocked from group 0's gate)
+and expects each to add a failure. The spare fault was seen to fail on run
+eco-4's final database with the chain balance applied to it in memory (``spare scan flops held by tie
+cells (54 flops, 1 pins not tied: spare_53_qm_flop/CLK)``).
+
+The chain check, the chain map and the scan simulation judge ``SCAN_DB`` as
+it is and fail if it is missing: it is not a make prerequisite of theirs, so
+that they never start the flow (in sign-off's fault copy the flow's inputs
+are not all there).
 
 The check also writes the chain map, one line per flop in shift order from
 the scan input, which is the chain list of the hand-off.
