@@ -152,56 +152,81 @@ Release run
 -----------
 
 The release run is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
-(``/var/cache/madiun-rel11/src``) with an empty build folder:
+(``/var/cache/madiun-rel12/src``) whose build folder started empty. It went
+in four starts, each at a later commit, and make redid only the stages
+whose inputs' content had changed:
 
-1. At commit 2635d85, ``make base`` rebuilt release 1.0's layout in
-   ``build/base`` (4,202 s). Its synthesized netlist and every stage database
-   (``5_place``, ``7_cts``, ``9_route``, ``9_2_eco``, ``6_final``) equal those
-   of the rebuild recorded for release 1.0, byte for byte.
-2. The clone moved to commit ddf4e7b, whose ``make base`` recipe and base
-   commit are the same, and ``make signoff SIGNOFF_ARGS=--release`` started
-   at 07:32. It found the base up to date, synthesized the new RTL, ran the
-   proof and the patch (the same patch as above, 15 minutes), and went on
-   with ``12_1_eco`` on 14 threads.
-3. ``make signoff`` at ddf4e7b does not build the floorplan database that
-   the utilization check reads, so ``make floorplan`` ran by hand in the
-   clone at the same commit (starting utilization 51.62% without the spare
-   cells). Commit ff6db1a makes ``make signoff`` build it.
+1. At commit 5ea9129, ``make base`` rebuilt release 1.0's layout in
+   ``build/base`` (71 minutes). Its ``6_final.odb`` equals, byte for byte,
+   that of the earlier rebuild that the release 1.0 record compares with
+   release 1.0's own (the GDS was not compared).
+2. At 5dc2a6e, ``make signoff SIGNOFF_ARGS=--release`` found the base up to
+   date, synthesized the new RTL, ran the proof and the patch (the patch
+   above) and ``12_1_eco`` on 14 threads (1,193 s)::
 
-``12_1_eco`` of the release run took 3,592 s on 14 threads. It placed the
-patch and 739 buffers on its nets (20 start cells set back to their size),
-and its detailed routing went between 1 and 5 violations for ten
-iterations before it cleared them. It ended clean::
+       [INFO FLW-0180] chain balance: 9 tails moved, chain lengths 417 417 416 427 407 407 406 423 396 395 395 423 412 412 412 423
+       [INFO FLW-0151] ECO in 1191 s: 2385 cells added, 1154 removed, 0 moved, 3054 nets rerouted, 0 markers
 
-    [INFO FLW-0151] ECO in 3592 s: 4563 cells added, 1555 removed, 0 moved, 6047 nets rerouted, 0 markers
+   Its database equals, byte for byte, that of run eco-5 on 7 threads. The
+   run was stopped early in ``12_2_eco`` to take the repair change of
+   0c86108 (run eco-5 had ended that stage at -0.324 ns).
+3. At 0c86108, make redid ``12_2_eco`` alone (1,269 s; its database equals
+   run eco-10's)::
 
-with no antenna violation. The patch of ddf4e7b is larger than eco-2's
-(3,235 cells added against 960), because a layout net is now reused only
-for equal structure.
+       round 1 before: 69 design rule misses on the patch's nets, worst setup -0.868 ns, worst hold 0.040 ns
+       round 2 before: 35 design rule misses on the patch's nets, worst setup -0.342 ns, worst hold 0.042 ns
+       round 3 before: 35 design rule misses on the patch's nets, worst setup 0.015 ns, worst hold 0.042 ns
+       setup_after_ns 0.029
+       hold_after_ns 0.042
 
-``12_2_eco`` then read the extracted layout:
+   then the finish, the GDS and sign-off. Sign-off's ``electrical`` failed
+   at the slow corner in every mode on the descriptor RAM's
+   ``A_BIST_ADDR[5]`` (0.61 ns against 0.595), and the run was stopped in
+   DRC. This is what stage ``12_3_eco`` was written for.
+4. At d0eb414, make redid ``12_3_eco`` (325 s: one ``sg13g2_buf_8`` for the
+   two queue manager RAM pins of that net, 0 misses left, 0 markers; its
+   database equals the one that the same stage gave in ``/work``'s build on
+   8 threads), the finish (60 s: 121,747 fill cells of release 1.0 kept,
+   3,330 made way), the GDS (234 s) and sign-off:
 
-::
+   ::
 
-    round 1 before: 160 design rule misses on the patch's nets, worst setup -4.627 ns, worst hold 0.031 ns
-    func_slow      setup -4.627
-    capture_slow   setup -4.098
+       SIGNOFF FAIL madiun (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, levels
+       FAIL  record       19 of 20 items passed, 0 s
+               fail excepted_endpoints: 28444, recorded as 28436 (within 0.02)
 
-Repair's own estimate after round 1 was -2.774 ns over 108 endpoints,
-worst at port 2's transmit event synchronizer (E2). Three rounds could not
-close that, so the run was stopped in the routing of round 1. Release 1.1
-therefore has no verdict. The cause is the larger patch: the E2 and E4
-cones are now copied whole from the new netlist, and they join the ports
-to the register file across the die, where eco-2 reused release 1.0's nets
-for most of them (eco-2 started repair at -0.564 ns). The next step is to
-reuse release 1.0's nets that are proved equal, not only those of equal
-structure, so that the copied cones stay as small as in eco-2 while the
-proof keeps them correct.
+   Every other check passed: DRC (1,216 s) and LVS (1,233 s) clean,
+   ``electrical`` 37 of 37, ``slack`` 75 of 75, ``frozen`` 5 of 5, ``equiv``,
+   ``faults`` 4 of 4, ``gatesim`` 24 of 24, ``power`` and ``ir``. The record
+   came from run eco-4, whose chains were not yet balanced; the check
+   held the count of excepted endpoints to the bar in its message, which
+   28,444 against 28,436 missed. ``lock`` was not applicable,
+   because the clone lies outside the folder that holds the lock; with a
+   link to it beside the clone, ``signoff run --only lock`` passed there.
 
-An earlier start of the release run, at commit 4c47b95 (the method of run
-eco-2), was stopped once eco-2's sign-off showed the equivalence failure;
-its ``12_1_eco`` database was byte for byte equal to eco-2's, which shows
-that the ECO stages repeat exactly at a fixed thread count.
+Figures of that sign-off run (d0eb414, layout of the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, worst mode and corner (``func``/``bist``, slow)
+     - +0.172 ns; ``shift``/``capture`` +0.422 ns
+   * - hold, worst (``shift`` at the fast corner)
+     - +0.084 ns
+   * - ``frozen``
+     - 2,390 cells added, 1,154 removed, 12 resized, 0 moved, 5,336 nets rerouted; placement, pins, pin order and outline pass
+   * - power (workload, typical corner)
+     - 114.4 mW
+   * - IR drop (sign-off)
+     - VDD 0.342%, VSS 0.386% (at most 1.6%)
+   * - clock slew (typical)
+     - 50 ps worst (at most 150)
+   * - cell area, wire length
+     - 944,010 um2, 4.835 m
+   * - slack before and after the ECO (flow figures, slow corner)
+     - release 1.0: +0.181 ns at sign-off; after ``12_1_eco`` -0.868 ns; after ``12_2_eco`` +0.029 ns; after ``12_3_eco`` +0.040 ns
 
 Check of the patch on its own
 -----------------------------
