@@ -53,6 +53,11 @@ proc read_parasitics {spef} {
 # A net that joins a bond pad, its pad and the port only is drawn by the
 # abutting cells and has no wire, so extraction writes nothing for it. Every
 # other driver must be annotated.
+proc open_output {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  return [expr {$iterm ne "NULL" && [$iterm getNet] eq "NULL"}]
+}
+
 proc pad_link {name} {
   set block [ord::get_db_block]
   set terminal [$block findBTerm $name]
@@ -98,14 +103,24 @@ proc check_annotation {report} {
   if {[llength $names] != $count} {
     utl::error FLW 144 "$count unannotated drivers counted but [llength $names] listed, see $report"
   }
+  # An output on no net (the release 1.1 spare cells' open outputs) drives
+  # no wire and needs no parasitics. It is expected among the unannotated
+  # drivers like a pad link, and returned with them for the read-back.
   set pad_links {}
   set misses {}
+  set open_outputs 0
   foreach name $names {
     if {[pad_link $name]} {
       lappend pad_links $name
+    } elseif {[open_output $name]} {
+      lappend pad_links $name
+      incr open_outputs
     } else {
       lappend misses $name
     }
+  }
+  if {$open_outputs > 0} {
+    utl::info FLW 139 "$open_outputs open outputs without parasitics, which drive no net"
   }
   if {[llength $misses] > 0 || $partial > 0} {
     utl::error FLW 145 "[llength $misses] drivers without parasitics ([lrange $misses 0 4]) and $partial partly annotated, see $report"
