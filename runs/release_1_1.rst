@@ -255,27 +255,27 @@ So the proof-based patch gives the new RTL's function, where eco-2's patch
 did not. Placement, routing and repair add only buffers and sizes, which
 keep the function, but no layout with this patch has been judged.
 
-What is not signed off
-----------------------
+Verdict
+-------
 
-Release 1.1 has no sign-off verdict yet. What was judged:
+The sign-off at d0eb414 failed only ``record``, and the record was then
+taken from the release run's own layout (20dbf8d). The release run goes on
+in the same clone at the commit that carries this text, where make finds
+every stage up to date and runs sign-off with ``--release``, the own
+checks, the hand-off views and the reports. Its verdict is added here
+when it ends; until then release 1.1 is not signed off and no tag ``v1.1``
+is set.
 
-- The patch of ddf4e7b, by connectivity alone (run eco-3n and
-  ``make eco-netlist-check``): ``equiv``, ``rtl``, ``structure`` and
-  ``crossings`` pass. Placed and routed in the release run, it left
-  -4.627 ns of setup before repair (flow), which the repair did not close.
-- eco-2's layout: setup +0.140 ns and hold +0.081 ns at sign-off in every
-  mode and corner, ``structure``, ``frozen``, ``corners``, ``parasitics``,
-  ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` pass. ``equiv``
-  failed on 96 registers, which the proof-based patch of ddf4e7b addresses,
-  and ``electrical`` found the link RAM's ``A_BIST_ADDR[3]`` at 0.607 ns
-  against 0.595 ns on a net that the ECO did not touch. The cause of that
-  slew has not been found, so it may recur.
-- The release 1.1 RTL and bench (CI dry run at ddf4e7b, 606 s): bench,
-  coverage (lines 97.7%, branches 97.6%) and mutants (28 of 30 and 19 of
-  20, survivors 16, 30 and 98) pass, with the flow through global
-  placement, ``signoff --early``, the floorplan check and the pinout
-  comparison.
+That ``make signoff`` at d0eb414 then stopped in the hand-off views and the
+reports, whose annotation check counted the spare cells' 486 open outputs
+as drivers without parasitics. With 455be5c both ran clean in the same
+clone on the same layout (``make handoff-views reports-only``).
 
-Not run on a release 1.1 layout: DRC, LVS, power, IR drop, gate-level
-simulation, the faults, the record and every own check but utilization.
+Own checks on the layout of d0eb414 (same ``make signoff``): floorplan
+check 44 passed, chain check 91 passed, pinout equal, scan shift
+simulation clean on 16 chains and 6,588 flops, BIST simulation done after
+5,130 core cycles with the pass bit set, ``four_state`` passes,
+``clock_tree`` insertion 2.693 ns and skew 0.415 ns at the slow corner,
+hold buffers 0.92% of cell area (534 cells), utilization 51.84% with the
+spare cells, 0 TopMetal2 spacing faults, shift IR drop VDD 0.102% and VSS
+0.104%.

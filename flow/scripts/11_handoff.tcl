@@ -62,4 +62,4 @@ if {$corner eq "slow"} {
   puts $handle [list instances [llength [$block getInsts]] fill_cells $fill_cells]
   close $handle
 }
-utl::info FLW 140 "hand-off views for $corner written to $handoff_dir ([llength $pad_links] pad links without wire)"
+utl::info FLW 140 "hand-off views for $corner written to $handoff_dir ([llength $pad_links] pad links and open outputs without wire)"

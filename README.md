@@ -8,13 +8,13 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Routed chip, release 1.0 (run close-3)](runs/layout_close3.png)
+![Routed chip, release 1.1 (release run of d0eb414)](runs/layout_release_1_1.png)
 
-The routed chip of release 1.0 (run close-3): 95 pads on a 2,640 um die,
-the eight 512x64 banks two to each core edge with their pins facing the
-centre, the two 512x16 RAMs in the middle, and the standard cells. The
-layout with the release 1.1 ECO of run eco-2 is in
-`runs/layout_release_1_1.png`.
+The routed chip of release 1.1: release 1.0's layout (95 pads on a 2,640 um
+die, the eight 512x64 banks two to each core edge with their pins facing the
+centre, the two 512x16 RAMs in the middle) with the ECO of release 1.1 and
+its spare cells, from the release run's final database at d0eb414. Release
+1.0's own picture is `runs/layout_close3.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`): the design and its
 budgets in `doc/spec.rst`, everything at the pins and registers in
@@ -24,17 +24,17 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Release
 
-Release 1.1 is not signed off yet. Its candidate is commit ddf4e7b:
-release 1.0's routed layout with a functional ECO that fixes five defects
-of release 1.0's RTL (E1 to E5 below), and with 54 clusters of spare cells
-for later fixes in metal only. No cell of release 1.0 moves. The release
-run of that commit, `make signoff SIGNOFF_ARGS=--release` in a fresh clone,
-finished its first ECO stage clean (0 routing markers, no antenna
-violation, no start cell moved), but the repair stage started at -4.63 ns
-of setup (flow figure) and its first round reached only -2.77 ns, so the
-run was stopped there. It has given no sign-off verdict, so release 1.1 is
-not signed off, and no tag `v1.1` is set. The cause and the next step are
-in `runs/release_1_1.rst` (Release run).
+Release 1.1 is release 1.0's routed layout with a functional ECO that fixes
+five defects of release 1.0's RTL (E1 to E5 below), and with 54 clusters of
+spare cells for later fixes in metal only. No cell of release 1.0 moves.
+Its release run is `make signoff SIGNOFF_ARGS=--release` in a fresh clone
+whose build folder started empty (`runs/release_1_1.rst`, Release run). At
+d0eb414 its sign-off passed every check but `record`, whose figures had
+come from an earlier layout; they were recorded again from the release
+run's own layout in 20dbf8d. The verdict of the release run of this
+commit, and whether it carries the tag `v1.1`, is in `runs/release_1_1.rst`
+(Verdict). Until that section says SIGNOFF PASS, release 1.1 is not signed
+off.
 
 What changed since release 1.0:
 
@@ -48,16 +48,19 @@ What changed since release 1.0:
   side only, so the port sent at `RATE` while `RX_RATE` kept the old rate.
 - E5: `RATE` and `THRESHOLD` writes with bits above the field were clamped
   instead of those bits being ignored.
+- 54 spare clusters (two NAND2, two NOR2, two inverters, a mux, a buf_8 and
+  a scan flop with reset each, inputs tied, outputs open; 8,230 um2).
 
 Each case, its fix and the bench step that fails at `v1.0` and passes now
 are in `doc/design_review.rst` (Release 1.0 read-through) and
 `runs/eco_tests.rst`. The ECO stage (`flow/eco.mk`, `flow/scripts/12_*`)
 rebuilds release 1.0's layout from its commit, derives the netlist change
-from the resynthesized RTL, places only new cells, reroutes the touched
-nets (the router also moves some neighbouring wires) and repairs inside the
-patch (`runs/release_1_1.rst`). The
-spare cells and the steps of a metal-only change are in
-`doc/integration.rst` (Spare cells).
+from the resynthesized RTL (a Yosys proof names the changed registers, and
+Z3 proves every net that the patch reuses from the layout), places only new
+cells, balances the scan chains, reroutes the touched nets, repairs inside
+the patch's cones, and gives a macro input that still misses its own slew
+limit a buffer of its own (`runs/release_1_1.rst`). The spare cells and the
+steps of a metal-only change are in `doc/integration.rst` (Spare cells).
 
 Release 1.0 is commit d13fe73 (tag `v1.0`), signed off with
 `make signoff SIGNOFF_ARGS=--release` on run close-3's layout
@@ -66,67 +69,58 @@ rebuilds its layout from that commit, as release 1.1's first step does.
 
 ## Status
 
-Release 1.0 is signed off (run close-3, `runs/release_1_0.rst`). Release
-1.1 is open: the ECO stage is built and its earlier layout (run eco-2)
-passed sign-off's timing, structure and frozen checks but failed
-equivalence on 96 registers. The present method, which finds the changed
-registers by proof, gives a patch whose netlist passes sign-off's
-equivalence, RTL, structure and crossings checks when applied by
-connectivity alone (run eco-3n); no layout with it has been judged. The
-figures below are release 1.0's, from run close-3 (flow of commit c51e306,
-recorded at 0122178, sign-off command 1.6d), unless a row names another run.
-
-The release run of ddf4e7b ran in a fresh clone with an empty build folder,
-where `make base` first rebuilt release 1.0's layout (70 minutes, every
-database byte for byte equal to release 1.0's). `make signoff
-SIGNOFF_ARGS=--release` then found that base up to date and went on to
-synthesis, the proof and patch and the first ECO stage, and was stopped in
-the repair stage at -2.77 ns (`runs/release_1_1.rst`). `signoff/pending` is empty, since
-no sign-off verdict of the release 1.1 layout exists yet to list.
+The figures below are release 1.1's, from the sign-off run of the release
+run at d0eb414 (sign-off command 1.6d), unless a row names another run.
+Release 1.0's figures are in `runs/release_1_0.rst`. `signoff/pending` is
+empty.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| core clock 115 MHz, setup at the slow corner with 5% OCV and 0.26 ns uncertainty, every mode | +0.181 ns in `func` and `bist`, +0.717 ns in `shift` and `capture` | close-3, sign-off |
-| hold at the fast corner, every mode | +0.118 ns worst, met in every mode at every corner | close-3, sign-off |
-| interface clock 50 MHz, port budgets at the pins | met; sign-off `clocks`, `sdc`, `constrained` and `exceptions` pass | close-3, sign-off |
-| slew, capacitance and fanout | met at every corner (`electrical` passes) | close-3, sign-off |
-| shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,668 / 1,632 / 1,622 / 1,652 scan flops; scan shift simulation passes on the final netlist | close-3 |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns | insertion 2.707 ns latest (slow); skew 0.447 ns at slow, 0.317 ns typical, 0.238 ns fast | close-3, own check |
-| clock pin slew at most 150 ps at the typical corner | 63 ps worst | close-3, sign-off |
-| hold buffers under 10% of cell area | 0.95% (536 cells) | close-3, own check |
-| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes at the workload's 114.4 mW (0.38% at the workload) | close-3, sign-off |
-| static IR drop in shift at 1.25 x shift power | VDD 0.100%, VSS 0.103% at 15.9 mW x 1.25 | close-3, own check |
-| starting utilization at most 52% | 51.57% on the 2,640 um die (the locked outline) | close-3, own check |
-| Metal1 to TopMetal2, TopMetal2 wide-line spacing | routing on Metal2 to TopMetal2; 0 spacing faults | close-3, own check |
-| GDS with seal ring and fill, DRC and LVS | DRC clean with the kit's deck (density included), LVS passes | close-3, sign-off |
-| four-state simulation after reset | passes on the synthesized and final netlists | close-3, own check |
-| BIST simulation on the final netlist | passes: done after 5,130 core cycles, no macro fails | close-3, own check |
-| line rate at least 99% (sustained workload) | 100.00% | close-3 (release 1.0), sign-off bench |
-| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | close-3 (release 1.0), sign-off bench |
-| bench, coverage, mutants | release 1.1 RTL (ddf4e7b): every run passes; lines 97.7%, branches 97.6%; mutants 28 of 30 and 19 of 20 caught, survivors 16, 30 and 98 | CI dry run at ddf4e7b (`--only lock,design,bench,coverage,mutants`) |
-| equivalence, crossings, structure, faults special to the chip | pass; 4 of 4 planted faults caught | close-3, sign-off |
-| hand-off views | 13 views written and read back | close-3, `make handoff` |
-| release 1.1 ECO: setup and hold at sign-off (layout of run eco-2) | setup +0.140 ns, hold +0.081 ns, every mode and corner | eco-2, `signoff --only timing` |
-| release 1.1 ECO: equivalence with the resynthesized RTL | fails on 96 registers in eco-2; the patch of ddf4e7b by connectivity alone passes `equiv`, `rtl`, `structure` and `crossings` | eco-2, eco-3n |
-| release 1.1 ECO: frozen placement, pins, pin order and outline | passes in eco-2: 1,789 cells added, 815 removed, 11 resized, 0 moved, 3,768 nets rerouted | eco-2 |
-| release 1.1 starting utilization with spare cells at most 52% | 51.62% for the new netlist's cells and macros, 51.84% with the 8,230 um2 of spare cells | floorplan of ddf4e7b's netlist, `make floorplan` |
+| core clock 115 MHz, setup at the slow corner with 5% OCV and 0.26 ns uncertainty, every mode | +0.172 ns in `func` and `bist`, +0.422 ns in `shift` and `capture` | release run, sign-off |
+| hold at the fast corner, every mode | +0.084 ns worst (`shift`), met in every mode at every corner | release run, sign-off |
+| interface clock 50 MHz, port budgets at the pins | met; sign-off `clocks`, `sdc`, `constrained` and `exceptions` pass | release run, sign-off |
+| slew, capacitance and fanout | met at every corner (`electrical` 37 of 37) | release run, sign-off |
+| shift clock 50 MHz, four staggered groups | setup and hold met in `shift`; groups of 1,677 / 1,643 / 1,609 / 1,659 scan flops, core chains within one flop in each group; scan shift simulation passes on the final netlist | release run, sign-off and own checks |
+| clock pin slew at most 150 ps at the typical corner | 50 ps worst | release run, sign-off |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns | insertion 2.693 ns latest, skew 0.415 ns at the slow corner | release run, own check |
+| static IR drop at most 2% at 1.25 x workload power | sign-off `ir` passes: VDD 0.342%, VSS 0.386% at the workload's 114.4 mW | release run, sign-off |
+| starting utilization at most 52% | 51.62% for the new netlist's cells and macros, 51.84% with the 8,230 um2 of spare cells | release run, own check |
+| GDS with seal ring and fill, DRC and LVS | DRC clean with the kit's deck (density included; the extra rules are left out at a release of over 10,000 cells), LVS passes | release run, sign-off |
+| line rate at least 99% (sustained workload) | 100.00% | release run, sign-off bench |
+| cut-through word within 9 core cycles | RTL assertion, no failure in any bench run | release run, sign-off bench |
+| bench, coverage, mutants | 17 of 17 bench items; lines 97.7%, branches 97.6%; mutants 28 of 30 and 19 of 20 caught, survivors 16, 30 and 98 | release run, sign-off; CI dry run at 0c86108 |
+| equivalence, crossings, structure, faults special to the chip | pass; 4 of 4 planted faults caught | release run, sign-off |
+| ECO: frozen placement, pins, pin order and outline against release 1.0 | pass: 2,390 cells added, 1,154 removed, 12 resized, 0 moved, 5,336 nets rerouted | release run, sign-off |
+| ECO: patch | 44 registers added, 30 removed, 1,466 cells added, 1,154 removed; 1,261 reused nets proved by Z3, 235 candidates refuted | release run, `make eco-patch` |
+| ECO: setup before and after (flow figures, slow corner) | -0.868 ns after placing the patch, +0.029 ns after repair, +0.040 ns after the last fix | release run, `12_2_eco`, `12_3_eco` |
 
 Open items and known weaknesses:
 
-- The base of the release run was built by `make base` in the same clone
-  at commit 2635d85, before `make signoff` ran at ddf4e7b. Its recipe and
-  its input, release 1.0's sources, are the same at both commits, and make
-  rebuilt nothing of it. So the release's base was not built at the
-  release commit itself.
-- Repair inside the patch could only buffer the patch's nets and size its
-  own cells at first. It stalled at -0.61 ns (flow) until start cells on
-  the patch's nets were allowed a larger size where it fits in place (11
-  such cells in run eco-2).
-- The router also moved wires of neighbouring nets: sign-off counted 3,768
-  rerouted nets in run eco-2, against about 2,300 that the ECO touched.
-- The flow's own slew bound of 0.75 ns is missed on a few of the patch's
-  nets (18 in run eco-2). Sign-off judges the kit's limits, which they
-  meet.
+- The release run was not one start at one commit. Its base was built by
+  `make base` at 5ea9129, and `make signoff` started at 5dc2a6e, 0c86108
+  and d0eb414 in turn, then ran again at the commit of the verdict. make
+  redid only the stages whose inputs' content had changed, and each
+  restart's databases equal those of the runs that tried the change
+  (`runs/release_1_1.rst`), but no single start went from an empty build
+  folder to the verdict.
+- The release run's sign-off at d0eb414 found `lock` not applicable: the
+  clone lay outside the folder that holds the lock. A link beside the clone
+  then let `signoff run --only lock` pass there.
+- The router moves wires of nets that the ECO did not touch: sign-off
+  counted 5,336 rerouted nets against the 3,054 that `12_1_eco` routed. One
+  of them, the BIST address bit 5 of the queue manager's RAMs, then missed
+  the RAMs' own slew limit, which stage `12_3_eco` mends with a buffer.
+- Repair may now change release 1.0's cells on the paths that miss setup
+  (sized in place, or buffered): 12 start cells kept a larger size.
+- The flow's own slew bound of 0.75 ns is missed on 35 pins of the patch's
+  nets after repair. Sign-off judges the kit's limits, which they meet.
+- Setup repair in `12_2_eco` runs after slew repair, so the nets that slew
+  repair just changed read too well until the next round's extraction
+  (OpenROAD stopped with EST-0104 when placement estimates lay under the
+  extraction, runs eco-7 to eco-9). The margin of 0.15 ns and three rounds
+  closed it here.
+- New registers of the transmit event synchronizers hang on leaves up to
+  328 um away, where the nearer leaves already had eight sinks.
 - The proof that names the changed registers takes about 15 minutes on one
   thread, most of the patch stage.
 - The spare flops' clocks are tied low with their other inputs, so a fix
@@ -137,8 +131,9 @@ Open items and known weaknesses:
   reset alone leaves the port's own measured rate while `RX_RATE` reads 0,
   as in release 1.0, which only makes the port slower than the queue
   manager assumes.
-- Mutants on the release 1.1 RTL (CI dry run at ddf4e7b): 28 of 30 and 19
-  of 20 caught. The three survivors are survivors: 16 (room 3's drop
+- Mutants on the release 1.1 RTL (release run's sign-off at d0eb414, and
+  CI dry runs): 28 of 30 and 19 of 20 caught, with 7, 19 and 102 proved
+  equivalent by sign-off and 3 set aside. The three survivors are survivors: 16 (room 3's drop
   toggle without its reset), 30 (a condition of room 3's unpacker link
   queue) and 98 (port 3's settings handshake). No bench step reaches them,
   for the reasons in `doc/testbench.rst`. In release 1.0's records the
