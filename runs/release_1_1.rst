@@ -258,13 +258,58 @@ keep the function, but no layout with this patch has been judged.
 Verdict
 -------
 
-The sign-off at d0eb414 failed only ``record``, and the record was then
-taken from the release run's own layout (20dbf8d). The release run goes on
-in the same clone at the commit that carries this text, where make finds
-every stage up to date and runs sign-off with ``--release``, the own
-checks, the hand-off views and the reports. Its verdict is added here
-when it ends; until then release 1.1 is not signed off and no tag ``v1.1``
-is set.
+The release run's last start was ``make signoff SIGNOFF_ARGS=--release`` at
+0f05fa4 in the same clone, with a link to the lock's folder beside it. make
+found every stage up to date, so the layout is the one that the starts at
+5dc2a6e, 0c86108 and d0eb414 built, and ran sign-off, the own checks, the
+hand-off views and the reports. Sign-off (an excerpt: the checks that
+the release bars name, and the verdict line; all 32 checks that apply
+passed):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   37 of 37 items passed, 146 s
+    PASS  slack        75 of 75 items passed, 154 s
+    PASS  frozen       5 of 5 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  drc          3 of 3 items passed, 1311 s
+    PASS  lvs          22 of 22 items passed, 1405 s
+    PASS  faults       4 of 4 items passed, 407 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels
+
+Own checks, hand-off and reports of the same ``make signoff``:
+
+::
+
+    44 passed, 0 failed   (check-floorplan)
+    91 passed, 0 failed   (check-chains)
+    PASS check_pinout: doc/pinout.rst equals the table of build/madiun/6_final.odb
+    PASS scan_sim: 16 chains, 6588 flops, flush, load, capture and unload clean, seed 1
+    PASS bist_sim: done after 5130 core cycles (5130 to 5131), pass bit set, index 15, seed 1
+    PASS four_state: synth 0 of 3277, final 0 of 3331 output pins, flops with reset and enables unknown over 400 clk_if cycles after the minimum reset
+    PASS clock_tree: insertion 2.693 ns at slow_1p08V_125C (limit 3.5), skew 0.415 ns at slow_1p08V_125C (limit 0.6), func mode, extracted parasitics
+    PASS clock_slew: not applicable, the SDC sets no clock-path slew limit in any mode
+    PASS hold_buffers: hold buffers 0.92% of standard-cell area (limit 10%), 534 cells, 8720 of 944007 um2
+    PASS utilization: starting utilization 51.84% (limit 52%), cells 586213 um2, spare cells 8230 um2 and macros 1291438 um2 over a core of 3637712 um2
+    PASS tm2_spacing: 0 TopMetal2 gaps under 5.0 um beside a line wider than 5.0 um over more than 50.0 um (231 shapes, 122 wide parts)
+    PASS shift_ir: VDD 0.102%, VSS 0.104% at 1.25 times the core's shift power of 16.08 mW (limit 2.0% per rail), extracted parasitics
+    own checks passed
+      [INFO FLW-0140] hand-off views for typ written to build/madiun/handoff (565 pad links and open outputs without wire)
+      [INFO FLW-0140] hand-off views for fast written to build/madiun/handoff (565 pad links and open outputs without wire)
+      [INFO FLW-0140] hand-off views for slow written to build/madiun/handoff (565 pad links and open outputs without wire)
+    reports in build/madiun/reports/final, 126 s
+    make signoff passed
+
+Commit 0f05fa4 carries the tag ``v1.1``. An earlier start of this last
+step had been made by ``make -n signoff`` by mistake: make runs a recipe
+line that calls ``$(MAKE)`` even under ``-n``, so sign-off ran, but with
+``n`` in ``MAKEFLAGS``, and the faults' own ``make`` commands then only
+printed their recipes. Its ``faults`` check failed on all three of those
+faults for that reason (``the command exited with 0 and did not print``),
+and every other check passed, ``lock`` and ``record`` included. That run is
+not the release verdict.
 
 That ``make signoff`` at d0eb414 then stopped in the hand-off views and the
 reports, whose annotation check counted the spare cells' 486 open outputs

@@ -315,7 +315,7 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - --
      - --
-   * - release-1.1
+   * - release-1.1 (first)
      - ddf4e7b (fresh clone; ``make base`` at 2635d85 with the same base recipe)
      - ``make signoff SIGNOFF_ARGS=--release``: ``12_1_eco`` clean (0 markers, 4,563 cells added, 1,555 removed, 0 moved); stopped in ``12_2_eco``
      - -4.627 func before repair, -2.774 after round 1 (flow)
@@ -324,6 +324,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - --
      - no verdict; the base equals release 1.0's byte for byte
      - --
+   * - release-1.1
+     - 5ea9129 (base), 5dc2a6e, 0c86108, d0eb414 (layout), 0f05fa4 (verdict, tag ``v1.1``); fresh clone
+     - ``make signoff SIGNOFF_ARGS=--release``: base, ECO stages 12_1 to 12_3, fill, GDS, sign-off, own checks, hand-off, reports
+     - +0.172 (sign-off)
+     - --
+     - +0.084 (sign-off)
+     - 0
+     - SIGNOFF PASS (32 passed); DRC and LVS clean; ``make signoff passed``
+     - 944,007
 
 Records of the runs that decided something:
 
@@ -337,7 +346,7 @@ Records of the runs that decided something:
 - ``closure.rst``: runs close-1 and close-2, the first sign-off pass, the
   tree trials tree-a and tree-b, and run close-3.
 - ``release_1_0.rst``: the release run of commit d13fe73.
-- ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-3n, and
+- ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-10, and
   the release run release-1.1.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.

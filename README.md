@@ -24,17 +24,17 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Release
 
-Release 1.1 is release 1.0's routed layout with a functional ECO that fixes
-five defects of release 1.0's RTL (E1 to E5 below), and with 54 clusters of
+Release 1.1 is commit 0f05fa4 (tag `v1.1`), signed off: its release run,
+`make signoff SIGNOFF_ARGS=--release` in a fresh clone, ended with
+`SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels` and
+`make signoff passed` (own checks, hand-off views and reports included).
+It is release 1.0's routed layout with a functional ECO that fixes five
+defects of release 1.0's RTL (E1 to E5 below), and with 54 clusters of
 spare cells for later fixes in metal only. No cell of release 1.0 moves.
-Its release run is `make signoff SIGNOFF_ARGS=--release` in a fresh clone
-whose build folder started empty (`runs/release_1_1.rst`, Release run). At
-d0eb414 its sign-off passed every check but `record`, whose figures had
-come from an earlier layout; they were recorded again from the release
-run's own layout in 20dbf8d. The verdict of the release run of this
-commit, and whether it carries the tag `v1.1`, is in `runs/release_1_1.rst`
-(Verdict). Until that section says SIGNOFF PASS, release 1.1 is not signed
-off.
+The release run went in several starts in one clone, each redoing only
+what its commit changed (`runs/release_1_1.rst`, Release run and Verdict).
+The figures below come from its sign-off; later commits change only
+records and documents.
 
 What changed since release 1.0:
 
@@ -69,10 +69,10 @@ rebuilds its layout from that commit, as release 1.1's first step does.
 
 ## Status
 
-The figures below are release 1.1's, from the sign-off run of the release
-run at d0eb414 (sign-off command 1.6d), unless a row names another run.
-Release 1.0's figures are in `runs/release_1_0.rst`. `signoff/pending` is
-empty.
+Release 1.1 is signed off. The figures below are release 1.1's, from the
+release run's sign-off (layout built at d0eb414, verdict at 0f05fa4,
+sign-off command 1.6d), unless a row names another run. Release 1.0's
+figures are in `runs/release_1_0.rst`. `signoff/pending` is empty.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
@@ -105,7 +105,7 @@ Open items and known weaknesses:
   folder to the verdict.
 - The release run's sign-off at d0eb414 found `lock` not applicable: the
   clone lay outside the folder that holds the lock. A link beside the clone
-  then let `signoff run --only lock` pass there.
+  was made before the start at 0f05fa4, whose sign-off passed `lock`.
 - The router moves wires of nets that the ECO did not touch: sign-off
   counted 5,336 rerouted nets against the 3,054 that `12_1_eco` routed. One
   of them, the BIST address bit 5 of the queue manager's RAMs, then missed
