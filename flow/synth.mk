@@ -3,6 +3,10 @@ SYNTH_MK := $(lastword $(MAKEFILE_LIST))
 BUILD     ?= build/madiun
 NUM_BANKS ?= 8
 
+# Smallest set of flops with one enable that gets a clock gate (0: none);
+# the choice is made in the specification's Power section.
+CLOCK_GATE_MIN ?= 4
+
 # DESIGN
 TOP          ?= $(shell jq -r '.top' design.json)
 RTL_FILES    ?= $(shell jq -r '.files[]' design.json)
@@ -26,13 +30,13 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.stamp: synth-force
 	@for file in $(RTL_FILES); do [ -f $$file ] || { echo "synth: $$file is missing"; exit 1; }; done
 	@mkdir -p $(BUILD)
-	@{ echo "$(TOP) $(NUM_BANKS) $(CLOCK_PERIOD) $(RTL_FILES)"; \
+	@{ echo "$(TOP) $(NUM_BANKS) $(CLOCK_PERIOD) $(CLOCK_GATE_MIN) $(RTL_FILES)"; \
 	   yosys -V; \
 	   sha256sum $(SYNTH_MK) flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
-	TOP=$(TOP) BUILD=$(BUILD) NUM_BANKS=$(NUM_BANKS) CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	TOP=$(TOP) BUILD=$(BUILD) NUM_BANKS=$(NUM_BANKS) CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	RTL_FILES="$(RTL_FILES)" \
 	yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
 	@cat $(BUILD)/synth_size.txt

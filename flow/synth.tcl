@@ -55,6 +55,54 @@ delete t:\$print
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
+# CLOCK GATING
+# Every set of at least CLOCK_GATE_MIN flops that share a clock and an
+# enable loses the enable and gets a kit clock gate with a test enable
+# (specification, Power: clock gating). The flat design gives one gate to
+# each enable, behind the group gate whose clock the flops already have, so
+# a gate never drives flops of two shift groups or of both trees. The test
+# enable is scan_en, which opens every functional gate in shift, where the
+# group gates alone stagger the edges; capture goes through the functional
+# enables. Synchronizers, reset synchronizers, the mode logic and the pad
+# registers have no enable in the RTL and are kept out by name as well.
+set gate_min $::env(CLOCK_GATE_MIN)
+set scan_enable {u_core.u_crt.scan_en}
+set ungated {
+  n:*.u_crt.* n:*_sync.* n:*.u_sync.* n:*.g_write_sync* n:*.g_read_sync*
+  n:*.u_rx.rxd_q* n:*.u_rx.rxv_q* n:*.u_tx.txd_reg* n:*.u_tx.txv_reg*
+}
+if {$gate_min > 0} {
+  if {[llength [split [string trim [tee -q -s result.string select -list w:$scan_enable]] "\n"]] != 1} {
+    error "no wire $scan_enable for the clock gates' test enable"
+  }
+  # clockgate works on whole modules, so the excluded flops' enables are
+  # turned into feedback muxes first.
+  set excluded [list t:*DFF* [lindex $ungated 0]]
+  foreach pattern [lrange $ungated 1 end] {
+    lappend excluded $pattern %u
+  }
+  lappend excluded %i
+  dffunmap -ce-only {*}$excluded
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $gate_min
+  # The new gates are named after the register of their first flop, and
+  # take scan_en as their test enable.
+  set index 0
+  yosys cd $top
+  foreach cell [split [string trim [tee -q -s result.string select -list t:sg13g2_slgcp_1 {n:$auto$clockgate*} %i]] "\n"] {
+    set cell [lindex [split $cell /] end]
+    set name cg_$index
+    yosys rename $cell $name
+    set flops [lsort [split [string trim [tee -q -s result.string select -list $name %co2 t:*DFF* %i]] "\n"]]
+    set first [lindex [split [lindex $flops 0] /] end]
+    regsub {(\[\d+\])?_reg$} $first {} stem
+    yosys rename $name ${stem}_cg$index
+    yosys connect -port ${stem}_cg$index SCE "\\$scan_enable"
+    incr index
+  }
+  yosys cd ..
+  puts "clock gates: $index"
+}
+
 # FLOPS
 dfflibmap -liberty $stdcell_lib {*}$dont_use
 opt -purge
