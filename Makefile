@@ -18,6 +18,7 @@ include flow/synth.mk
 -include scripts/bist_sim/bist_sim.mk
 -include model/model.mk
 -include scripts/checks/checks.mk
+-include scripts/power/power.mk
 
 SIGNOFF_CONFIG := signoff/madiun.toml
 
