@@ -291,6 +291,126 @@ cycles, well inside a port's word interval, so the packers keep up at line
 rate. The sustained workload must reach at least 99% of line rate, the
 specification's throughput goal.
 
+The arbitration wait is not the whole cost of a transmit word. The unpacker
+holds one word and asks for the next only after the last byte of the word
+before has entered the transmit queue, so a word takes ``12 + w`` core cycles:
+eight byte pushes, one cycle to issue the read, one for the request, ``w``
+cycles of arbitration, two for the read return and one into the word buffer.
+That is 12 cycles without contention and 19 at the round-robin bound of 7,
+against the 18.4 of a word at 400 Mb/s.
+
+The transmit side starts a frame once 8 entries are in view, and a push comes
+into view there two to three interface cycles later, so the fill is lowest
+in the first bytes of a frame. Counted from the push of the first word's last
+byte, the bytes of the next word are pushed at ``5 + w + j`` cycles
+(``j`` = 0 to 7) and each later word ``12 + w`` cycles after the one before.
+At the worst phase of the crossing a byte pushed at time ``t`` is in view at
+the k-th slot after the start when ``t`` is under ``k`` x 20 ns. With the same
+``w`` on every word of a 400 Mb/s frame this gives a lowest fill of 6 entries
+at ``w`` of 0 or 1, 5 at 2 to 4 and 4 at 5 or 6, after which the fill rises.
+At ``w`` = 7 on every word the fill falls by about a quarter of an entry per
+word, and the frame runs dry at byte 96 (byte 128 at the best phase) and
+leaves with an inverted FCS. The arbiter's bound alone therefore leaves a
+negative margin at 400 Mb/s.
+
+That case needs all seven other requesters of each bank (four writers and
+three readers at other addresses) to request within the six cycles after the
+reader's own request, in round-robin order, on each of the first twelve words
+of the frame. A writer, or a reader held back by its own full queue, moves one
+bank per 18.4 cycles at 400 Mb/s and per 19.6 at 375 Mb/s. Against the
+reader's 19 it drifts by at least 0.6 cycles per word, so it stays in that
+window for about ten words. We have not shown that no traffic holds all seven
+for twelve words.
+
+The probe ``tests/probes/tx_margin.sh MODELS_SV`` binds to every port and
+unpacker of the bench and records the fill as ``port_tx`` sees it at each
+data slot, leaving out the slots at which the frame's end entry is already in
+view. With the models of the release run's sign-off bench build and the RTL
+of 825c008 it gave the following. No read waited more than 2 cycles (the
+uplink in ``multicast``), and the longest time from a word's last byte to the
+next word in the buffer was ``5 + w`` cycles, as counted above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - egress rate (Mb/s)
+     - frames
+     - lowest fill, bytes 1 to 15
+     - lowest fill, later bytes
+     - ran dry
+   * - ``workload``, seed 1
+     - 400
+     - 78
+     - 6
+     - 10
+     - 0
+   * - ``basic``, seed 2
+     - 400
+     - 49
+     - 6
+     - 11
+     - 0
+   * - ``basic``, seed 2
+     - 100 to 200
+     - 45
+     - 8
+     - 14
+     - 0
+   * - ``config``, seed 4
+     - 400
+     - 64
+     - 6
+     - 12
+     - 0
+   * - ``errors``, seed 5
+     - 400
+     - 93
+     - 6
+     - 10
+     - 0
+   * - ``rates``, seed 9
+     - 400
+     - 21
+     - 6
+     - 12
+     - 1
+   * - ``rates``, seed 9
+     - 100 to 300
+     - 16
+     - 7
+     - 12
+     - 0
+   * - ``multicast``, seed 10
+     - 400
+     - 199
+     - 6
+     - 11
+     - 0
+   * - ``multicast``, seed 10
+     - 100 to 200
+     - 23
+     - 8
+     - 14
+     - 0
+   * - ``counters``, seed 12
+     - 400
+     - 181
+     - 6
+     - 11
+     - 1
+   * - ``counters``, seed 12
+     - 100
+     - 1
+     - 8
+     - 15
+     - 0
+
+The two frames that ran dry are the uplink's cut-through frames after a room
+retrains to a lower rate (Rates and cut-through), whose unpacker waited for
+its ingress. The probe fails when a frame runs dry while its unpacker holds
+its words, which no run did.
+
 Memories and cell format
 ------------------------
 

@@ -179,15 +179,16 @@ whose inputs' content had changed:
        setup_after_ns 0.029
        hold_after_ns 0.042
 
-   then the finish, the GDS and sign-off. Sign-off's ``electrical`` failed
+   then the finish (67 s: 121,747 fill cells of release 1.0 kept, 3,330
+   made way), the GDS (245 s) and sign-off. Sign-off's ``electrical`` failed
    at the slow corner in every mode on the descriptor RAM's
    ``A_BIST_ADDR[5]`` (0.61 ns against 0.595), and the run was stopped in
    DRC. This is what stage ``12_3_eco`` was written for.
 4. At d0eb414, make redid ``12_3_eco`` (325 s: one ``sg13g2_buf_8`` for the
    two queue manager RAM pins of that net, 0 misses left, 0 markers; its
    database equals the one that the same stage gave in ``/work``'s build on
-   8 threads), the finish (60 s: 121,747 fill cells of release 1.0 kept,
-   3,330 made way), the GDS (234 s) and sign-off:
+   8 threads), the finish (60 s: 121,745 fill cells of release 1.0 kept,
+   3,332 made way), the GDS (234 s) and sign-off:
 
    ::
 
@@ -203,6 +204,27 @@ whose inputs' content had changed:
    28,444 against 28,436 missed. ``lock`` was not applicable,
    because the clone lies outside the folder that holds the lock; with a
    link to it beside the clone, ``signoff run --only lock`` passed there.
+
+The two finishes differ only by the buffer of ``12_3_eco``. The finishing
+stage puts release 1.0's fill back from ``12_start_fill.txt`` site by site,
+in file order and on one thread, so its counts follow from the database it
+reads. The buffer ``eco12_slew_buf117943`` (``sg13g2_buf_8``, 6.24 um wide)
+at 1,324.8 um in the row at 1,413.72 um covers release 1.0's fill cells
+``FILLER_277_1996`` and ``FILLER_277_2004``, the two more that made way at
+d0eb414. The output of the two starts::
+
+    6_final took 67 s                                                           (0c86108)
+    [INFO FLW-0132] 121747 fill cells of the start layout kept, 3330 made way
+    [INFO FLW-0131] 125344 fill cells in 6 s
+    6_final took 60 s                                                           (d0eb414)
+    [INFO FLW-0132] 121745 fill cells of the start layout kept, 3332 made way
+    [INFO FLW-0131] 125344 fill cells in 6 s
+
+The release run's ``build/madiun/logs/6_final.log`` is that of d0eb414.
+``/work``'s build, whose ``12_3_eco.odb`` equals the release run's byte for
+byte, gave the same 121,745 and 3,332, the same list of fill cells that made
+way and an equal ``6_final.odb``. Until 825c008 this record gave the counts
+of the start at 0c86108 for the finish at d0eb414.
 
 Figures of that sign-off run (d0eb414, layout of the release run):
 
