@@ -75,8 +75,17 @@ The eight gates (``u_core.u_crt.g_group[g].u_core_gate.u_cell`` and
 on the left, interface tree on the right. The shift-phase counters, which
 are clocked ahead of the gates, stand in the rows below.
 
-The tree builder runs once on the eight gate nets (``-clk_nets``), so each
-group gets a tree of its own and the trunks are left alone. The IHP fanout
+The two bottom stages of each group are built at placement, before the tree
+builder runs (Tree below the gates), so the tree builder's sinks are the
+functional clock gates and stage buffers of the group, not its flops. The
+tree builder runs once on the eight gate nets (``-clk_nets``), so each
+group gets a tree of its own and the trunks are left alone. It takes the
+functional gates for macro sinks and builds them a tree beside the one for
+the stage buffers, so both are clustered with the same size and diameter
+(``-macro_clustering_size``). Its buffers are ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` (``CTS_TREE_BUFFERS``), with ``sg13g2_buf_4`` leaves
+(``CTS_LEAF_BUFFER``); release 1.1's tree had ``sg13g2_buf_16`` leaves
+throughout, which drew 19.6 mW at the workload. The IHP fanout
 limit of 8 holds on clock nets, so leaves take at most 8 sinks within 60 um
 (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), and the upper levels get a
 buffer every 300 um at most (``CTS_BUF_DISTANCE``). After the tree is built
@@ -87,9 +96,9 @@ the stage changes it in five places:
 - The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are taken off their
   group net before the tree is built, because the tree builder gives macro
   pins a shallow branch of their own, which clocked the SRAMs about 0.7 ns
-  ahead of their flops. Each SRAM then gets a leaf buffer of its own, a copy
-  of the nearest leaf buffer on that buffer's input net, so it sits at leaf
-  depth.
+  ahead of their flops. Each SRAM then hangs from the nearest leaf with
+  room through a stage buffer and a leaf buffer of its own, the same two
+  stages as a flop, so it sits at flop depth.
 - The tree builder leaves some sinks on upper tree nets. Far from the
   buffers that drive them their edge is slow, and near them it comes a
   buffer stage early: in run close-2 such registers were the earliest core
@@ -121,6 +130,57 @@ the stage changes it in five places:
 - The shift-phase counters get a delay branch down to the leaves' latency,
   so that they are ordinary sinks for skew. Their outputs reach only the
   gate enables, whose latches stay closed for half a period after the edge.
+
+Tree below the gates
+--------------------
+
+The kit's gate cell drives like an ``sg13g2_buf_1``, and synthesis gives one
+gate to each enable, which can cover up to 71 flops over 400 um. Placed at
+their centre, such a gate drove its flops with edges of up to 700 ps at the
+slow corner, and a tree built over gates and flops together clocked the
+gated flops a stage later than the others (trial runs of the clock stage).
+The placement stage (``flow/scripts/5_1_gpl.tcl``) therefore builds the
+two bottom stages of every group by place after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - load
+   * - leaf buffer
+     - ``sg13g2_buf_4`` (``CLOCK_LEAF_BUFFER``), resized later
+     - at most 8 flops within 60 um, half perimeter (``CLOCK_LEAF_FANOUT``, ``CLOCK_LEAF_REACH``)
+   * - gate, for flops with an enable
+     - ``sg13g2_slgcp_1``, copied for each further set of the enable's leaves
+     - at most 3 leaves within 80 um (``CLOCK_GATE_FANOUT``, ``CLOCK_GATE_REACH``)
+   * - stage buffer, for flops without an enable
+     - ``sg13g2_buf_1`` (``CLOCK_STAGE_BUFFER``), the gate's drive
+     - the same as a gate
+
+Each leaf set is cut from its register's flops by halving across the wider
+side of their box until it holds few enough within the reach, and each cell
+stands at the centre of its loads. A copy of a gate keeps the gate's name
+with a number and shares its enable and test enable. Every gate and every
+stage buffer then sits directly below the group's tree, so a gated and an
+ungated flop see the same two stages, and only the tree above the gates and
+stage buffers runs on every edge. Scan stitching, which follows, finds each
+flop's group through these cells as before.
+
+After the tree is built the leaf buffers are sized by the latency of their
+flops. The bottom stages vary with their loads: a gate with one leaf was
+0.16 ns and one with three 0.27 ns in a trial. A leaf whose flops are more
+than 60 ps ahead of the group's upper quartile is made smaller, and one more
+than 60 ps behind it larger, among ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` (``CTS_LEAF_SIZES``), in up to three rounds. The smallest
+size is ``sg13g2_buf_2``, since a ``buf_1`` leaf with eight flops gave a
+265 ps edge at the slow corner, and the largest ``sg13g2_buf_4``, since a
+larger leaf loads its gate and made the flops of a three-leaf gate the
+latest of the core (3.33 ns in a trial). A leaf that is still more than two
+steps early at the smallest size gets an ``sg13g2_buf_2`` between it and its
+flops. In a trial on the same placement these steps took the core skew from
+0.595 to 0.441 ns at the slow corner (placement parasitics) and the latest
+core sink from 3.346 to 3.297 ns.
 
 Balance
 -------

@@ -719,6 +719,88 @@ shift simulation. We expect 40 to 80 mW at full load, 33 to 67 mA over five
 pads of each rail (7 to 13 mA per pad). The first workload power run replaces
 this estimate.
 
+Power
+-----
+
+The part is always on in a home network, so the workload power is its
+standing power. Sign-off of release 1.1 measured it at the typical corner
+over the bench's sustained-load window.
+
+.. list-table:: Release 1.1 at the workload (sign-off)
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - whole chip (``power_mw``)
+     - 114.4
+   * - pads (``pad_power_mw``)
+     - 46.9
+   * - core, the difference
+     - 67.5
+   * - clock network
+     - 35.6
+   * - flip-flops
+     - 25.8
+   * - combinational logic
+     - 3.6
+   * - ten SRAMs
+     - 2.5
+
+About 90% of the core's power followed the clock. The pads' share is set by
+the board loads and the output rates, which the core cannot change. The
+core's target from release 2.0 on is at most 45 mW at the same workload,
+a third below release 1.1, and sign-off judges it as the goal
+``core_power_mw`` (``power_mw`` less ``pad_power_mw``).
+
+Clock gating
+^^^^^^^^^^^^
+
+Most registers of the data path load only on an event: a byte into a word,
+a word into a queue entry, a cell into a list. The workload's activity
+(``runs/power_analysis.rst``) puts 81% of the flops behind an enable, with a
+mean duty of 6% on the core tree and 39% on the interface tree, where the
+CRC and the byte counters load on nearly every edge.
+
+Synthesis turns each enable into a functional clock gate. Every set of flops
+that shares a clock and an enable loses its enable mux and gets an
+``sg13g2_slgcp_1`` whose test enable is ``scan_en``. The RTL keeps its
+enables as plain conditions, so its bench, coverage and mutants are those of
+release 1.1, and sign-off proves each gate against the enable it replaces.
+Since the flat design has one gate for each enable behind the group gate
+that already clocks its flops, a functional gate never drives flops of two
+shift groups or of both trees. Synchronizers, reset synchronizers, the mode
+logic and the pad registers have no enable and are also excluded by name.
+
+A closed gate saves its flops' clock power and the leaf buffers below it,
+about 78 fJ per flop and core edge at the typical corner, and costs 22 fJ
+itself. One flop is therefore worth a gate below a duty of about 50%. The
+sets of one to three flops have a mean duty of 3% in the workload and save
+1.3 mW together, so every enable gets a gate (``CLOCK_GATE_MIN`` of 1).
+
+In ``shift`` ``scan_en`` holds every functional gate open, and the group
+gates alone stagger the edges, so at most a quarter of the flops still
+switch on one edge. In ``capture`` the functional enables act as in
+``func``, and a register whose enable is low holds its value. ``bist`` runs
+the BIST controller and the RAM wrappers as in release 1.1.
+
+Tree below the gates
+^^^^^^^^^^^^^^^^^^^^
+
+The kit's gate cell drives like an ``sg13g2_buf_1``, and one enable can cover
+up to 71 flops spread over 400 um, so a gate never drives flops itself. The
+two bottom stages of every group tree are built by place before the tree
+builder runs (Clocking, Tree below the gates):
+
+- A leaf buffer drives at most 8 flops within 60 um.
+- Above the leaves stands a clock gate, or for flops without an enable a
+  stage buffer of the gate's strength, for at most 3 leaves within 80 um.
+  An enable whose leaves lie farther apart gets a copy of its gate for
+  each further set.
+
+A gated and an ungated flop thus see the same two stages below the tree,
+and the tree builder balances the gates and stage buffers of each group.
+Only the tree above the gates runs on every edge.
+
 Test
 ----
 
@@ -737,8 +819,9 @@ limit as functional mode. The counter is on no chain and is cleared whenever
 the mode is not ``shift``, so group 0 shifts on the first rising edge after
 ``shift`` is entered and group ``p`` on edges ``p+1``, ``p+5`` and so on.
 Loading a pattern takes four ``test_clk`` cycles per flop of the longest chain.
-In ``capture`` every group pulses together. Functional clock gates use the same
-wrapper with their test enable on ``scan_en``, which is high in ``shift`` only.
+In ``capture`` every group pulses together. The functional clock gates are the
+group gates' kit cell with their test enable on ``scan_en``, which is high in
+``shift`` only (Power, Clock gating).
 SRAM enables are forced low while ``scan_en`` is high, and the macros are
 covered by BIST, not by scan.
 

@@ -15,7 +15,7 @@ STA              ?= sta
 # The kit's standard-cell Liberty, as the flow reads it. Sign-off reads the
 # older copy in $(FLOW_HOME)/platforms/ihp-sg13g2/lib, which this variable
 # can name to compare.
-STDCELL_LIB_DIR  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+STDCELL_LIB_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 HANDOFF_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_SDC=$(PNR_SDC) PNR_THREADS=1 \
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) STDCELL_LIB_DIR=$(STDCELL_LIB_DIR) \

@@ -10,7 +10,17 @@ CORE_MARGIN ?= 45
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.60
+CLOCK_LEAF_BUFFER  ?= sg13g2_buf_4
+CLOCK_LEAF_FANOUT  ?= 8
+CLOCK_LEAF_REACH   ?= 60
+CLOCK_STAGE_BUFFER ?= sg13g2_buf_1
+CLOCK_GATE_FANOUT  ?= 3
+CLOCK_GATE_REACH   ?= 80
 FLOW_MAX_SLEW ?= 0.75
+
+# SPARE CELLS
+SPARE_PITCH ?= 220
+SPARE_HALO  ?= 20
 
 # ROUTING
 MIN_ROUTING_LAYER ?= Metal2
@@ -19,9 +29,10 @@ GRT_SKIP_FANOUT   ?= 200
 
 PNR_ENV := FLOW_SCRIPTS=flow/scripts PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) \
 	PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) DIE_SIZE=$(DIE_SIZE) \
-	CORE_MARGIN=$(CORE_MARGIN) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
+	CORE_MARGIN=$(CORE_MARGIN) PLACE_DENSITY=$(PLACE_DENSITY) CLOCK_LEAF_BUFFER=$(CLOCK_LEAF_BUFFER) CLOCK_LEAF_FANOUT=$(CLOCK_LEAF_FANOUT) CLOCK_LEAF_REACH=$(CLOCK_LEAF_REACH) \
+	CLOCK_STAGE_BUFFER=$(CLOCK_STAGE_BUFFER) CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT) CLOCK_GATE_REACH=$(CLOCK_GATE_REACH) FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
 	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	GRT_SKIP_FANOUT=$(GRT_SKIP_FANOUT) QT_QPA_PLATFORM=offscreen
+	GRT_SKIP_FANOUT=$(GRT_SKIP_FANOUT) SPARE_PITCH=$(SPARE_PITCH) SPARE_HALO=$(SPARE_HALO) QT_QPA_PLATFORM=offscreen
 
 .PHONY: floorplan pdn scan place grt ci-flow check-floorplan check-floorplan-faults pnr-force
 
@@ -57,8 +68,8 @@ endef
 $(eval $(call pnr_stage,2_floorplan,2_floorplan.tcl,$(PNR_NETLIST) $(PNR_SDC),$(DIE_SIZE) $(CORE_MARGIN),))
 $(eval $(call pnr_stage,3_pdn,3_pdn.tcl,,,2_floorplan))
 $(eval $(call pnr_stage,4_scan,4_scan.tcl,$(PNR_SDC),,3_pdn))
-$(eval $(call pnr_stage,5_1_gpl,5_1_gpl.tcl,$(PNR_SDC) flow/scripts/scan_stitch.tcl,$(PLACE_DENSITY),4_scan))
-$(eval $(call pnr_stage,5_place,5_2_place.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW),5_1_gpl))
+$(eval $(call pnr_stage,5_1_gpl,5_1_gpl.tcl,$(PNR_SDC) flow/scripts/scan_stitch.tcl,$(PLACE_DENSITY) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_FANOUT) $(CLOCK_LEAF_REACH) $(CLOCK_STAGE_BUFFER) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_REACH),4_scan))
+$(eval $(call pnr_stage,5_place,5_2_place.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(SPARE_PITCH) $(SPARE_HALO),5_1_gpl))
 $(eval $(call pnr_stage,6_grt,6_grt.tcl,$(PNR_SDC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_SKIP_FANOUT),5_place))
 
 pnr-force:

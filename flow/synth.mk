@@ -5,7 +5,7 @@ NUM_BANKS ?= 8
 
 # Smallest set of flops with one enable that gets a clock gate (0: none);
 # the choice is made in the specification's Power section.
-CLOCK_GATE_MIN ?= 4
+CLOCK_GATE_MIN ?= 1
 
 # DESIGN
 TOP          ?= $(shell jq -r '.top' design.json)

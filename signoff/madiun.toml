@@ -1,4 +1,4 @@
-include = ["signoff/madiun.limits.toml", "signoff/madiun_eco.toml"]
+include = ["signoff/madiun.limits.toml"]
 design = "design.json"
 patience = 4
 
@@ -90,6 +90,12 @@ ports = ["p0_txd", "p1_txd", "p2_txd", "p3_txd"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched after synthesis, and the chain ends are wired to the scan inputs of the output muxes on pN_txd[3:0]."
 
+[[inserted]]
+hold = { "sg13g2_slgcp_1/SCE" = 0 }
+ports = []
+stage = "synthesis"
+reason = "Synthesis gives each enable a clock gate whose test enable is scan_en, which holds the gate open in shift only; the RTL's registers load on their enables alone."
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -145,6 +151,13 @@ reason = "Port settings are held stable from the request toggle until its acknow
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Core power at the workload, pads left out: release 2.0's target for
+# functional clock gating, a third below release 1.1's 67.5 mW.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 45.0
 
 # FAULTS
 # The database faults spoil a copy of the flow's output, and make -o keeps

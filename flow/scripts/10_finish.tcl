@@ -14,7 +14,7 @@ set corner_views {
 define_corners {*}[dict keys $corner_views]
 dict for {corner views} $corner_views {
   lassign $views stdcell io sram
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/$stdcell.lib
+  read_liberty -corner $corner $platform_dir/lib/$stdcell.lib
   read_liberty -corner $corner $kit_dir/sg13g2_io/lib/$io.lib
   foreach master $sram_masters {
     read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${master}_$sram.lib

@@ -33,6 +33,122 @@ repair_timing -setup -verbose
 set timing_seconds [expr {[clock seconds] - $start}]
 global_connect
 
+# SPARE CELLS
+# The clusters of release 1.1, by the same names: common gates at a regular
+# pitch over the rows, and one more beside each port, the crossbar and the
+# queue manager. Each cluster's inputs are held by its own tie cell and
+# its outputs are open, so that a later fix needs only metal. A cluster is
+# laid out in one row at its site and fixed before the other cells are
+# legalized around it. The spare cells and their tie nets are kept from
+# repair, the flops excepted, since the tree builder stops on a flop that
+# may not be touched.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set spare_kinds {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1
+  nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1
+  mux2 sg13g2_mux2_1 buf sg13g2_buf_8 flop sg13g2_sdfrbpq_1
+}
+set core [$block getCoreArea]
+set halo [dbu $::env(SPARE_HALO)]
+set macro_boxes {}
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+set sites {}
+set pitch [dbu $::env(SPARE_PITCH)]
+set margin [dbu [expr {$::env(SPARE_PITCH) / 2.0}]]
+for {set x [expr {[$core xMin] + $margin}]} {$x < [$core xMax]} {incr x $pitch} {
+  for {set y [expr {[$core yMin] + $margin}]} {$y < [$core yMax]} {incr y $pitch} {
+    set clear 1
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend sites [list grid $x $y]
+    }
+  }
+}
+foreach {label pattern} {
+  port0 {u_core.g_port\[0\].*} port1 {u_core.g_port\[1\].*} port2 {u_core.g_port\[2\].*}
+  port3 {u_core.g_port\[3\].*} xbar {u_core.u_xbar.*} qm {u_core.u_qm.*}
+} {
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isCore]} {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 71 "no cells match $pattern for the spare cluster beside them"
+  }
+  lappend sites [list $label [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+
+set site_width [dbu 0.48]
+set row_height [dbu 3.78]
+set tie_master [$db findMaster sg13g2_tielo]
+set spare_area 0.0
+set spare_cells 0
+set cluster 0
+foreach site $sites {
+  lassign $site label x y
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set prefix spare_${cluster}_$label
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie_net]
+  [$tie findITerm L_LO] connect $tie_net
+  set cells [list $tie]
+  foreach {kind master} $spare_kinds {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend cells $inst
+    incr spare_cells
+  }
+  $tie_net setDoNotTouch 1
+  set orient ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x} {
+      set orient [$row getOrient]
+    }
+  }
+  if {$orient eq ""} {
+    utl::error FLW 73 "no row under the spare cluster $prefix at ([um $x], [um $y])"
+  }
+  foreach inst $cells {
+    set master [$inst getMaster]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {![$master isSequential]} {
+      $inst setDoNotTouch 1
+    }
+    incr x [$master getWidth]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  incr cluster
+}
+global_connect
+utl::info FLW 72 "$cluster spare clusters, $spare_cells spare cells and their ties, [format %.0f $spare_area] um2"
+
 # DETAILED PLACEMENT
 set start [clock seconds]
 detailed_placement
@@ -55,6 +171,9 @@ puts $handle "cell_area_um2 [format %.0f $cell_area]"
 puts $handle "repair_design_s $repair_seconds"
 puts $handle "repair_timing_s $timing_seconds"
 puts $handle "detailed_placement_s $detail_seconds"
+puts $handle "spare_clusters $cluster"
+puts $handle "spare_cells $spare_cells"
+puts $handle "spare_area_um2 [format %.1f $spare_area]"
 close $handle
 
 write_db $out_dir/5_place.odb

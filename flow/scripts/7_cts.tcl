@@ -184,8 +184,15 @@ proc group_of {gate} {
 }
 
 # TREE PROCEDURES
+# The clock gates, stage buffers and leaf buffers built at placement are
+# the tree builder's sinks, not part of its tree.
+proc is_bottom_cell {inst} {
+  return [expr {[is_clock_gate $inst] || [regexp {_(stage|ungated_leaf|leaf)\d+$} [$inst getName]]
+    || [string match clk_stage_sram_* [$inst getName]]}]
+}
+
 proc is_tree_buffer {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+  return [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![is_bottom_cell $inst]}]
 }
 
 # Clock pins below a net, through the tree's buffers
@@ -198,6 +205,21 @@ proc tree_sinks {net} {
     set inst [$iterm getInst]
     if {[is_tree_buffer $inst]} {
       lappend sinks {*}[tree_sinks [output_net $inst]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Register and macro clock pins below a net, through the tree's buffers and
+# the bottom stages
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [tree_sinks $net] {
+    set inst [$iterm getInst]
+    if {[is_bottom_cell $inst]} {
+      lappend sinks {*}[clock_sinks [output_net $inst]]
     } else {
       lappend sinks $iterm
     }
@@ -382,7 +404,9 @@ dict for {tree groups} $group_nets {
 # GROUP TREES
 # One tree below each gate driver. The IHP fanout limit of 8 binds clock
 # nets too, so leaves take at most 8 sinks and the root is buffered by
-# distance. Clocks are propagated from here on.
+# distance. The tree builder takes the functional clock gates for macro
+# sinks and builds them a tree of their own beside that of the stage
+# buffers, so both are clustered alike. Clocks are propagated from here on.
 set ::clock_tree_built 1
 propagate_clocks $modes
 estimate_parasitics -placement
@@ -393,12 +417,15 @@ dict for {tree groups} $group_nets {
   lappend roots {*}[dict values $groups]
 }
 clock_tree_synthesis -clk_nets $roots \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list $::env(CTS_TREE_BUFFERS) \
   -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -library sg13g2_stdcell_slow_1p08V_125C \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none \
   -dont_use_dummy_load \
@@ -423,8 +450,8 @@ dict for {tree tree_gates} $gates {
   }
 }
 
-# Each SRAM hangs from a new leaf buffer, a copy of the nearest leaf
-# buffer and driven from that buffer's input net.
+# Each SRAM hangs from the nearest leaf that has room, through a stage
+# buffer and a leaf buffer of its own, the same stages as a flop below it.
 set sram_leaves 0
 dict for {macro pins} $macro_pins {
   set root [$block findNet [lindex $pins 0 1]]
@@ -432,8 +459,7 @@ dict for {macro pins} $macro_pins {
   set best ""
   set best_distance 0
   foreach leaf [leaf_buffers $root] {
-    set input [[$leaf findITerm A] getNet]
-    if {[llength [$input getITerms]] > 8} {
+    if {[llength [[output_net $leaf] getITerms]] > 8} {
       continue
     }
     lassign [$leaf getLocation] x y
@@ -446,17 +472,19 @@ dict for {macro pins} $macro_pins {
   if {$best eq ""} {
     utl::error FLW 106 "no leaf net with room for [$macro getName]"
   }
-  set input [[$best findITerm A] getNet]
   set names {}
   foreach pin $pins {
-    [lindex $pin 0] connect $input
+    [lindex $pin 0] connect [output_net $best]
     lappend names [[lindex $pin 0] getName]
   }
-  set name clk_sram_[string map {. _ \\ "" [ "" ] ""} [$macro getName]]
+  set name [string map {. _ \\ "" [ "" ] ""} [$macro getName]]
   # A new net never takes its buffer's name: the SPEF reader reads a node of
   # such a net as a pin of the instance and drops its parasitics.
-  insert_buffer -buffer_cell [[$best getMaster] getName] -net [$input getName] -load_pins $names \
-    -location [list [um [lindex $target 0]] [um [lindex $target 1]]] -buffer_name $name -net_name ${name}_net
+  set location [list [um [lindex $target 0]] [um [lindex $target 1]]]
+  insert_buffer -buffer_cell $::env(CLOCK_STAGE_BUFFER) -net [[output_net $best] getName] -load_pins $names \
+    -location $location -buffer_name clk_stage_sram_$name -net_name clk_stage_sram_${name}_net
+  insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -net [[[lindex $pins 0 0] getNet] getName] -load_pins $names \
+    -location $location -buffer_name clk_sram_$name -net_name clk_sram_${name}_net
   incr sram_leaves
 }
 detailed_placement
@@ -538,6 +566,7 @@ utl::info FLW 108 "$moved sinks moved to a nearer leaf"
 # Its loads are split by place into groups of 8, each behind a copy of the
 # net's driver, and the balance below evens out the extra stage.
 set split_nets 0
+estimate_parasitics -placement
 foreach tree_net [$block getNets] {
   set driver [$tree_net getFirstOutput]
   if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]
@@ -913,6 +942,88 @@ utl::info FLW 115 "$outlier_leaves leaves behind a macro, $outlier_branches bran
 detailed_placement
 
 
+# LEAF SIZES
+# The bottom stages vary with their loads (a gate with one leaf against one
+# with three, a leaf with one flop against one with eight), which spreads
+# the latency within a group by more than the tree itself. A leaf buffer
+# whose flops come early is made smaller, and one whose flops come late is
+# made larger, until its mean is within a step of the group's upper
+# quartile. Smaller leaves also draw less power.
+set leaf_sizes $::env(CTS_LEAF_SIZES)
+set balance_step $::env(CTS_BALANCE_STEP)
+set resized_leaves 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set targets {}
+  set means {}
+  dict for {tree tree_gates} $gates {
+    foreach gate $tree_gates {
+      set leaves {}
+      foreach iterm [clock_sinks [output_net $gate]] {
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {[regexp {_leaf\d+$} [$driver getName]]} {
+          dict lappend leaves $driver $iterm
+        }
+      }
+      set group_means {}
+      dict for {leaf pins} $leaves {
+        lassign [spread [latencies $pins $main_scene]] - mean -
+        dict set means $leaf $mean
+        lappend group_means $mean
+      }
+      set sorted [lsort -real $group_means]
+      set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
+      dict for {leaf pins} $leaves {
+        dict set targets $leaf $target
+      }
+    }
+  }
+  set changed 0
+  dict for {leaf mean} $means {
+    set target [dict get $targets $leaf]
+    set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+    if {$mean < $target - $balance_step && $size > 0} {
+      incr size -1
+    } elseif {$mean > $target + $balance_step && $size >= 0 && $size < [llength $leaf_sizes] - 1} {
+      incr size
+    } else {
+      continue
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size]]
+    incr changed
+  }
+  incr resized_leaves $changed
+  if {$changed == 0} {
+    break
+  }
+}
+detailed_placement
+utl::info FLW 117 "$resized_leaves leaf sizes changed in $round rounds"
+
+# A leaf still two steps early at the smallest size gets a buffer between it
+# and its flops.
+estimate_parasitics -placement
+set delayed_leaves 0
+dict for {leaf mean} $means {
+  if {$mean >= [dict get $targets $leaf] - 2 * $balance_step
+      || [[$leaf getMaster] getName] ne [lindex $leaf_sizes 0]} {
+    continue
+  }
+  set net [output_net $leaf]
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend names [$iterm getName]
+    }
+  }
+  lassign [$leaf getLocation] x y
+  insert_buffer -buffer_cell [lindex $leaf_sizes 0] -net [$net getName] -load_pins $names \
+    -location [list [um $x] [um $y]] -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay_net
+  incr delayed_leaves
+}
+detailed_placement
+utl::info FLW 118 "$delayed_leaves early leaves delayed by a buffer"
+
 # BALANCE
 # The group trees are built apart, so a faster group gets buffers between
 # its gate and its driver until its mean latency is within a step of the
@@ -927,7 +1038,7 @@ proc delay_group {gate target scene} {
   global balance_buffer balance_step balance_limit
   set added 0
   while {$added < $balance_limit} {
-    lassign [spread [latencies [tree_sinks [output_net $gate]] $scene]] - mean -
+    lassign [spread [latencies [clock_sinks [output_net $gate]] $scene]] - mean -
     if {$target - $mean < $balance_step} {
       break
     }
@@ -964,7 +1075,7 @@ estimate_parasitics -placement
 set balance_buffers 0
 set core_means {}
 foreach gate [dict get $gates core] {
-  lassign [spread [latencies [tree_sinks [output_net $gate]] $main_scene]] - mean -
+  lassign [spread [latencies [clock_sinks [output_net $gate]] $main_scene]] - mean -
   lappend core_means $mean
 }
 set core_target [tcl::mathfunc::max {*}$core_means]
@@ -975,11 +1086,11 @@ foreach gate [dict get $gates core] {
 set port_scene [expr {$capture_scene in [sta::scenes] ? $capture_scene : $main_scene}]
 set core_sinks {}
 foreach gate [dict get $gates core] {
-  lappend core_sinks {*}[tree_sinks [output_net $gate]]
+  lappend core_sinks {*}[clock_sinks [output_net $gate]]
 }
 set port_targets {}
 foreach gate [dict get $gates if] {
-  set box [region [tree_sinks [output_net $gate]] 20.0]
+  set box [region [clock_sinks [output_net $gate]] 20.0]
   set nearby {}
   foreach iterm $core_sinks {
     if {[inside $iterm $box]} {
@@ -1033,7 +1144,7 @@ foreach tree {core if} {
   }
   set sinks {}
   foreach gate [dict get $gates $tree] {
-    lappend sinks {*}[tree_sinks [output_net $gate]]
+    lappend sinks {*}[clock_sinks [output_net $gate]]
   }
   lassign [spread [latencies $sinks $main_scene]] - target -
   incr balance_buffers [delay_pins $pins $target $main_scene clk_${tree}_phase]
@@ -1050,7 +1161,7 @@ proc clock_report {file} {
   foreach tree {core if} {
     set all {}
     foreach gate [dict get $gates $tree] {
-      set sinks [tree_sinks [output_net $gate]]
+      set sinks [clock_sinks [output_net $gate]]
       set times [latencies $sinks $main_scene]
       lappend all {*}$times
       set slew 0.0
@@ -1060,6 +1171,24 @@ proc clock_report {file} {
       lassign [spread $times] min mean max
       puts $handle [format "%-6s %-5s %6d %7.3f %7.3f %7.3f %8.0f" $tree [group_of $gate] [llength $sinks] \
         $min $mean $max [expr {$slew * 1000}]]
+      set gated {}
+      set ungated {}
+      foreach iterm $sinks time $times {
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        set input [$leaf findITerm A]
+        if {$input ne "NULL" && [is_clock_gate [[[$input getNet] getFirstOutput] getInst]]} {
+          lappend gated $time
+        } else {
+          lappend ungated $time
+        }
+      }
+      foreach kind {gated ungated} {
+        if {[llength [set $kind]] > 0} {
+          lassign [spread [set $kind]] min mean max
+          puts $handle [format "%-6s %-5s %6d %7.3f %7.3f %7.3f  %s" $tree [group_of $gate] [llength [set $kind]] \
+            $min $mean $max $kind]
+        }
+      }
     }
     foreach inst [dict get $trunk_ends $tree] {
       foreach iterm [$inst getITerms] {
@@ -1087,7 +1216,7 @@ proc clock_report {file} {
   foreach gate [dict get $gates if] {
     set group [group_of $gate]
     lassign [dict get $port_targets $group] count target
-    lassign [spread [latencies [tree_sinks [output_net $gate]] $port_scene]] - mean -
+    lassign [spread [latencies [clock_sinks [output_net $gate]] $port_scene]] - mean -
     puts $handle [format "group %d interface %.3f core %.3f (%d sinks) difference %.3f" $group $mean $target $count \
       [expr {$mean - $target}]]
   }

@@ -14,12 +14,12 @@ if {[info exists ::env(FLOW_MAX_SLEW)]} {
 # SRAM masters of the design
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
-# The kit's own views. Its technology LEF carries the TopMetal2 wide-line
-# spacing and the legal TopMetal1 pitch, which the platform's copy lacks.
-# Only the bond pad comes from the platform. Sign-off times the standard
-# cells with the platform's copy of their Liberty, an older release of the
-# kit's: on the long bank write path of run close-2 the flow read +0.146 ns
-# after the ECO and sign-off +0.177 ns, so the flow's figure is the safer.
+# The kit's own views, but for the standard cells' Liberty. The kit's
+# technology LEF carries the TopMetal2 wide-line spacing and the legal
+# TopMetal1 pitch, which the platform's copy lacks, and only the bond pad
+# comes from the platform. The standard cells are timed with the platform's
+# copy of their Liberty (release 0.1.3 of the kit's), which sign-off reads,
+# so that the flow and sign-off time every arc alike.
 proc read_views {with_lef} {
   global platform_dir kit_dir sram_masters
   if {$with_lef} {
@@ -31,7 +31,7 @@ proc read_views {with_lef} {
       read_lef $kit_dir/sg13g2_sram/lef/$master.lef
     }
   }
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   foreach master $sram_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
@@ -234,10 +234,10 @@ proc read_modes {modes} {
 
 # One scene for each mode at each corner
 proc read_scenes {modes} {
-  global kit_dir sram_masters corner_views
+  global platform_dir kit_dir sram_masters corner_views
   dict for {corner views} $corner_views {
     lassign $views stdcell io sram
-    set files [list $kit_dir/sg13g2_stdcell/lib/$stdcell.lib $kit_dir/sg13g2_io/lib/$io.lib]
+    set files [list $platform_dir/lib/$stdcell.lib $kit_dir/sg13g2_io/lib/$io.lib]
     foreach master $sram_masters {
       lappend files $kit_dir/sg13g2_sram/lib/${master}_$sram.lib
     }

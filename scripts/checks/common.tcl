@@ -38,7 +38,7 @@ proc sram_masters {} {
 proc read_corner_views {corner} {
   global kit_dir corner_views
   set views [dict get $corner_views $corner]
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $views stdcell].lib
   read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
   foreach master [sram_masters] {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_[dict get $views sram].lib

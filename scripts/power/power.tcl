@@ -20,7 +20,7 @@ proc step {name} {
 
 # DESIGN
 step design
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
