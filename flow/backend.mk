@@ -74,11 +74,11 @@ $(PNR_OUT)/$(1).odb: $(PNR_OUT)/$(1).stamp | $(PNR_OUT)/$(5).odb
 	@touch $$@
 endef
 
-$(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(CTS_TREE_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_LEAF_SIZES) $(CLOCK_STAGE_BUFFER) $(CLOCK_LEAF_BUFFER) $(CTS_OUTLIER_DISTANCE) $(CTS_OUTLIER_CLUSTER) $(CTS_OUTLIER_HALO) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
+$(eval $(call backend_stage,7_cts,7_cts.tcl,$(PNR_SDC) flow/scripts/clock_tree.tcl,$(FLOW_MAX_SLEW) $(CTS_MODES) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_BALANCE_STEP) $(CTS_SINK_SLEW) $(CTS_TREE_BUFFERS) $(CTS_LEAF_BUFFER) $(CTS_LEAF_SIZES) $(CLOCK_STAGE_BUFFER) $(CLOCK_LEAF_BUFFER) $(CTS_OUTLIER_DISTANCE) $(CTS_OUTLIER_CLUSTER) $(CTS_OUTLIER_HALO) $(SETUP_REPAIR) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN),5_place))
 $(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS) $(GRT_ITERATIONS) $(ANTENNA_MARGIN),7_cts))
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
-$(eval $(call backend_stage,9_1_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_route,ECO_INPUT=9_route ECO_STAGE=9_1_eco))
-$(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),9_1_eco,ECO_INPUT=9_1_eco ECO_STAGE=9_2_eco))
+$(eval $(call backend_stage,9_1_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl flow/scripts/clock_tree.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CTS_LEAF_SIZES) $(CTS_BALANCE_STEP),9_route,ECO_INPUT=9_route ECO_STAGE=9_1_eco))
+$(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl flow/scripts/clock_tree.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CTS_LEAF_SIZES) $(CTS_BALANCE_STEP),9_1_eco,ECO_INPUT=9_1_eco ECO_STAGE=9_2_eco))
 # The final stage finishes either the ECO on release 1.0's layout (eco,
 # release 1.1) or the flow's own last round (flow, a fresh run).
 LAYOUT_SOURCE ?= flow

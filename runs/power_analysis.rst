@@ -1,13 +1,16 @@
-Run power-1: workload power estimate and functional clock gates
-================================================================
+Run power-1: workload and idle power, functional clock gates
+============================================================
 
 Release 1.1 has no functional clock gate, and the clock takes most of its
 core power at the workload. Synthesis now gives every set of flops that share
 a clock and an enable an ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``, and ``CLOCK_GATE_MIN`` sets the smallest set that gets one. We
-need the workload power of a netlist before it is routed, to choose that size
-and to follow the gates through placement and clock tree synthesis, so we
-wrote our own estimate in ``scripts/power``. Sign-off still judges the final
+``scan_en``, and ``CLOCK_GATE_MIN`` sets the smallest set that gets one.
+Production synthesis now uses ``CLOCK_GATE_MIN=1`` (582 functional gates in
+``build/madiun/1_synth.v``), because the 155 sets of one to three flops are
+open on 3.1% of the workload's edges and save 1.3 mW together (Gate table).
+We need the power of a netlist before it is routed, to choose that size and
+to follow the gates through placement and clock tree synthesis, so we wrote
+our own estimate in ``scripts/power``. Sign-off still judges the final
 layout.
 
 Estimate
@@ -21,8 +24,8 @@ Estimate
 - The locked testbench is built against the netlist with Verilator and runs
   ``+test=workload +seed=1 +period_ns=8.695``. The cell models come from the
   kit's typical Liberty (``scripts/scan_sim/gen_cells.tcl``), the clock gate
-  from ``scripts/power/power_window.sv``. A module bound into ``madiun_tb``
-  opens the SAIF trace of ``dut`` when the bench starts its load and closes
+  from ``scripts/power/counting_gate.sv``. A module bound into ``madiun_tb``
+  (``scripts/power/power_window.sv``) opens the SAIF trace of ``dut`` when the bench starts its load and closes
   it 6,500 interface cycles later, and the script fails unless that window
   equals the bench's own ``FIGURE load_start_ns`` and ``FIGURE load_end_ns``.
   The gate model is the latch-based gate of ``hand_cells.sv`` with three
@@ -42,9 +45,8 @@ Estimate
    make power-table POWER_SIGNOFF_INSTANCES=/var/cache/madiun-rel12/build/signoff/madiun/power/instances.tsv \
      POWER_SIGNOFF_CORE_MW=67.49
 
-The Makefile takes these targets once it has the line
-``-include scripts/power/power.mk``. Until then they run with
-``make -f Makefile -f scripts/power/power.mk``, as here.
+``make power-idle`` runs the same steps on our own idle testbench instead of
+the workload (Idle power below).
 
 Calibration on release 1.1
 --------------------------
@@ -104,24 +106,9 @@ is within 0.8 mW of sign-off in every group and 1.0 mW (0.9%) in total.
 Placement parasitics read the clock network 4.5 mW low, because the tree's
 wires are longer than the placement estimate, so pre-route figures of the
 clock are low by about 13%.
-The rest of the difference is small and was not traced. The estimate takes
-the kit's standard-cell Liberty and sign-off its own copy of the platform's.
-
-Run times, with at most four threads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - time
-   * - netlist from the database
-     - 3 s
-   * - Verilator build of bench and netlist
-     - 296 s (``build/madiun/1_synth.v``, three threads)
-   * - workload simulation with the SAIF
-     - 10 s (synthesized netlist) to 17 s (final database)
-   * - OpenROAD power session
-     - 5 s unplaced, 15 s with placement parasitics, 21 s with SPEF
+The rest of the difference is small and was not traced. These calibration
+runs read the kit's standard-cell Liberty. ``power.tcl`` now reads the
+platform's copy (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), as sign-off does.
 
 Clock figures
 -------------
@@ -497,8 +484,8 @@ Summary
      - 35.9
      - 35.9
 
-The count at 4 matches the 427 gates of ``build/madiun/1_synth.v``.
-Going from 4 to 1 adds 155 gates for 0.9 mW. With the lower per-flop clock
+The count at 4 matches the 427 gates of the earlier ``build/madiun/1_synth.v``.
+Going from 4 to 1 adds 155 gates for 1.3 mW. With the lower per-flop clock
 power of flops that hold a one, the saving at ``CLOCK_GATE_MIN=4`` is about
 4 mW smaller (core about 38 mW).
 
@@ -527,7 +514,7 @@ table (``build/power/*/summary.txt``):
      - 1.1
      - 1.8
      - 32.7
-   * - ``build/madiun/1_synth.v`` (427 gates)
+   * - ``build/madiun/1_synth.v`` at ``CLOCK_GATE_MIN=4`` (427 gates)
      - 64.3 (netlist alone)
      - 46.9
      - 36.5
@@ -540,30 +527,243 @@ table (``build/power/*/summary.txt``):
 Both annotate every pin (105,058 and 105,104 pins). The SRAMs read 1.8 mW
 against 2.5 mW, because an unplaced netlist has ideal slews at the macro
 pins. The netlists have no scan flops and no hold or repair buffers, so
-their combinational power is low as well. The figure for production
-(``CLOCK_GATE_MIN=4``) is therefore 34 to 37 mW of core power before the
-placed and routed layout confirms it.
+their combinational power is low as well. The clock-tree databases below
+replace these figures.
+
+Clock-tree databases
+--------------------
+
+We estimated two clock-tree databases of the release 2.0 flow. Each was
+copied into ``build/power`` first, because the flow's runs rewrite their own
+databases, and both get placement parasitics.
+
+- ``build/power/cts1.odb`` holds an earlier tree on a ``CLOCK_GATE_MIN=4``
+  netlist, with 1,172 clock gate cells (the eight group gates, the
+  functional gates and their copies per set of leaves).
+- ``build/power/cts3.odb`` is a copy of ``build/ctsx/7_cts.odb``, built on
+  ``build/ctsx/1_synth.v`` (``CLOCK_GATE_MIN=1``, 582 functional gates), with
+  the two bottom clock stages built by placement. It has 1,309 clock gate
+  cells.
+
+.. code-block:: sh
+
+   make power-estimate POWER_DB=build/power/cts1.odb POWER_OUT=build/power/cts1
+   make power-estimate POWER_DB=build/power/cts3.odb POWER_OUT=build/power/cts3
+
+.. list-table:: Clock-tree databases at the workload, placement parasitics, typical corner (mW)
+   :header-rows: 1
+
+   * - group
+     - ``cts1.odb``
+     - ``cts3.odb``
+   * - total
+     - 74.75
+     - 75.97
+   * - pads
+     - 46.90
+     - 46.90
+   * - core
+     - 27.85
+     - 29.07
+   * - clock network
+     - 11.80
+     - 13.88
+   * - sequential
+     - 10.63
+     - 9.75
+   * - combinational
+     - 2.93
+     - 2.95
+   * - macro
+     - 2.50
+     - 2.50
+
+Every pin is annotated (157,523 and 157,975 pins). cts3
+has 0.9 mW less flop power than cts1 and 2.1 mW more in the clock network,
+so its core is 1.2 mW higher. We did not trace that difference. The flow's
+log of the new tree (``build/ctsx/logs/7_cts.log``) reports its leaf sizing
+and delay buffers::
+
+   [INFO FLW-0117] 1346 leaf sizes changed in 2 rounds
+   [INFO FLW-0118] 1061 early leaves delayed by a buffer
+   [INFO FLW-0104] 30 balance buffers
+
+Both cores are under the 45 mW goal. Note that placement parasitics read
+release 1.1's clock network 4.5 mW (13%) low (Calibration). The first
+command was run again with the current scripts
+(``POWER_OUT=build/power/cts1_rerun``). It wrote the same SAIF and gate
+counts, byte for byte, and the same power report.
+
+Idle power
+----------
+
+We report the idle power (switch ready, no traffic) beside the workload.
+The locked testbench's workload run has no quiet window, because it
+configures, loads and drains, so ``make power-idle`` runs our own testbench
+``scripts/power/idle_tb.sv`` (top ``madiun_idle_tb``) through the same
+netlist, model and power steps:
+
+- ``madiun`` is connected as in the locked testbench, with the same clocks
+  (``clk_core`` 8.695 ns, ``clk_if`` 20 ns with the seeded offset and jitter,
+  ``test_clk`` 20 ns), ``test_mode`` at 00, every ``pN_rxv`` low and every
+  ``pN_rxd`` at 0. The cell, pad and SRAM models are those of the workload
+  run.
+- Both resets are held for 11 ``clk_if`` cycles, then ``rst_if_n`` and
+  ``rst_core_n`` are released in turn.
+- The testbench waits for the ``ready_seen`` flop of every port interface,
+  which the netlist keeps under its RTL name. It fails unless all four are
+  set within 600 core cycles plus 6 ``clk_if`` cycles after ``rst_core_n``
+  rises, which is about the bound of the locked testbench's ``wait_ready``.
+- After 1,000 further core cycles the SAIF traces 20,000 core cycles
+  (``POWER_IDLE_CYCLES``). The run fails if a ``pN_txv`` is high or a ready
+  flag drops in the window, and otherwise prints ``IDLE PASS``.
+  ``run_idle.sh`` then holds the SAIF's duration to the window and the
+  toggle count of ``clk_core`` to twice the cycles.
+
+Note that the simulator rounds the half period of 4.3475 ns to 4.348 ns, so
+the window lasts 173.92 us. The locked testbench uses the same delay, so its
+clock is rounded the same way. Every run reached ready 226 ``clk_if`` cycles
+after ``rst_core_n`` rose::
+
+   IDLE ready_if_cycles 226
+   POWER window_start_ns 13440
+   POWER window_end_ns 187360
+   IDLE PASS
+
+.. code-block:: sh
+
+   make power-idle POWER_DB=/var/cache/madiun-rel12/build/madiun/6_final.odb POWER_IDLE_OUT=build/power/rel11_idle
+   make power-idle POWER_DB=build/power/cts1.odb POWER_IDLE_OUT=build/power/cts1_idle
+   make power-idle POWER_DB=build/power/cts3.odb POWER_IDLE_OUT=build/power/cts3_idle
+   make power-estimate POWER_DB=/var/cache/madiun-rel12/build/madiun/6_final.odb POWER_OUT=build/power/rel11_rerun
+
+The last command repeats the calibration's workload run with the platform's
+Liberty, so that every row below reads the same library. It gives 62.62 mW
+of core power, against 63.24 mW with the kit's Liberty. The workload rows of
+cts1 and cts3 are those of the table above.
+
+.. list-table:: Idle and workload power, placement parasitics, typical corner (mW)
+   :header-rows: 1
+
+   * - database
+     - window
+     - core
+     - clock network
+     - sequential
+     - combinational
+     - macro
+     - pads
+   * - ``6_final.odb`` of release 1.1
+     - workload
+     - 62.62
+     - 30.58
+     - 26.03
+     - 3.51
+     - 2.50
+     - 46.92
+   * - ``6_final.odb`` of release 1.1
+     - idle
+     - 58.76
+     - 30.58
+     - 27.76
+     - 0.02
+     - 0.40
+     - 0.02
+   * - ``build/power/cts1.odb``
+     - workload
+     - 27.85
+     - 11.80
+     - 10.63
+     - 2.93
+     - 2.50
+     - 46.90
+   * - ``build/power/cts1.odb``
+     - idle
+     - 17.57
+     - 10.81
+     - 6.34
+     - 0.02
+     - 0.40
+     - 0.02
+   * - ``build/power/cts3.odb``
+     - workload
+     - 29.07
+     - 13.88
+     - 9.75
+     - 2.95
+     - 2.50
+     - 46.90
+   * - ``build/power/cts3.odb``
+     - idle
+     - 18.66
+     - 12.83
+     - 5.40
+     - 0.02
+     - 0.40
+     - 0.02
+
+With the functional gates the idle core power falls from 58.8 mW (release
+1.1) to 18.7 mW (cts3). It is still 64% of the workload figure, because the
+clock network hardly changes between idle and load (12.8 against 13.9 mW on
+cts3). The trunk, the tree above the gates and the gates themselves run on
+every edge. Release 1.1, which has no functional gate, draws the same
+30.58 mW in its clock network in both windows, and its flops draw more when
+idle because they hold zeros (Clock figures). The pads draw almost nothing
+while the outputs hold still.
+
+Of the 1,301 functional gate cells of cts3, 1,279 pass at most 1% of the
+idle window's edges (``build/power/cts3_idle/sim/gates.txt``). The other 22
+are open on most edges although no frame moves. They clock the transmit
+slot-rate registers of the ports, ``f_head``, ``r_active`` and ``w_cells`` of
+the queue manager, and ``out_payload`` and ``spare_valid`` of the three tag
+buffers.
+
+Run times
+---------
+
+With at most four threads, while other runs shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - netlist from the database
+     - 1 to 3 s
+   * - Verilator build of the locked testbench and netlist
+     - 296 s (``build/madiun/1_synth.v``, three threads), 347 to 380 s (clock-tree databases)
+   * - Verilator build of the idle testbench and netlist
+     - 176 to 186 s
+   * - workload simulation with the SAIF
+     - 10 s (synthesized netlist) to 19 s (clock-tree databases)
+   * - idle simulation with the SAIF
+     - 3 to 5 s
+   * - OpenROAD power session
+     - 5 s unplaced, 8 to 15 s with placement parasitics, 21 s with SPEF
+   * - ``make power-estimate`` on a clock-tree database
+     - 376 s (cts3), 410 s (cts1 again)
+   * - ``make power-idle``
+     - 192 to 205 s
 
 Not checked
 -----------
 
-- The first two builds at ``-O1`` ran over 20 minutes on one file, the bench's
-  main sequence as a single coroutine, and were stopped. Those files are now
-  compiled at ``-O0``. The calibration and ``build/cg1`` runs resumed their
-  builds by hand after that change, and their SAIFs were cut by hand to the
-  ``madiun_tb`` scope, because OpenSTA rejected the bench's packages as further
-  top instances (``STA-0169``). The run of ``build/madiun/1_synth.v`` was the
-  first whole ``make power-estimate`` and stopped at the same error, so its
-  SAIF was cut with the same ``awk`` step that ``run_workload.sh`` now runs,
-  and its power session was run by hand. No run has yet gone through the
-  script in its final form from start to end.
-- No placed or clock-tree database with functional gates was estimated,
-  because none exists yet.
+- No routed database with functional gates has been estimated, and no
+  clock-tree database with extracted wires. Every release 2.0 figure above
+  has placement parasitics.
+- The calibration, ``build/cg1`` and synthesized ``build/madiun/1_synth.v``
+  runs came before the scripts' final form. Their builds were resumed by
+  hand after the bench's coroutine moved to ``-O0``, their SAIFs were cut by
+  hand to the bench's scope (OpenSTA's ``STA-0169``), and the last one's power
+  session was run by hand. The clock-tree and idle runs went through
+  ``make power-estimate`` and ``make power-idle`` from start to end.
+- The gate table assumes that the tree below a gate costs the same per flop
+  as release 1.1's leaves, and that the upper tree is unchanged. The trees
+  built since were not compared with that assumption gate by gate.
 - Glitch power is left out, because the simulation has no cell delays.
-- No clock tree has been built with the functional gates. The savings
-  assume that the tree below a gate costs the same per flop as release 1.1's
-  leaves, and that the upper tree is unchanged.
 - Removing the enable muxes of the gated flops also saves some combinational
   power, which the table does not count.
 - The sets of flops at ``CLOCK_GATE_MIN`` = 2 and 8 are taken from the gates
   of ``build/cg1``, not from netlists synthesized at those sizes.
+- The idle window follows one release of both resets with one seed.
+  ``test_clk`` runs in it, as in the locked testbench.

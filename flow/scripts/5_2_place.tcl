@@ -102,6 +102,7 @@ set row_height [dbu 3.78]
 set tie_master [$db findMaster sg13g2_tielo]
 set spare_area 0.0
 set spare_cells 0
+set kept {}
 set cluster 0
 foreach site $sites {
   lassign $site label x y
@@ -139,14 +140,19 @@ foreach site $sites {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     if {![$master isSequential]} {
-      $inst setDoNotTouch 1
+      lappend kept $inst
     }
     incr x [$master getWidth]
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   incr cluster
 }
+# global_connect passes over cells that may not be touched, so the spare
+# cells are joined to the supplies first.
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 utl::info FLW 72 "$cluster spare clusters, $spare_cells spare cells and their ties, [format %.0f $spare_area] um2"
 
 # DETAILED PLACEMENT

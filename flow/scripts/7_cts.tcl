@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 read_db $out_dir/5_place.odb
 set block [ord::get_db_block]
@@ -130,19 +131,6 @@ proc pad_loads {port} {
   return [lsort -unique $loads]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc is_clock_gate {inst} {
-  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-}
-
 set tree_muxes {}
 foreach {tree port} {core clk_core if clk_if} {
   set loads [pad_loads $port]
@@ -175,57 +163,6 @@ dict for {tree mux} $tree_muxes {
   }
 }
 
-# Group index from the gate's instance name
-proc group_of {gate} {
-  if {![regexp {g_group\\?\[(\d+)\\?\]} [$gate getName] -> group]} {
-    utl::error FLW 103 "no group index in [$gate getName]"
-  }
-  return $group
-}
-
-# TREE PROCEDURES
-# The clock gates, stage buffers and leaf buffers built at placement are
-# the tree builder's sinks, not part of its tree.
-proc is_bottom_cell {inst} {
-  return [expr {[is_clock_gate $inst] || [regexp {_(stage|ungated_leaf|leaf)\d+$} [$inst getName]]
-    || [string match clk_stage_sram_* [$inst getName]]}]
-}
-
-proc is_tree_buffer {inst} {
-  return [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![is_bottom_cell $inst]}]
-}
-
-# Clock pins below a net, through the tree's buffers
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      lappend sinks {*}[tree_sinks [output_net $inst]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-# Register and macro clock pins below a net, through the tree's buffers and
-# the bottom stages
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [tree_sinks $net] {
-    set inst [$iterm getInst]
-    if {[is_bottom_cell $inst]} {
-      lappend sinks {*}[clock_sinks [output_net $inst]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
 
 # Buffers below a net that drive no other buffer
 proc leaf_buffers {net} {
@@ -242,40 +179,6 @@ proc leaf_buffers {net} {
     }
   }
   return $leaves
-}
-
-# Late arrival in ns of the rising edge at a pin, from the clock's own pad
-proc arrival {iterm scene} {
-  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set time ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $scene && [string match "*(clock prop)*" [$path tag]]} {
-      set time [expr {[$path arrival] * 1e9}]
-    }
-  }
-  $paths finish
-  return $time
-}
-
-proc latencies {sinks scene} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach iterm $sinks {
-    lappend times [arrival $iterm $scene]
-  }
-  return $times
-}
-
-# Minimum, mean and maximum
-proc spread {values} {
-  set values [lsort -real $values]
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
 }
 
 proc is_clock_pin {iterm} {
@@ -949,49 +852,10 @@ detailed_placement
 # whose flops come early is made smaller, and one whose flops come late is
 # made larger, until its mean is within a step of the group's upper
 # quartile. Smaller leaves also draw less power.
-set leaf_sizes $::env(CTS_LEAF_SIZES)
-set balance_step $::env(CTS_BALANCE_STEP)
 set resized_leaves 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set targets {}
-  set means {}
-  dict for {tree tree_gates} $gates {
-    foreach gate $tree_gates {
-      set leaves {}
-      foreach iterm [clock_sinks [output_net $gate]] {
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        if {[regexp {_leaf\d+$} [$driver getName]]} {
-          dict lappend leaves $driver $iterm
-        }
-      }
-      set group_means {}
-      dict for {leaf pins} $leaves {
-        lassign [spread [latencies $pins $main_scene]] - mean -
-        dict set means $leaf $mean
-        lappend group_means $mean
-      }
-      set sorted [lsort -real $group_means]
-      set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
-      dict for {leaf pins} $leaves {
-        dict set targets $leaf $target
-      }
-    }
-  }
-  set changed 0
-  dict for {leaf mean} $means {
-    set target [dict get $targets $leaf]
-    set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
-    if {$mean < $target - $balance_step && $size > 0} {
-      incr size -1
-    } elseif {$mean > $target + $balance_step && $size >= 0 && $size < [llength $leaf_sizes] - 1} {
-      incr size
-    } else {
-      continue
-    }
-    $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size]]
-    incr changed
-  }
+  set changed [size_leaves $main_scene]
   incr resized_leaves $changed
   if {$changed == 0} {
     break
@@ -1000,27 +864,8 @@ for {set round 0} {$round < 3} {incr round} {
 detailed_placement
 utl::info FLW 117 "$resized_leaves leaf sizes changed in $round rounds"
 
-# A leaf still two steps early at the smallest size gets a buffer between it
-# and its flops.
 estimate_parasitics -placement
-set delayed_leaves 0
-dict for {leaf mean} $means {
-  if {$mean >= [dict get $targets $leaf] - 2 * $balance_step
-      || [[$leaf getMaster] getName] ne [lindex $leaf_sizes 0]} {
-    continue
-  }
-  set net [output_net $leaf]
-  set names {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend names [$iterm getName]
-    }
-  }
-  lassign [$leaf getLocation] x y
-  insert_buffer -buffer_cell [lindex $leaf_sizes 0] -net [$net getName] -load_pins $names \
-    -location [list [um $x] [um $y]] -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay_net
-  incr delayed_leaves
-}
+set delayed_leaves [delay_early_leaves $main_scene]
 detailed_placement
 utl::info FLW 118 "$delayed_leaves early leaves delayed by a buffer"
 
@@ -1030,77 +875,9 @@ utl::info FLW 118 "$delayed_leaves early leaves delayed by a buffer"
 # target. Core groups aim at the slowest core group in the main mode. Each
 # interface group aims at the core sinks in its own port region in capture
 # mode, where test_clk runs both trees.
-set balance_buffer sg13g2_buf_2
-set balance_step $::env(CTS_BALANCE_STEP)
-set balance_limit 12
-
-proc delay_group {gate target scene} {
-  global balance_buffer balance_step balance_limit
-  set added 0
-  while {$added < $balance_limit} {
-    lassign [spread [latencies [clock_sinks [output_net $gate]] $scene]] - mean -
-    if {$target - $mean < $balance_step} {
-      break
-    }
-    lassign [$gate getLocation] x y
-    set name clk_balance_group[group_of $gate]
-    insert_buffer -buffer_cell $balance_buffer -net [[output_net $gate] getName] \
-      -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-    incr added
-  }
-  return $added
-}
-
-proc inside {iterm box} {
-  lassign [[$iterm getInst] getLocation] x y
-  lassign $box x0 y0 x1 y1
-  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
-}
-
-# Bounding box of the sinks' cells, widened by margin um
-proc region {sinks margin} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set margin [dbu $margin]
-  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-}
-
 estimate_parasitics -placement
-set balance_buffers 0
-set core_means {}
-foreach gate [dict get $gates core] {
-  lassign [spread [latencies [clock_sinks [output_net $gate]] $main_scene]] - mean -
-  lappend core_means $mean
-}
-set core_target [tcl::mathfunc::max {*}$core_means]
-foreach gate [dict get $gates core] {
-  incr balance_buffers [delay_group $gate $core_target $main_scene]
-}
-
 set port_scene [expr {$capture_scene in [sta::scenes] ? $capture_scene : $main_scene}]
-set core_sinks {}
-foreach gate [dict get $gates core] {
-  lappend core_sinks {*}[clock_sinks [output_net $gate]]
-}
-set port_targets {}
-foreach gate [dict get $gates if] {
-  set box [region [clock_sinks [output_net $gate]] 20.0]
-  set nearby {}
-  foreach iterm $core_sinks {
-    if {[inside $iterm $box]} {
-      lappend nearby $iterm
-    }
-  }
-  lassign [spread [latencies $nearby $port_scene]] - target -
-  dict set port_targets [group_of $gate] [list [llength $nearby] $target]
-  incr balance_buffers [delay_group $gate $target $port_scene]
-}
+lassign [balance_groups $gates $main_scene $port_scene] balance_buffers port_targets
 
 # The shift-phase counters sit on the ungated trunk end beside the gates,
 # about a nanosecond ahead of the leaves, which would count against the

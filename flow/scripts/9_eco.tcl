@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 set ::clock_tree_built 1
 # ROUND
@@ -144,6 +145,21 @@ foreach net [$block getNets] {
   incr clock_buffers
 }
 utl::info FLW 131 "$clock_buffers clock nets split at their far loads"
+
+# CLOCK BALANCE
+# Routing moves the groups' latencies apart from the estimates that the tree
+# stage balanced (0.945 ns of core skew after the ECO rounds of trial run
+# flow-1, 0.595 ns estimated at the tree). On the extracted wires the groups
+# are balanced again, the leaf buffers sized and the early leaves delayed,
+# as at the tree stage.
+set main_scene [lindex $modes 0]_slow
+set port_scene [expr {"capture_slow" in [sta::scenes] ? "capture_slow" : $main_scene}]
+set gates [group_gates]
+lassign [balance_groups $gates $main_scene $port_scene] balance_buffers -
+set delayed_leaves [delay_early_leaves $main_scene]
+set resized_leaves [size_leaves $main_scene]
+utl::info FLW 132 "$balance_buffers group balance buffers, $resized_leaves leaf sizes changed,\
+ $delayed_leaves leaves delayed, on the extracted wires"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose

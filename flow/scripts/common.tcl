@@ -116,8 +116,16 @@ proc load_stage {db} {
 # PARASITICS BY CORNER
 # Sign-off extracts the kit's rules once and scales the capacitance by 1.12
 # at the slow corner and by 0.88 at the fast one. The estimates take the
-# platform's layer figures with the same scaling in each scene, and the
-# extracted SPEF is read the same way, so that repair sees sign-off's load.
+# same scaling in each scene, and the extracted SPEF is read the same way,
+# so that repair sees sign-off's load.
+# The platform's figures leave TopMetal1 and TopMetal2 without resistance or
+# capacitance, give the cuts a tenth of the kit's resistance and Metal5 half
+# of the capacitance that extraction finds. The routing layers therefore
+# take the kit's cut resistances and the layer figures that a fit of the
+# extracted wires of trial run flow-1's routed database gives over all of
+# its 48,757 nets (nominal capacitance). On that database the worst path's
+# estimate on global routes came from 0.459 to 0.156 ns of its extracted
+# slack, and the rest is coupling, which differs from one net to the next.
 proc corner_scale {scene} {
   if {[string match *fast $scene]} {
     return 0.88
@@ -144,6 +152,20 @@ proc set_rc_corners {{clock_layer ""}} {
         lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
       }
       $command -corner $scene {*}$words
+    }
+    foreach {layer resistance capacitance} {
+      Metal2 0.44e-3 0.131e-3
+      Metal3 0.44e-3 0.163e-3
+      Metal4 0.44e-3 0.172e-3
+      Metal5 0.44e-3 0.179e-3
+      TopMetal1 0.0098e-3 0.161e-3
+      TopMetal2 0.0062e-3 0.134e-3
+    } {
+      set_layer_rc -corner $scene -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3} {
+      set_layer_rc -corner $scene -via $via -resistance $resistance
     }
     if {$clock_layer ne ""} {
       set_wire_rc -corner $scene -clock -layer $clock_layer

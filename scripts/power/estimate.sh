@@ -5,6 +5,7 @@ here=$(dirname "$0")
 out=$POWER_OUT
 db=${POWER_DB:-}
 netlist=$POWER_NETLIST
+bench=${POWER_BENCH:-workload}
 started=$(date +%s)
 
 fail() {
@@ -26,19 +27,23 @@ fi
 [ -s "$netlist" ] || fail "$netlist is missing or empty"
 written=$(date +%s)
 
-# WORKLOAD
-"$here/run_workload.sh" "$netlist" "$out/sim" || fail "the workload simulation failed"
+# ACTIVITY
+case $bench in
+    workload|idle) ;;
+    *) fail "POWER_BENCH is $bench, not workload or idle" ;;
+esac
+"$here/run_$bench.sh" "$netlist" "$out/sim" || fail "the $bench simulation failed"
 simulated=$(date +%s)
 
 # POWER
-POWER_DB=$db POWER_NETLIST=$netlist POWER_SAIF=$out/sim/workload.saif POWER_SPEF=${POWER_SPEF:-} \
+POWER_DB=$db POWER_NETLIST=$netlist POWER_SAIF=$out/sim/$bench.saif POWER_SPEF=${POWER_SPEF:-} \
 POWER_SDC=flow/sdc/madiun.sdc POWER_OUT=$out POWER_SCOPE=$POWER_SCOPE POWER_THREADS=$POWER_THREADS \
     openroad -no_init -no_splash -threads "$POWER_THREADS" -exit "$here/power.tcl" > "$out/power.log" 2>&1 \
     || { grep -E "ERROR|Error" "$out/power.log" | tail -n 5; fail "the power session failed, see $out/power.log"; }
 analysed=$(date +%s)
 
 label="${db:-$netlist}${POWER_SPEF:+ with $POWER_SPEF}"
-python3 "$here/summary.py" --out "$out" --netlist "$netlist" --label "$label" || fail "no summary"
+python3 "$here/summary.py" --out "$out" --netlist "$netlist" --label "$label" --window "$bench" || fail "no summary"
 {
     echo "netlist $((written - started)) s"
     cat "$out/sim/times.txt"

@@ -13,12 +13,24 @@ POWER_THREADS ?= 4
 POWER_SEED    ?= 1
 POWER_SCOPE   ?= madiun_tb/dut
 
-.PHONY: power-estimate power-table
+.PHONY: power-estimate power-idle power-table
 
 power-estimate:
 	@POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) \
-	 POWER_THREADS=$(POWER_THREADS) POWER_SEED=$(POWER_SEED) POWER_SCOPE=$(POWER_SCOPE) \
+	 POWER_THREADS=$(POWER_THREADS) POWER_SEED=$(POWER_SEED) POWER_SCOPE=$(POWER_SCOPE) POWER_BENCH=workload \
 	 scripts/power/estimate.sh
+
+# IDLE POWER
+# The same steps on our idle bench (scripts/power/idle_tb.sv), which
+# releases both resets, waits until the ports are ready and traces
+# POWER_IDLE_CYCLES core cycles with every port input quiet.
+POWER_IDLE_OUT    ?= $(POWER_OUT)_idle
+POWER_IDLE_CYCLES ?= 20000
+
+power-idle:
+	@POWER_DB=$(POWER_DB) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_IDLE_OUT) \
+	 POWER_THREADS=$(POWER_THREADS) POWER_SEED=$(POWER_SEED) POWER_SCOPE=madiun_idle_tb/dut POWER_BENCH=idle \
+	 POWER_IDLE_CYCLES=$(POWER_IDLE_CYCLES) scripts/power/estimate.sh
 
 # GATE TABLE
 # Enable duty of every functional gate of POWER_GATE_NETLIST (synthesized

@@ -4,10 +4,6 @@
 // run_workload.sh holds the traced window against the bench's own figures,
 // so a change of the bench's window fails there.
 // verilator tracing_off
-package power_window;
-    bit open = 1'b0;
-endpackage
-
 module power_window_monitor #(
     parameter longint WINDOW_CYCLES = 6500
 ) (
@@ -44,37 +40,3 @@ bind madiun_tb power_window_monitor u_power_window (
     .feeding  (feeding),
     .if_cycle (if_cycle)
 );
-
-// COUNTING CLOCK GATE
-// The kit's gate with its enable latch open while CLK is low. It also counts
-// the rising edges of CLK inside the window and those that pass, and prints
-// both at the end of the run.
-module sg13g2_slgcp_1 (
-    input  CLK,
-    input  GATE,
-    input  SCE,
-    output GCLK
-);
-    reg     enable;
-    // verilator tracing_off
-    longint edges  = 0;
-    longint passed = 0;
-    longint tested = 0;
-    // verilator tracing_on
-
-    always_latch
-        if (!CLK)
-            enable = GATE | SCE;
-
-    assign GCLK = CLK & enable;
-
-    always @(posedge CLK)
-        if (power_window::open) begin
-            edges  += 1;
-            passed += longint'(enable);
-            tested += longint'(SCE);
-        end
-
-    final
-        $display("GATE %m %0d %0d %0d", edges, passed, tested);
-endmodule

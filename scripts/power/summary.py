@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--window", choices=["workload", "idle"], required=True)
     arguments = parser.parse_args()
     out = arguments.out
 
@@ -98,7 +99,7 @@ def main():
     if "Unannotated pins:" not in annotation:
         fail(f"{out}/annotation.rpt has no list of unannotated pins")
     unannotated = [line for line in annotation.split("Unannotated pins:", 1)[1].splitlines() if line.strip()]
-    lines = [f"power at typ_1p20V_25C, workload window, {arguments.label}",
+    lines = [f"power at typ_1p20V_25C, {arguments.window} window, {arguments.label}",
              f"parasitics: {session['parasitics']}",
              f"clock tree: {'built' if tree_built else 'not built'}"]
     for name, value in figures:

@@ -24,14 +24,20 @@ int main(int argc, char** argv) {
         return 2;
     }
     const std::string saif_file = match.substr(std::strlen("+saif="));
+    const std::string scope_match = context->commandArgsPlusMatch("scope=");
+    if (scope_match.empty()) {
+        std::fprintf(stderr, "workload: no +scope=TOP.INSTANCE given\n");
+        return 2;
+    }
+    const std::string scope = scope_match.substr(std::strlen("+scope="));
 
     // The trace starts at zero when the window opens, so that the SAIF's
     // duration and toggle counts cover the load window alone.
     // Only the chip is traced, which keeps the trace small. The bench's
-    // scopes still appear, empty, and run_workload.sh removes them.
+    // scopes still appear, empty, and the run scripts remove them.
     VerilatedSaifC saif;
     bench->trace(&saif, 99);
-    saif.dumpvars(99, "madiun_tb.dut");
+    saif.dumpvars(99, scope);
     uint64_t start = 0;
     bool tracing = false;
     bool traced = false;
