@@ -83,8 +83,8 @@ group gets a tree of its own and the trunks are left alone. It takes the
 functional gates for macro sinks and builds them a tree beside the one for
 the stage buffers, so both are clustered with the same size and diameter
 (``-macro_clustering_size``). Its buffers are ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` (``CTS_TREE_BUFFERS``), with ``sg13g2_buf_4`` leaves
-(``CTS_LEAF_BUFFER``); release 1.1's tree had ``sg13g2_buf_16`` leaves
+``sg13g2_buf_16`` (``CTS_TREE_BUFFERS``), with ``sg13g2_buf_8`` leaves
+(``CTS_LEAF_BUFFER``), each for at most eight gates or stage buffers; release 1.1's tree had ``sg13g2_buf_16`` leaves
 throughout, which drew 19.6 mW at the workload. The IHP fanout
 limit of 8 holds on clock nets, so leaves take at most 8 sinks within 60 um
 (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), and the upper levels get a

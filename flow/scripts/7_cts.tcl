@@ -875,6 +875,7 @@ utl::info FLW 118 "$delayed_leaves early leaves delayed by a buffer"
 # target. Core groups aim at the slowest core group in the main mode. Each
 # interface group aims at the core sinks in its own port region in capture
 # mode, where test_clk runs both trees.
+set balance_step $::env(CTS_BALANCE_STEP)
 estimate_parasitics -placement
 set port_scene [expr {$capture_scene in [sta::scenes] ? $capture_scene : $main_scene}]
 lassign [balance_groups $gates $main_scene $port_scene] balance_buffers port_targets
