@@ -259,3 +259,66 @@ proc balance_groups {gates main_scene port_scene} {
   }
   return [list $added $port_targets]
 }
+
+# TREE LEAVES
+# The tree builder's leaves below a net: its buffers that drive no other
+# tree buffer
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      set deeper [tree_leaves [output_net $inst]]
+      if {[llength $deeper] == 0} {
+        lappend leaves $inst
+      } else {
+        lappend leaves {*}$deeper
+      }
+    }
+  }
+  return $leaves
+}
+
+# A tree leaf whose flops come more than a step ahead of its group's upper
+# quartile gets a buffer at its input, and one more than a step behind it a
+# larger size. Routing spreads the tree builder's branches by far more than
+# the placement estimate shows (0.62 ns at the leaves' inputs in trial run
+# flow-2 after its first ECO round).
+proc balance_tree_leaves {scene} {
+  set step $::env(CTS_BALANCE_STEP)
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set delayed 0
+  set resized 0
+  dict for {tree gates} [group_gates] {
+    foreach gate $gates {
+      set means {}
+      foreach leaf [tree_leaves [output_net $gate]] {
+        set sinks [clock_sinks [output_net $leaf]]
+        if {[llength $sinks] == 0 || [string match clk_sram_* [$leaf getName]]} {
+          continue
+        }
+        lassign [spread [latencies $sinks $scene]] - mean -
+        dict set means $leaf $mean
+      }
+      if {[dict size $means] == 0} {
+        continue
+      }
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
+      dict for {leaf mean} $means {
+        set size [lsearch -exact $sizes [[$leaf getMaster] getName]]
+        if {$mean < $target - $step} {
+          set input [[$leaf findITerm A] getNet]
+          lassign [$leaf getLocation] x y
+          insert_buffer -buffer_cell sg13g2_buf_2 -net [$input getName] -load_pins [list [[$leaf findITerm A] getName]] \
+            -location [list [um $x] [um $y]] -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay_net
+          incr delayed
+        } elseif {$mean > $target + $step && $size >= 0 && $size < [llength $sizes] - 1} {
+          replace_cell [$leaf getName] [lindex $sizes [expr {$size + 1}]]
+          incr resized
+        }
+      }
+    }
+  }
+  return [list $delayed $resized]
+}
