@@ -177,6 +177,10 @@ groups and branches well beyond them.
      - 0.938
      - 3.498
      - own check ``clock_tree`` on the round's own SPEF
+   * - flow-2, after ``9_2_eco`` with the tree-leaf balance
+     - 0.773
+     - 3.501
+     - own check ``clock_tree`` on the round's own SPEF
 
 On flow-2's first ECO round the tree builder's leaves alone spread from
 2.371 to 2.995 ns at their inputs (0.32 ns from the 5th to the 95th
@@ -186,8 +190,20 @@ latest sinks are the queue manager's ``admit_ok`` registers and the BIST
 counter, on branches that pass the middle RAMs. The balance of the groups
 and of the bottom leaves on the extracted wires did not narrow it
 (0.945 against 0.938 ns), because the spread lies in the branches above the
-leaves. The ECO round now also delays early tree leaves at their inputs and
-enlarges late ones (``balance_tree_leaves``), which is under trial.
+leaves. A further step that delays early tree leaves at their inputs and
+enlarges late ones (``balance_tree_leaves``, ad0107d) was tried. Its trial on
+flow-2's second round, run by hand with four threads, added 3 group
+buffers, delayed 144 tree leaves, enlarged 26, delayed 48 bottom leaves and
+resized 59, and routed clean (502 cells changed, 879 nets rerouted, no
+marker, setup +0.091 ns and hold +0.074 ns). Groups 0, 2 and 3 then spread
+by 0.29 to 0.45 ns, but group 1 by 0.773 ns: its latest sinks, the queue
+manager's ``admit_ok`` registers, hang on a branch that reaches the leaves
+at 2.975 ns, 0.4 ns after the mean, and no delay elsewhere can make up for
+a branch that is late. The balance step took 25 minutes in that round,
+since every ``insert_buffer`` updates the timing of the extracted design.
+The step is not in the flow: the rehearsal reh-1, whose tree was built with
+the fitted layer figures and ``sg13g2_buf_8`` leaves, met the limits
+without it (below).
 
 Power
 -----

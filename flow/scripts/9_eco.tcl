@@ -156,11 +156,10 @@ set main_scene [lindex $modes 0]_slow
 set port_scene [expr {"capture_slow" in [sta::scenes] ? "capture_slow" : $main_scene}]
 set gates [group_gates]
 lassign [balance_groups $gates $main_scene $port_scene] balance_buffers -
-lassign [balance_tree_leaves $main_scene] delayed_tree_leaves resized_tree_leaves
 set delayed_leaves [delay_early_leaves $main_scene]
 set resized_leaves [size_leaves $main_scene]
-utl::info FLW 132 "$balance_buffers group balance buffers, $delayed_tree_leaves tree leaves delayed and\
- $resized_tree_leaves made larger, $delayed_leaves leaves delayed and $resized_leaves resized, on the extracted wires"
+utl::info FLW 132 "$balance_buffers group balance buffers, $resized_leaves leaf sizes changed,\
+ $delayed_leaves leaves delayed, on the extracted wires"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
