@@ -63,7 +63,9 @@ Trial runs
        but routing spreads the tree as in flow-1
    * - reh-1
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone at 85259d9,
-       default threads
+       default threads; the first start at 3fedc65 stopped in the tree
+       stage on a variable that had moved, and make took up the same clone
+       at 85259d9 from the tree stage on
      - see Rehearsal below
 
 Figures of flow-1 at the slow corner, func mode, from the stage reports:
@@ -252,11 +254,74 @@ figure for flow-1:
      - 5.4
      - ``make power-idle``
 
+Rehearsal
+---------
+
+Run reh-1 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+(``/var/cache/madiun-reh/src``) with ``build/`` empty, at the default thread
+counts. The flow is 85259d9's, which later commits keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+     - note
+   * - placement
+     - -0.024
+     - --
+     - ideal clocks, 54 spare clusters
+   * - tree, after repair
+     - --
+     - --
+     - estimated core skew 0.391 ns, latest sink 3.412 ns; 98 hold buffers
+   * - global route, before and after repair
+     - -0.419, +0.101
+     - +0.061 (fast +0.001)
+     - no overflow, 98 diodes
+   * - detailed route, extracted (``9_1_eco_timing_before.rpt``)
+     - +0.106
+     - +0.099
+     - 1,241 s, no marker
+   * - first ECO round
+     - +0.163
+     - +0.036
+     - 1,356 cells changed, 2,489 nets rerouted, 382 leaves resized, 154 delayed
+   * - second ECO round
+     - +0.198
+     - +0.092 (fast)
+     - 445 cells changed, 830 nets rerouted, 121 leaves resized, 192 delayed
+
+Detailed routing started within 0.005 ns of global route on the worst path
+(+0.101 against +0.106 ns), against 0.384 ns in flow-1 and 0.45 ns in
+release 1.0, with the fitted layer figures of 3fedc65.
+
+The sign-off and the own checks of reh-1::
+
+   SIGNOFF PASS madiun: 30 passed; not applicable: frozen, rebuilt, levels, record
+   PASS clock_tree: insertion 3.097 ns at slow_1p08V_125C (limit 3.5), skew 0.584 ns
+   PASS hold_buffers: hold buffers 0.89% of standard-cell area (limit 10%)
+   PASS utilization: starting utilization 50.17% (limit 52%)
+   PASS shift_ir: VDD 0.111%, VSS 0.104% at 1.25 times the core's shift power of 14.93 mW
+   PASS scan_sim: 16 chains, 6588 flops, flush, load, capture and unload clean, seed 1
+   PASS bist_sim: done after 5130 core cycles (5130 to 5131), pass bit set, index 15, seed 1
+   PASS four_state, clock_slew (not applicable), tm2_spacing
+   make signoff passed
+
+Setup +0.198 ns (``func`` and ``bist``) and +0.765 ns (``shift`` and
+``capture``), hold +0.092 ns, clock slew 95 ps, DRC with density clean
+(3,520 s), LVS passes, IR drop VDD 0.21% and VSS 0.25%. Power at the
+workload 81.3 mW: core 34.4 mW (goal 45), clock network 19.2, flip-flops
+9.7, combinational 3.1, SRAMs 2.5 and pads 46.9 mW. ``make power-idle`` on
+the final database with sign-off's typical SPEF gives 24.0 mW of idle core
+power (clock network 18.1, flip-flops 5.4 mW). ``runs/signoff.csv`` holds
+the run's figures, and ``runs/layout_reh1.png`` is its layout.
+
 Not run or open
 ---------------
 
-- No run yet has passed the ``clock_tree`` check. The skew after routing is
-  about 0.94 ns against the limit of 0.6 ns.
-- Hold is thin after the ECO rounds (+0.003 ns in trial1).
-- The two trials were not single starts of one commit. Release 2.0's release
-  run must be one.
+- Release 2.0's release run, one start of one commit with
+  ``SIGNOFF_ARGS=--release``, has not been made.
+- The core skew is 16 ps inside its limit in reh-1.
+- reh-1 went in two starts in one clone and judged no ``record``.

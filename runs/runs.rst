@@ -333,6 +333,33 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - SIGNOFF PASS (32 passed); DRC and LVS clean; ``make signoff passed``
      - 944,007
+   * - flow-1
+     - a30ff81 with the changes listed in ``release_2_0.rst``; ten threads
+     - fresh flow with functional clock gates to GDS (``9_2_eco``, finish and GDS by hand)
+     - +0.142 (global route), -0.242 (routed, extracted), +0.205 (after the ECO rounds)
+     - --
+     - +0.003 (fast)
+     - 0
+     - no marker after each ECO round
+     - 876,479
+   * - trial1
+     - sign-off 1.6d on flow-1's layout
+     - ``signoff run signoff/madiun.toml``
+     - +0.205 (sign-off)
+     - --
+     - +0.003 (sign-off)
+     - --
+     - SIGNOFF FAIL: 28 passed; grid, ir (open spare supply pins) and record failed; DRC and LVS clean; core power 31.8 mW
+     - 876,479
+   * - flow-2
+     - a30ff81 with the early-leaf delay, then 3fedc65's ECO round; four threads
+     - fresh flow to ``9_1_eco``
+     - +0.023 (global route), -0.229 (routed, extracted)
+     - --
+     - --
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -348,5 +375,9 @@ Records of the runs that decided something:
 - ``release_1_0.rst``: the release run of commit d13fe73.
 - ``release_1_1.rst``: the ECO stage of release 1.1, runs eco-t1 to eco-10, and
   the release run release-1.1.
+- ``power_analysis.rst``: the workload power estimate, the enable duty of
+  every register group and the choice of gates for release 2.0.
+- ``release_2_0.rst``: the trial runs flow-1, flow-2 and trial1 of release
+  2.0 and the rehearsal reh-1.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.

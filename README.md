@@ -8,13 +8,13 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Routed chip, release 1.1 (release run of d0eb414)](runs/layout_release_1_1.png)
+![Routed chip, release 2.0 rehearsal reh-1 (85259d9)](runs/layout_reh1.png)
 
-The routed chip of release 1.1: release 1.0's layout (95 pads on a 2,640 um
-die, the eight 512x64 banks two to each core edge with their pins facing the
-centre, the two 512x16 RAMs in the middle) with the ECO of release 1.1 and
-its spare cells, from the release run's final database at d0eb414. Release
-1.0's own picture is `runs/layout_close3.png`.
+The routed chip of release 2.0's rehearsal reh-1 at 85259d9: 95 pads on a
+2,640 um die, the eight 512x64 banks two to each core edge with their pins
+facing the centre, the two 512x16 RAMs in the middle, and the gated clock
+trees of the fresh flow. Release 1.1's picture is
+`runs/layout_release_1_1.png`, release 1.0's `runs/layout_close3.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`): the design and its
 budgets in `doc/spec.rst`, everything at the pins and registers in
@@ -72,52 +72,77 @@ its layout with that commit's flow.
 ## Status
 
 Release 1.1 is signed off, and its figures are in `runs/release_1_1.rst`.
-Release 2.0 is not signed off. The table gives release 1.1's release run
-beside the latest complete trial of release 2.0, run trial1: sign-off
-1.6d on trial run flow-1's layout (flow of a30ff81 with the changes listed
-in `runs/release_2_0.rst`), and the own checks on the same layout.
-`signoff/pending` is empty.
+Release 2.0 is not signed off yet: its release run, one start of one commit
+from an empty build folder with `SIGNOFF_ARGS=--release`, has not been made.
+The table gives release 1.1's release run beside release 2.0's rehearsal
+reh-1: `make signoff SIGNOFF_ARGS=--record` in a clean clone of 85259d9
+with `build/` empty and default thread counts (sign-off 1.6d), whose
+figures `runs/signoff.csv` now holds. The flow files of later commits equal
+85259d9's. `signoff/pending` is empty.
 
-| target (specification) | release 1.1 (release run) | release 2.0 trial (trial1) |
+| target (specification) | release 1.1 (release run) | release 2.0 (reh-1) |
 | --- | --- | --- |
-| core power at the workload at most 45 mW (`core_power_mw`, new in 2.0) | 67.5 mW | 31.8 mW, goal passes |
-| setup at the slow corner, every mode (115 MHz, 5% OCV, 0.26 ns) | +0.172 ns | +0.205 ns |
-| hold at the fast corner, every mode | +0.084 ns | +0.003 ns |
+| core power at the workload at most 45 mW (`core_power_mw`, new in 2.0) | 67.5 mW | 34.4 mW, goal `core_power_mw` passes |
+| setup at the slow corner, every mode (115 MHz, 5% OCV, 0.26 ns) | +0.172 ns | +0.198 ns in `func` and `bist`, +0.765 ns in `shift` and `capture` |
+| hold at the fast corner, every mode | +0.084 ns | +0.092 ns worst (`shift`), met in every mode at every corner |
 | interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37 | met; `electrical` 37 of 37, `clocks`, `sdc`, `constrained` pass |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 2.693 ns, 0.415 ns | 3.392 ns, **0.945 ns: fails** |
-| static IR drop at most 2% at 1.25 x power | VDD 0.342%, VSS 0.386% | not judged: 972 spare supply pins were open (fixed since, in 3fedc65) |
+| shift clock 50 MHz, four staggered groups | met; groups of 1,677 / 1,643 / 1,609 / 1,659 flops | met; the same groups, chains of 395 to 417 flops on the core tree and 423 to 427 on the interface tree |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 2.693 ns, 0.415 ns | 3.097 ns, 0.584 ns |
+| static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.342%, VSS 0.386%; shift 0.102 / 0.104% | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% |
 | starting utilization at most 52% with spare cells | 51.84% | 50.17% |
-| hold buffers under 10% of cell area | 0.92% | 1.49% |
-| GDS with seal ring and fill, DRC and LVS | clean, LVS passes | clean (density included), LVS passes |
+| hold buffers under 10% of cell area | 0.92% | 0.89% |
+| GDS with seal ring and fill, DRC and LVS | clean, LVS passes | clean with density (3,520 s), LVS passes |
 | line rate at least 99%, cut-through within 9 cycles | 100.00%, assertion holds | 100%, assertion holds |
-| bench, coverage, gate-level runs, mutants | 17 of 17; survivors 16, 30, 98 | 17 of 17, `gatesim` 24 of 24 with the gates; same survivors |
-| equivalence, crossings, structure, faults | pass; 4 of 4 faults | pass (gates proved as enables); 4 of 4 faults |
+| bench, coverage, gate-level runs, mutants | 17 of 17; survivors 16, 30, 98 | 17 of 17, `gatesim` 24 of 24 with the gates; the same survivors |
+| equivalence, crossings, structure, faults | pass; 4 of 4 faults | pass (the gates proved as enables); 4 of 4 faults |
+| scan and BIST simulations on the final netlist | pass | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes |
+| sign-off verdict | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks; `record` not applicable (`--record` wrote it); `make signoff passed` |
 
-The workload and idle power of each stage, by group, are in
-`runs/release_2_0.rst` (Power) and `runs/power_analysis.rst`.
+Power at the workload by group, typical corner (mW), from sign-off. The
+idle row comes from `make power-idle`, an own testbench that holds the chip
+ready without traffic, on reh-1's final database with sign-off's typical
+SPEF (`make power-estimate` on the same gives 81.53 mW at the workload
+against sign-off's 81.33 mW), and on release 1.1's with placement
+parasitics.
+
+| group | release 1.1 | release 2.0 (reh-1) |
+| --- | --- | --- |
+| whole chip (`power_mw`) | 114.4 | 81.3 |
+| pads (`pad_power_mw`) | 46.9 | 46.9 |
+| core, the difference | 67.5 | 34.4 |
+| clock network (`clock_power_mw`) | 35.6 | 19.2 |
+| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 |
+| combinational (`combinational_power_mw`) | 3.6 | 3.1 |
+| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0 |
+
+Release 2.0 has 582 functional gates (1,301 gate cells with their copies)
+over 5,329 of the 6,592 flops, on 2,122 leaf buffers, and 322 stage buffers
+over the 1,259 flops without an enable. The idle core is about 70% of the
+workload's, since the tree above the gates runs on every edge and 22 gates
+stay open while idle.
 
 Open items and known weaknesses:
 
-- The clock tree misses its skew limit after routing (0.945 ns in trial1,
-  0.938 ns after the first ECO round of flow-2), although the tree stage
-  estimates 0.44 to 0.60 ns. The tree builder's branches spread by up to
-  0.62 ns once routed, and the bottom stages by their loads. The ECO rounds
-  balance the groups and leaves on the extracted wires, which has not yet
-  closed it.
-- Hold was +0.003 ns in trial1, thin against release 1.1's +0.084 ns.
-- Detailed routing started 0.384 ns behind global route on the worst path in
-  flow-1. The fitted layer figures bring the estimate on that database to
-  0.156 ns of extraction; coupling makes up the rest
+- Release 2.0 has no release run yet. reh-1 passed every check but was a
+  rehearsal with `--record`, so `record` was not judged, and it went in two
+  starts (the first stopped in the tree stage). The release run at a later
+  commit, whose flow files equal 85259d9's, must reproduce its figures.
+- The clock tree meets its skew limit by 16 ps (0.584 ns against 0.6 ns in
+  reh-1). The trials before it missed it after routing (0.945 ns in flow-1),
+  which the fitted layer figures and the larger tree leaves closed; the
+  groups' branches still spread by up to 0.6 ns once routed
   (`runs/release_2_0.rst`).
-- Release 2.0 has had no single-start run from an empty build folder yet.
 - The unpacker's transmit margin is negative at the arbiter's bound: a
   frame at 400 Mb/s whose every word waits 7 cycles would run dry at byte
   96. No bench run comes near it (lowest fill 6 entries), and we have not
   shown that traffic can hold all seven other requesters there for twelve
   words (specification, Rates and cut-through; `tests/probes/tx_margin.sh`).
 - 22 gates stay open in the idle window (transmit slot-rate registers, some
-  queue manager and tag buffer registers), so idle power is about 64% of
-  the workload's; their enables could be tightened in the RTL.
+  queue manager and tag buffer registers), and the tree above the gates
+  runs on every edge, so the idle core draws about 70% of the workload's
+  (24.0 against 34.4 mW in reh-1). Those enables could be tightened in
+  the RTL.
 - Mutant survivors 16, 30 and 98 remain (`doc/testbench.rst`).
 - After a PHY retrains to a higher rate, the old `RX_RATE` caps the port's
   rate until the register updates (the bench allows 100 cycles). A core
