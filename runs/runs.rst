@@ -360,6 +360,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - --
      - --
+   * - reh-1
+     - 3fedc65 (front half), 85259d9 (tree stage on); clean clone, default threads
+     - ``make signoff SIGNOFF_ARGS=--record``: fresh flow, GDS, sign-off, own checks, hand-off, reports
+     - +0.198 (sign-off)
+     - --
+     - +0.092 (sign-off)
+     - 0
+     - SIGNOFF PASS (30 passed); DRC and LVS clean; ``make signoff passed``; core power 34.4 mW
+     - 883,045
 
 Records of the runs that decided something:
 
