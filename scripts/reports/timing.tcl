@@ -108,8 +108,9 @@ foreach key {input,max input,min output,max output,min} {
 
 # CLOCK TREES
 # Latency of each group tree from the clock's pad pin, so the pad itself
-# counts and the board driver does not. The walk passes buffers, inverters
-# and delay cells, and antenna diodes are no sinks. Note that a pin's
+# counts and the board driver does not. The walk passes buffers, inverters,
+# delay cells and clock gates (CLK to GCLK), so that gated flops count as
+# sinks and the gates do not. Antenna diodes are no sinks. Note that a pin's
 # arrival property crashes OpenROAD before the timing graph is built, which
 # the path searches above have done.
 proc tree_sinks {net} {
@@ -124,6 +125,14 @@ proc tree_sinks {net} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[tree_sinks [$output getNet]]
         }
+      }
+    } elseif {[string match sg13g2_*lgcp_* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        utl::error FLW 197 "[$iterm getName] is on the clock net [$net getName]"
+      }
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend sinks {*}[tree_sinks $gated]
       }
     } elseif {![string match sg13g2_antenna* [$master getName]]} {
       lappend sinks $iterm
