@@ -532,6 +532,19 @@ The sign-off run on the layout of run close-3 (commit 0122178) recorded 28
 of 30 and 19 of 20 with 13, 30 and 97 proved equivalent. Neither run since
 repeated those proofs, so we count the three as survivors.
 
+The draw has been renumbered since (the same changes are 16, 30, 98 and
+102 in release 2.0's runs). Rehearsal reh-1 of release 2.0 proved 102, the
+add of zero, equivalent and caught 19 of 20 in the control logic. The
+release run rel-2.0 on the same RTL and bench left 102 undecided and
+counted it as a survivor, 18 of 20 (``runs/release_2_0.rst``). The
+probe ``tests/probes/rx_drops_add_zero.sh`` proves the change equivalent on
+``reg_file`` alone with every input free (Yosys ``equiv_make``,
+``equiv_simple`` and ``equiv_induct``, registers matched by name, 612 of
+612 points proved). As its bad input, the same change on the ``RX_FRAMES``
+count, which then adds 1 in every cycle, leaves 64 points unproven, and the
+probe fails on it. The mutants check does not read the probe, so 102 stays
+a listed survivor.
+
 With the review steps in, five runs fail on the RTL of release 1.0, and the
 mutants check needs every run to pass with no mutant on, so it is judged
 again once the fixes are in.
