@@ -234,8 +234,9 @@ Figures
 
 The figures of release 2.0's gated trees, at the tree stage and after
 routing, are in ``runs/release_2_0.rst`` (Clock tree after routing). In
-rehearsal reh-1 the final tree had 0.584 ns of core skew and 3.097 ns of
-insertion at the slow corner. The figures below are release 1.0's tree,
+release 2.0's release run (rel-2.0, commit 3a09aab) the final tree had
+0.584 ns of core skew and 3.097 ns of insertion at the slow corner, as in
+rehearsal reh-1. The figures below are release 1.0's tree,
 before the functional gates.
 
 The tree stage's own report (``reports/7_cts_clock_repaired.rpt``) gives

@@ -7,8 +7,9 @@ synthesis and lays the chip out again with the flow (``LAYOUT_SOURCE=flow``),
 on release 1.1's floorplan, pads, macro places, grid and outline. The RTL
 and the locked testbench are those of release 1.1. The design change is in
 the specification (Power) and the clock tree in ``doc/clocking.rst`` (Tree
-below the gates). This record holds the trial runs of the change. Release
-2.0 is not signed off yet.
+below the gates). This record holds the trial runs of the change, the
+rehearsal reh-1 and the release run rel-2.0 of commit 3a09aab (tag
+``v2.0``), which signed release 2.0 off.
 
 Design change
 -------------
@@ -300,7 +301,7 @@ release 1.0, with the fitted layer figures of 3fedc65.
 The sign-off and the own checks of reh-1::
 
    SIGNOFF PASS madiun: 30 passed; not applicable: frozen, rebuilt, levels, record
-   PASS clock_tree: insertion 3.097 ns at slow_1p08V_125C (limit 3.5), skew 0.584 ns
+   PASS clock_tree: insertion 3.097 ns at slow_1p08V_125C (limit 3.5), skew 0.584 ns at slow_1p08V_125C (limit 0.6), func mode, extracted parasitics
    PASS hold_buffers: hold buffers 0.89% of standard-cell area (limit 10%)
    PASS utilization: starting utilization 50.17% (limit 52%)
    PASS shift_ir: VDD 0.111%, VSS 0.104% at 1.25 times the core's shift power of 14.93 mW
@@ -316,12 +317,71 @@ workload 81.3 mW: core 34.4 mW (goal 45), clock network 19.2, flip-flops
 9.7, combinational 3.1, SRAMs 2.5 and pads 46.9 mW. ``make power-idle`` on
 the final database with sign-off's typical SPEF gives 24.0 mW of idle core
 power (clock network 18.1, flip-flops 5.4 mW). ``runs/signoff.csv`` holds
-the run's figures, and ``runs/layout_reh1.png`` is its layout.
+the run's figures. Its final database equals rel-2.0's, whose picture is
+``runs/layout_release_2_0.png``.
+
+Release run
+-----------
+
+Run rel-2.0 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+3a09aab (``/var/cache/madiun-rel20/src``), with ``build/`` an empty folder,
+in one start and at the default thread counts (8 for placement and routing,
+8 for the back end). It took 164 minutes from the empty folder to the
+verdict: 112 minutes of flow to the GDS, then sign-off, the own checks, the
+hand-off views and the reports. The flow files of 3a09aab are 85259d9's,
+and every stage repeated reh-1's log lines (98 hold buffers, 98 diodes,
+1,356 and 445 cells changed in the two ECO rounds). The final database
+``6_final.odb`` has the same MD5 sum as reh-1's (``202ce0a2...``). The GDS
+differs in bytes only, since the stream's header holds its date.
+
+::
+
+   SIGNOFF PASS madiun: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       21 of 21 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1534 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          22 of 22 items passed, 1449 s
+   PASS  mutants      2 of 2 items passed, 1014 s
+   PASS clock_tree: insertion 3.097 ns at slow_1p08V_125C (limit 3.5), skew 0.584 ns at slow_1p08V_125C (limit 0.6), func mode, extracted parasitics
+   PASS hold_buffers: hold buffers 0.89% of standard-cell area (limit 10%), 475 cells, 7887 of 883045 um2
+   PASS utilization: starting utilization 50.17% (limit 52%)
+   PASS shift_ir: VDD 0.111%, VSS 0.104% at 1.25 times the core's shift power of 14.93 mW
+   PASS scan_sim: 16 chains, 6588 flops, flush, load, capture and unload clean, seed 1
+   PASS bist_sim: done after 5130 core cycles (5130 to 5131), pass bit set, index 15, seed 1
+   make signoff passed
+
+The goal ``core_power_mw`` reads 34.43 mW against at most 45. The timing,
+power and IR figures are reh-1's: setup +0.198 ns (``func`` and ``bist``)
+and +0.765 ns (``shift`` and ``capture``), hold +0.092 ns, clock slew
+95 ps, IR drop VDD 0.21% and VSS 0.25%, power at the workload 81.3 mW with
+34.4 mW in the core. ``make power-idle`` on rel-2.0's final database with
+its typical SPEF gives 23.96 mW of idle core power (clock network 18.14,
+flip-flops 5.40, SRAMs 0.40 mW), with 1,309 gates counted (the 1,301
+functional gate cells and the eight group gates).
+
+Two results differ from reh-1:
+
+- The ``drc`` check ran the kit's main rules with density, and left out
+  the extra rules, as sign-off does at a release of over 10,000 cells
+  (1,534 s against reh-1's 3,520 s with them). The extra rules then ran
+  on rel-2.0's GDS in a run of their own, ``signoff run
+  signoff/madiun.toml --only drc --out build/signoff/drc-extra``, which
+  ran 863 rules with density in 3,414 s and passed with no marker.
+- ``mutants`` caught 18 of 20 in the control logic against reh-1's 19 of 20.
+  Mutant 102 (``drop_events != 2'd0`` stuck at 1 in ``reg_file``, an add of
+  zero to ``RX_DROPS``) was proved equivalent in reh-1 and left undecided
+  here, so it counts as a survivor. The all-module draw is 28 of 30 in both,
+  with survivors 16 and 30.
 
 Not run or open
 ---------------
 
-- Release 2.0's release run, one start of one commit with
-  ``SIGNOFF_ARGS=--release``, has not been made.
-- The core skew is 16 ps inside its limit in reh-1.
-- reh-1 went in two starts in one clone and judged no ``record``.
+- The core skew is 16 ps inside its limit.
+- Mutant 102 is equivalent by the reasoning in ``doc/testbench.rst`` and
+  by the probe ``tests/probes/rx_drops_add_zero.sh``, but sign-off's prover
+  decides it in some runs only (reh-1 yes, rel-2.0 no), so it stays a
+  listed survivor.
+- The clock-tree lines of v2.0's ``make reports`` summary stop at the
+  functional gates (core spread 0.806 ns). The walk is fixed after the tag
+  (``reports_release_2_0.rst``).

@@ -369,6 +369,15 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - SIGNOFF PASS (30 passed); DRC and LVS clean; ``make signoff passed``; core power 34.4 mW
      - 883,045
+   * - rel-2.0
+     - 3a09aab (tag ``v2.0``); fresh clone, one start, default threads
+     - ``make signoff SIGNOFF_ARGS=--release``: fresh flow, GDS, sign-off, own checks, hand-off, reports
+     - +0.198 (sign-off)
+     - --
+     - +0.092 (sign-off)
+     - 0
+     - SIGNOFF PASS (31 passed, ``record`` too); DRC (main rules, density) and LVS clean; ``make signoff passed``; core power 34.4 mW
+     - 883,045
 
 Records of the runs that decided something:
 
@@ -387,6 +396,8 @@ Records of the runs that decided something:
 - ``power_analysis.rst``: the workload power estimate, the enable duty of
   every register group and the choice of gates for release 2.0.
 - ``release_2_0.rst``: the trial runs flow-1, flow-2 and trial1 of release
-  2.0 and the rehearsal reh-1.
+  2.0, the rehearsal reh-1 and the release run rel-2.0.
+- ``reports_release_2_0.rst``: excerpts of rel-2.0's reports and hand-off
+  read-back, and the clock-tree walk of the reports through the gates.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.

@@ -8,9 +8,10 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Routed chip, release 2.0 rehearsal reh-1 (85259d9)](runs/layout_reh1.png)
+![Routed chip, release 2.0 (release run rel-2.0, 3a09aab)](runs/layout_release_2_0.png)
 
-The routed chip of release 2.0's rehearsal reh-1 at 85259d9: 95 pads on a
+The routed chip of release 2.0, from the final database of its release run
+rel-2.0 at 3a09aab (tag `v2.0`): 95 pads on a
 2,640 um die, the eight 512x64 banks two to each core edge with their pins
 facing the centre, the two 512x16 RAMs in the middle, and the gated clock
 trees of the fresh flow. Release 1.1's picture is
@@ -24,13 +25,23 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Release
 
-Release 2.0 is under way and not signed off. It recovers power with
-functional clock gating on a new layout from the fresh flow, with release
-1.1's floorplan, pads, macro places, grid and outline, and the RTL and
-testbench of release 1.1. Its target is at most 45 mW of core power at the
-workload (`power_mw` less `pad_power_mw`), a third below release 1.1's
-67.5 mW, while every target of release 1.1 holds. The trial runs and their
-figures are in `runs/release_2_0.rst`.
+Release 2.0 is commit 3a09aab (tag `v2.0`), signed off. Its release run
+rel-2.0, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
+commit with `build/` empty, went in one start from the empty folder to the
+verdict in 164 minutes and ended with
+`SIGNOFF PASS madiun: 31 passed; not applicable: frozen, rebuilt, levels`
+and `make signoff passed`. Release 2.0 recovers power with functional clock
+gating on a new layout from the fresh flow, with release 1.1's floorplan,
+pads, macro places, grid and outline, and the RTL and testbench of release
+1.1. Its target was at most 45 mW of core power at the workload
+(`power_mw` less `pad_power_mw`), a third below release 1.1's 67.5 mW,
+while every target of release 1.1 holds: the core draws 34.4 mW. The trial
+runs, the rehearsal and the release run are in `runs/release_2_0.rst`.
+To build release 2.0 again, clone the repository, check out `v2.0`, link
+`build/` to an empty folder and run `make signoff` (about three hours on 15
+cores). Later commits change documents and records, and the clock-tree
+walk of `make reports`, which in v2.0 stops at the functional gates
+(`runs/reports_release_2_0.rst`).
 
 What changes from release 1.1:
 
@@ -71,41 +82,41 @@ its layout with that commit's flow.
 
 ## Status
 
-Release 1.1 is signed off, and its figures are in `runs/release_1_1.rst`.
-Release 2.0 is not signed off yet: its release run, one start of one commit
-from an empty build folder with `SIGNOFF_ARGS=--release`, has not been made.
-The table gives release 1.1's release run beside release 2.0's rehearsal
-reh-1: `make signoff SIGNOFF_ARGS=--record` in a clean clone of 85259d9
-with `build/` empty and default thread counts (sign-off 1.6d), whose
-figures `runs/signoff.csv` now holds. The flow files of later commits equal
-85259d9's. `signoff/pending` is empty.
+Release 2.0 is signed off at commit 3a09aab (tag `v2.0`). Every figure of
+release 2.0 below comes from its release run rel-2.0:
+`make signoff SIGNOFF_ARGS=--release` in a fresh clone of 3a09aab
+(`/var/cache/madiun-rel20/src`), `build/` empty, one start, default thread
+counts, sign-off 1.6d. Its final database is byte for byte that of the
+rehearsal reh-1, whose figures `runs/signoff.csv` holds, and `record`
+passed on 21 of 21 figures. The release 1.1 column is release 1.1's release
+run (`runs/release_1_1.rst`). `signoff/pending` is empty.
 
-| target (specification) | release 1.1 (release run) | release 2.0 (reh-1) |
+| target (specification) | release 1.1 (release run) | release 2.0 (release run rel-2.0, 3a09aab) |
 | --- | --- | --- |
 | core power at the workload at most 45 mW (`core_power_mw`, new in 2.0) | 67.5 mW | 34.4 mW, goal `core_power_mw` passes |
 | setup at the slow corner, every mode (115 MHz, 5% OCV, 0.26 ns) | +0.172 ns | +0.198 ns in `func` and `bist`, +0.765 ns in `shift` and `capture` |
 | hold at the fast corner, every mode | +0.084 ns | +0.092 ns worst (`shift`), met in every mode at every corner |
-| interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37 | met; `electrical` 37 of 37, `clocks`, `sdc`, `constrained` pass |
+| interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37 | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps |
 | shift clock 50 MHz, four staggered groups | met; groups of 1,677 / 1,643 / 1,609 / 1,659 flops | met; the same groups, chains of 395 to 417 flops on the core tree and 423 to 427 on the interface tree |
 | core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 2.693 ns, 0.415 ns | 3.097 ns, 0.584 ns |
-| static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.342%, VSS 0.386%; shift 0.102 / 0.104% | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% |
+| static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.342%, VSS 0.386%; shift 0.102 / 0.104% | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% (own check) |
 | starting utilization at most 52% with spare cells | 51.84% | 50.17% |
 | hold buffers under 10% of cell area | 0.92% | 0.89% |
-| GDS with seal ring and fill, DRC and LVS | clean, LVS passes | clean with density (3,520 s), LVS passes |
+| GDS with seal ring and fill, DRC and LVS | clean, LVS passes | clean with the main rules and density (591 rules, 1,535 s); the kit's extra rules too (863 rules, 3,414 s, `--only drc` on rel-2.0's GDS); LVS passes (1,449 s) |
 | line rate at least 99%, cut-through within 9 cycles | 100.00%, assertion holds | 100%, assertion holds |
-| bench, coverage, gate-level runs, mutants | 17 of 17; survivors 16, 30, 98 | 17 of 17, `gatesim` 24 of 24 with the gates; the same survivors |
+| bench, coverage, gate-level runs, mutants | 17 of 17; survivors 16, 30, 98 | 17 of 17, `gatesim` 24 of 24 with the gates; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 |
 | equivalence, crossings, structure, faults | pass; 4 of 4 faults | pass (the gates proved as enables); 4 of 4 faults |
 | scan and BIST simulations on the final netlist | pass | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes |
-| sign-off verdict | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks; `record` not applicable (`--record` wrote it); `make signoff passed` |
+| sign-off verdict | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
 idle row comes from `make power-idle`, an own testbench that holds the chip
-ready without traffic, on reh-1's final database with sign-off's typical
-SPEF (`make power-estimate` on the same gives 81.53 mW at the workload
-against sign-off's 81.33 mW), and on release 1.1's with placement
-parasitics.
+ready without traffic, run on rel-2.0's final database with that run's
+typical SPEF (`make power-estimate` on reh-1's identical database gives
+81.53 mW at the workload against sign-off's 81.33 mW), and on release 1.1's
+with placement parasitics.
 
-| group | release 1.1 | release 2.0 (reh-1) |
+| group | release 1.1 | release 2.0 (rel-2.0) |
 | --- | --- | --- |
 | whole chip (`power_mw`) | 114.4 | 81.3 |
 | pads (`pad_power_mw`) | 46.9 | 46.9 |
@@ -124,15 +135,15 @@ stay open while idle.
 
 Open items and known weaknesses:
 
-- Release 2.0 has no release run yet. reh-1 passed every check but was a
-  rehearsal with `--record`, so `record` was not judged, and it went in two
-  starts (the first stopped in the tree stage). The release run at a later
-  commit, whose flow files equal 85259d9's, must reproduce its figures.
-- The clock tree meets its skew limit by 16 ps (0.584 ns against 0.6 ns in
-  reh-1). The trials before it missed it after routing (0.945 ns in flow-1),
-  which the fitted layer figures and the larger tree leaves closed; the
-  groups' branches still spread by up to 0.6 ns once routed
+- The clock tree meets its skew limit by 16 ps (0.584 ns against 0.6 ns).
+  The trials before the rehearsal missed it after routing (0.945 ns in
+  flow-1), which the fitted layer figures and the larger tree leaves
+  closed; the groups' branches still spread by up to 0.6 ns once routed
   (`runs/release_2_0.rst`).
+- At a release of over 10,000 cells sign-off leaves out the kit's extra
+  DRC rules. They ran on rel-2.0's GDS in a run of their own
+  (`signoff run signoff/madiun.toml --only drc`, 863 rules) and found no
+  marker.
 - The unpacker's transmit margin is negative at the arbiter's bound: a
   frame at 400 Mb/s whose every word waits 7 cycles would run dry at byte
   96. No bench run comes near it (lowest fill 6 entries), and we have not
@@ -141,9 +152,15 @@ Open items and known weaknesses:
 - 22 gates stay open in the idle window (transmit slot-rate registers, some
   queue manager and tag buffer registers), and the tree above the gates
   runs on every edge, so the idle core draws about 70% of the workload's
-  (24.0 against 34.4 mW in reh-1). Those enables could be tightened in
-  the RTL.
-- Mutant survivors 16, 30 and 98 remain (`doc/testbench.rst`).
+  (24.0 against 34.4 mW). Those enables could be tightened in the RTL.
+- The clock-tree lines of v2.0's `make reports` summary count the
+  functional gates' clock pins as sinks in place of their flops, and so
+  show a core spread of 0.806 ns. The walk is fixed after the tag, and on
+  rel-2.0's database it gives 0.584 ns, as the `clock_tree` check does.
+- Mutant survivors 16, 30, 98 and 102 remain (`doc/testbench.rst`). 102,
+  an add of zero to `RX_DROPS`, is equivalent: reh-1's sign-off proved it,
+  rel-2.0's left it undecided and counted it as a survivor, and the probe
+  `tests/probes/rx_drops_add_zero.sh` proves it on the register file.
 - After a PHY retrains to a higher rate, the old `RX_RATE` caps the port's
   rate until the register updates (the bench allows 100 cycles). A core
   reset alone leaves the port's own measured rate while `RX_RATE` reads 0,
