@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 
 all: ci
 
+include flow/eco_rtl.mk
 include flow/synth.mk
 -include flow/pnr.mk
 -include flow/backend.mk
@@ -22,8 +23,11 @@ include flow/synth.mk
 
 SIGNOFF_CONFIG := signoff/madiun.toml
 
+# Synthesis reads the patched copy of the unpacker that design.json names
+$(BUILD)/1_synth.stamp: $(ECO_RTL)
+
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
-bench:
+bench: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 early: build/madiun/5_1_gpl.odb
@@ -41,7 +45,7 @@ SIGNOFF_ARGS ?=
 
 # On the ECO path the flow does not otherwise build the placed database of
 # the new netlist, which the fault tm2_strap_pair_close starts from.
-signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen $(PNR_OUT)/5_1_gpl.odb)
+signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen) $(if $(filter eco spare,$(LAYOUT_SOURCE)),$(PNR_OUT)/5_1_gpl.odb)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \

@@ -79,10 +79,13 @@ $(eval $(call backend_stage,8_grt,8_grt.tcl,$(PNR_SDC),$(FLOW_MAX_SLEW) $(CTS_MO
 $(eval $(call backend_stage,9_route,9_route.tcl,$(PNR_SDC),$(ANTENNA_MARGIN) $(ANTENNA_ROUNDS),8_grt))
 $(eval $(call backend_stage,9_1_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl flow/scripts/clock_tree.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CTS_LEAF_SIZES) $(CTS_BALANCE_STEP),9_route,ECO_INPUT=9_route ECO_STAGE=9_1_eco))
 $(eval $(call backend_stage,9_2_eco,9_eco.tcl,$(PNR_SDC) flow/scripts/extract.tcl flow/scripts/clock_tree.tcl,$(FLOW_MAX_SLEW) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(CTS_MODES) $(SETUP_MARGIN) $(SETUP_TNS_PERCENT) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CTS_LEAF_SIZES) $(CTS_BALANCE_STEP),9_1_eco,ECO_INPUT=9_1_eco ECO_STAGE=9_2_eco))
-# The final stage finishes either the ECO on release 1.0's layout (eco,
+# The final stage finishes the spare-cell ECO on release 2.0's layout
+# (spare, release 2.1), an all-layer ECO on the base layout (eco, as in
 # release 1.1) or the flow's own last round (flow, a fresh run).
-LAYOUT_SOURCE ?= flow
-ifeq ($(LAYOUT_SOURCE),eco)
+LAYOUT_SOURCE ?= spare
+ifeq ($(LAYOUT_SOURCE),spare)
+$(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),13_spare_eco,FINISH_INPUT=13_spare_eco FILL_RESTORE= FILL_PREFIX=ECO21FILL_))
+else ifeq ($(LAYOUT_SOURCE),eco)
 $(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),12_3_eco,FINISH_INPUT=12_3_eco FILL_RESTORE=$(PNR_OUT)/12_start_fill.txt FILL_PREFIX=ECOFILL_))
 else
 $(eval $(call backend_stage,6_final,10_finish.tcl,$(PNR_SDC),$(LAYOUT_SOURCE),9_2_eco,FINISH_INPUT=9_2_eco FILL_RESTORE= FILL_PREFIX=FILLER_))

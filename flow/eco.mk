@@ -1,8 +1,11 @@
-# RELEASE 1.0 BASE
-# Release 1.1 is release 1.0's layout with a functional ECO. The start
-# database is rebuilt from release 1.0's commit (tag v1.0) in a folder of its
-# own, by that commit's own makefiles, which rebuild it byte for byte.
-BASE_COMMIT ?= d13fe739bf66f6a7c3ae17893a9de247b9a93d38
+# RELEASE 2.0 BASE
+# Release 2.1 is release 2.0's layout with a metal-only ECO on its spare
+# cells. The start database is rebuilt from release 2.0's commit (tag v2.0)
+# in a folder of its own, by that commit's own makefiles. Release 1.1 used
+# the same target with release 1.0's commit (d13fe73), and its all-layer
+# ECO stages below (LAYOUT_SOURCE=eco) still start from BASE_COMMIT.
+BASE_COMMIT ?= 3a09aabdaf49a641df63a3cd276822a448620549
+BASE_MD5    ?= 202ce0a2
 BASE_DIR    ?= build/base
 BASE_OUT    := $(BASE_DIR)/build/madiun
 
@@ -128,3 +131,46 @@ eco-netlist-check: $(PNR_OUT)/12_patch.tcl
 	@touch $(ECO_NETLIST_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl,structure,crossings -D pnr=$(ECO_NETLIST_OUT) \
 	  --out build/signoff/eco-netlist
+
+# BASE CHECK
+# The rebuilt start database against release 2.0's release run, whose record
+# keeps the first eight digits of its MD5 sum.
+.PHONY: base-check
+
+base-check: base
+	@sum=$$(md5sum $(BASE_OUT)/6_final.odb | cut -d' ' -f1); \
+	 echo "base: $(BASE_OUT)/6_final.odb md5 $$sum" | tee $(BASE_DIR)/md5.txt; \
+	 case $$sum in $(BASE_MD5)*) echo "base: equal to release 2.0's release run ($(BASE_MD5)...)";; \
+	   *) echo "base: differs from release 2.0's release run ($(BASE_MD5)...)"; exit 1;; esac
+
+# SPARE ECO
+# Release 2.1's change on release 2.0's spare cells, with no cell added,
+# removed or moved. SPARE_ECO_COUNT writes only the count of the cells the
+# change needs against the nearest free spares.
+SPARE_ECO_THREADS ?= 8
+SPARE_ECO_ENV := $(BACKEND_ENV) PNR_THREADS=$(SPARE_ECO_THREADS) ECO_BASE_DB=$(BASE_OUT)/6_final.odb
+
+.PHONY: spare-count
+
+spare-count: base
+	@mkdir -p $(PNR_OUT)/reports $(PNR_OUT)/logs
+	@$(SPARE_ECO_ENV) ECO_COUNT_ONLY=1 $(OPENROAD) -no_init -no_splash -exit flow/scripts/13_spare_eco.tcl \
+	  > $(PNR_OUT)/logs/13_spare_count.log 2>&1 || { tail -n 30 $(PNR_OUT)/logs/13_spare_count.log; exit 1; }
+	@cat $(PNR_OUT)/reports/13_spare_count.rpt
+
+$(PNR_OUT)/13_spare_eco.stamp: eco-force base $(PNR_SDC)
+	@mkdir -p $(PNR_OUT)/logs
+	@{ echo "$(SPARE_ECO_THREADS) $(CTS_MODES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS)"; \
+	   $(OPENROAD) -version; \
+	   sha256sum flow/scripts/common.tcl flow/scripts/13_spare_eco.tcl flow/scripts/extract.tcl $(PNR_SDC) \
+	     $(BASE_OUT)/6_final.stamp; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_OUT)/13_spare_eco.odb: $(PNR_OUT)/13_spare_eco.stamp
+	@echo "openroad 13_spare_eco.tcl > $(PNR_OUT)/logs/13_spare_eco.log"
+	@start=$$(date +%s); \
+	 $(SPARE_ECO_ENV) $(OPENROAD) -no_init -no_splash -exit flow/scripts/13_spare_eco.tcl > $(PNR_OUT)/logs/13_spare_eco.log 2>&1 \
+	  || { tail -n 30 $(PNR_OUT)/logs/13_spare_eco.log; exit 1; }; \
+	 echo "  13_spare_eco took $$(( $$(date +%s) - start )) s"
+	@grep -h "FLW-0" $(PNR_OUT)/logs/13_spare_eco.log | sed 's/^/  /' || true
+	@touch $@
