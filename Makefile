@@ -33,7 +33,16 @@ bench: eco-rtl
 early: build/madiun/5_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/madiun/5_1_gpl.odb --out build/signoff/ci-early
 
-ci: bench ci-flow early check-floorplan check-pinout
+ci: bench tx-margin ci-flow early check-floorplan check-pinout
+
+# TRANSMIT MARGIN
+# The directed run at the arbiter's bound fails on release 2.0's unpacker
+# and passes on the patched one. It takes the pad, clock and SRAM models of
+# the latest sign-off bench build.
+.PHONY: tx-margin
+
+tx-margin: eco-rtl
+	tests/tx_margin/run.sh $(TX_MARGIN_MODELS)
 
 # WHOLE SIGN-OFF
 # Every stage is rebuilt where its inputs changed, then the sign-off command
@@ -60,7 +69,7 @@ signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen) $(if $(filter eco s
 # synthesized netlist, which the ECO path does not otherwise build.
 signoff-checks: $(PNR_OUT)/2_floorplan.odb
 	@failed=""; \
-	for target in check-floorplan check-chains check-pinout scan-sim bist-sim own-checks; do \
+	for target in check-floorplan check-chains check-pinout scan-sim bist-sim tx-margin own-checks; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DB=$(PNR_OUT)/6_final.odb SCAN_DB=$(PNR_OUT)/6_final.odb \
 	    PINOUT_DB=$(PNR_OUT)/6_final.odb \
 	    || failed="$$failed $$target"; \

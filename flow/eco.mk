@@ -132,16 +132,32 @@ eco-netlist-check: $(PNR_OUT)/12_patch.tcl
 	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl,structure,crossings -D pnr=$(ECO_NETLIST_OUT) \
 	  --out build/signoff/eco-netlist
 
-# BASE CHECK
-# The rebuilt start database against release 2.0's release run, whose record
-# keeps the first eight digits of its MD5 sum.
+# BASE VERDICT
+# The rebuilt start database is compared with release 2.0's release run,
+# whose record keeps the first eight digits of its MD5 sum. Where they
+# differ, release 2.0's own sign-off configuration judges the rebuilt base
+# before the ECO starts from it. The verdict is kept with the sum it was
+# given for, so it is given again only for another base.
+BASE_VERDICT := $(BASE_DIR)/verdict.txt
+
 .PHONY: base-check
 
-base-check: base
+base-check: $(BASE_VERDICT)
+
+$(BASE_VERDICT): base
 	@sum=$$(md5sum $(BASE_OUT)/6_final.odb | cut -d' ' -f1); \
-	 echo "base: $(BASE_OUT)/6_final.odb md5 $$sum" | tee $(BASE_DIR)/md5.txt; \
-	 case $$sum in $(BASE_MD5)*) echo "base: equal to release 2.0's release run ($(BASE_MD5)...)";; \
-	   *) echo "base: differs from release 2.0's release run ($(BASE_MD5)...)"; exit 1;; esac
+	 if [ -f $@ ] && [ "$$(head -n 1 $@)" = "$$sum" ]; then cat $@; exit 0; fi; \
+	 rm -f $@; \
+	 case $$sum in \
+	   $(BASE_MD5)*) echo "base: $(BASE_OUT)/6_final.odb md5 $$sum equals release 2.0's release run ($(BASE_MD5)...)"; \
+	     { echo $$sum; echo "equal to release 2.0's release run"; } > $@;; \
+	   *) echo "base: $(BASE_OUT)/6_final.odb md5 $$sum differs from release 2.0's release run ($(BASE_MD5)...)"; \
+	     echo "base: signoff run of release 2.0's configuration on the rebuilt base > $(BASE_DIR)/build/signoff-base.log"; \
+	     ( cd $(BASE_DIR) && signoff run signoff/madiun.toml --out build/signoff/base > build/signoff-base.log 2>&1 ); \
+	     tail -n 1 $(BASE_DIR)/build/signoff-base.log; \
+	     tail -n 1 $(BASE_DIR)/build/signoff-base.log | grep -q '^SIGNOFF PASS' || { echo "base: the rebuilt base fails release 2.0's sign-off"; exit 1; }; \
+	     { echo $$sum; tail -n 1 $(BASE_DIR)/build/signoff-base.log; } > $@;; \
+	 esac
 
 # SPARE ECO
 # Release 2.1's change on release 2.0's spare cells, with no cell added,
@@ -158,7 +174,7 @@ spare-count: base
 	  > $(PNR_OUT)/logs/13_spare_count.log 2>&1 || { tail -n 30 $(PNR_OUT)/logs/13_spare_count.log; exit 1; }
 	@cat $(PNR_OUT)/reports/13_spare_count.rpt
 
-$(PNR_OUT)/13_spare_eco.stamp: eco-force base $(PNR_SDC)
+$(PNR_OUT)/13_spare_eco.stamp: eco-force $(BASE_VERDICT) $(PNR_SDC)
 	@mkdir -p $(PNR_OUT)/logs
 	@{ echo "$(SPARE_ECO_THREADS) $(CTS_MODES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_ROUTING_LAYERS)"; \
 	   $(OPENROAD) -version; \

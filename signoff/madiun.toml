@@ -45,6 +45,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# ECO START
+# Release 2.1 is release 2.0's layout with a change in metal only. The
+# spare cells that carry it stand where release 2.0 placed them.
+[frozen]
+start = "build/base/build/madiun/6_final.odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -179,7 +186,17 @@ needs = ["$pnr/6_final.odb"]
 [[fault]]
 name = "cut_through_word_late"
 patch = "tests/faults/cut_through_late.patch"
+build = "make eco-rtl"
 fails = "bench"
+
+# The mutant runs cannot hold the reads, so the directed run answers for the
+# patch's own line: undone, the held frames run dry again.
+[[fault]]
+name = "tx_margin_fix_undone"
+patch = "tests/faults/tx_margin_fix_undone.patch"
+build = "make eco-rtl"
+command = "make tx-margin"
+says = "FAIL the patched unpacker with reads held on port mask 1 did not pass"
 
 # The patched grid is rebuilt from the floorplan through global placement,
 # where CI runs the floorplan check.
@@ -207,3 +224,13 @@ files = ["tb/ref_model.sv", "tb/madiun_tb.sv"]
 defines = { MADIUN_BANKS = 10 }
 plusargs = ["+test=banks +seed=31", "+test=basic +seed=32", "+test=errors +seed=33"]
 
+# TRANSMIT MARGIN AT THE ARBITER'S BOUND
+# Each run holds every read of one egress port for 7 cycles at the bank
+# arbiters, through modules bound into the bank slices and ports. The mutant
+# build flattens the design, so nothing is bound there and the runs check
+# only the frames at the pins. tests/tx_margin/run.sh runs the bench without
+# hold_optional, so that a missing hold fails there.
+[[extra_bench]]
+top = "tx_margin_tb"
+files = ["tb/ref_model.sv", "tests/tx_margin/tx_margin_tb.sv"]
+plusargs = ["+hold=1 +seed=1 +hold_optional=1", "+hold=2 +seed=2 +hold_optional=1", "+hold=4 +seed=3 +hold_optional=1", "+hold=8 +seed=4 +hold_optional=1"]
