@@ -336,6 +336,149 @@ The setup figures include the flow's 0.2 ns repair margin (``SETUP_MARGIN``)
 only as a goal: repair stops where no move gains, and global routing and
 the ECO rounds take the design on from here.
 
+Skew
+----
+
+The skew figure is defined in the specification (Sizes and margins, Clock
+skew): latest less earliest latency over the core tree's flop and SRAM clock
+pins, late derate at both ends, ``func``, at every corner. The own check
+``clock_tree`` judges that figure. For information only, its report also
+gives the core tree in ``bist``, ``shift`` and ``capture``, the spread with
+the earliest sink at the early derate, and the cells on the branches of the
+latest and the earliest sink.
+
+Release run rel-2.0 gave 0.584 ns at the slow corner with sign-off's SPEF.
+Its database was not at hand, so the figures below come from the check on the
+rebuilt release 2.0 database (``build/base``, commit 3a09aab rebuilt with
+its own flow), with the flow's own extraction (``6_final.spef``, scaled to
+maximum and minimum RC for the slow and fast corners) in place of
+sign-off's SPEF. The rebuild repeats the release run through the tree stage
+(98 hold buffers) but departs from it at global routing (117 diodes against
+98), so its figures are near the release's but not equal to them.
+
+.. list-table:: Core tree, rebuilt release 2.0 database, 4,914 sinks (ns)
+   :header-rows: 1
+
+   * - corner
+     - skew, ``func`` and ``bist``
+     - early spread, ``func`` and ``bist``
+     - skew, ``shift`` and ``capture``
+     - early spread, ``shift`` and ``capture``
+     - latest sink, ``func``
+   * - slow
+     - 0.568
+     - 0.820
+     - 0.568
+     - 0.821
+     - 3.175
+   * - typical
+     - 0.385
+     - 0.546
+     - 0.385
+     - 0.546
+     - 2.062
+   * - fast
+     - 0.278
+     - 0.388
+     - 0.278
+     - 0.389
+     - 1.429
+
+``bist`` runs ``clk_core`` through the same cells as ``func`` and gives the
+same figures. In ``shift`` and ``capture`` ``test_clk`` enters through its
+own pad and the other input of the same mux, which adds 11 ps to every sink
+at the slow corner and leaves the skew alone. The early spread is larger by
+a tenth of the earliest sink's latency (0.25 ns at the slow corner), as the
+specification expects.
+
+.. list-table:: Core groups at the slow corner, ``func`` (ns)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - spread
+   * - 0
+     - 1,250
+     - 2.883
+     - 3.020
+     - 3.158
+     - 0.275
+   * - 1
+     - 1,224
+     - 2.752
+     - 2.956
+     - 3.175
+     - 0.424
+   * - 2
+     - 1,190
+     - 2.684
+     - 2.922
+     - 3.153
+     - 0.469
+   * - 3
+     - 1,248
+     - 2.607
+     - 2.905
+     - 3.084
+     - 0.477
+
+The remaining two sinks are the core shift-phase counter, at 2.894 ns.
+
+Skew margin
+^^^^^^^^^^^
+
+The core skew is release 2.0's narrowest margin: 16 ps in rel-2.0
+(0.584 ns) and 32 ps on the rebuilt database (0.568 ns). The group means
+lie within 0.12 ns of each other, so the spread comes from inside the
+groups. On the rebuilt database two branches set its ends:
+
+- The latest sinks are ``u_core.u_qm.admit_ok[0]_reg`` and ``[3]`` of group
+  1, at 3.175 ns, 0.22 ns after the core mean. Their stage buffer
+  ``clk_core_group1_stage2`` (``sg13g2_buf_1``) stands at (1195, 1172) um,
+  south of the link RAM, and hangs from the tree leaf
+  ``clkbuf_leaf_37_clk_core_group1`` at (1165, 1448) um on the RAM's north
+  side, whose five other loads lie within 40 um of it. That leaf net
+  carries 0.184 pF of wire, and the stage buffer takes 0.28 ns against
+  0.10 ns on the earliest branch. The branch is the tree stage's, not the
+  ECO rounds'. The step for leaves behind a macro checks the tree
+  builder's leaf buffers against their drivers, and not a gate or stage
+  buffer against its leaf. The ``admit_ok`` registers were also the latest
+  sinks of trial flow-2, on a branch past the middle RAMs
+  (``runs/release_2_0.rst``).
+- The earliest sinks are ``u_core.u_xbar.g_bank[2].u_slice.u_ram.rdata``
+  registers of group 3, at 2.607 ns. Their stage buffer
+  ``clk_core_group3_stage69`` hangs straight from the upper tree buffer
+  ``clkbuf_5_23__f_clk_core_group3``, one stage short, and its leaf's
+  delay buffer from the ECO rounds did not make up for it. Of the 1,242
+  gates and stage buffers of the core tree, 21 hang from an upper tree
+  buffer. Their inputs see the clock at 2.297 to 2.426 ns, against a mean
+  of 2.53 ns for those below a leaf buffer, and 103 sinks sit below them.
+
+Both are layout changes for the next all-layer layout, to the clock stage
+(``flow/scripts/7_cts.tcl``):
+
+- Check every gate and stage buffer against the leaf buffer that drives it,
+  as the leaves are checked against their drivers, and give one across a
+  macro a leaf on its own side of the macro.
+- Put a leaf buffer above every gate and stage buffer that the tree
+  builder hangs from an upper tree buffer, so that every one of them is
+  the same number of stages below its group gate.
+
+Without the 105 sinks below these two branches the spread on the rebuilt
+database is 0.49 ns, so the two changes are worth about 0.08 ns and would
+leave a margin of about 0.1 ns. This is an estimate from the figures
+above, not a trial. The next sinks lie within 20 ps at the late end (the
+unpacker's ``q_next`` registers of group 0, 3.158 ns) and 60 ps at the
+early end. The rest lies in the trees themselves. At the inputs of the
+gates and stage buffers the tree builder's trees spread by 0.28 to 0.37 ns
+in groups 1 to 3 (0.14 ns in group 0), and the two stages below vary from
+0.24 to 0.58 ns. The tree-leaf balance tried on flow-2 did not narrow such
+a spread, so a margin much beyond 0.1 ns needs a tree built closer to
+balance at its sinks.
+
 Flow
 ----
 

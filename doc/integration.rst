@@ -304,11 +304,13 @@ Registers).
 Spare cells
 -----------
 
-Release 1.1 carries spare gates for fixes that change metal only. They went
-in with the functional ECO of release 1.1: 48 clusters at a 220 um pitch over
-the standard-cell rows (clear of the SRAMs by 20 um) and one more beside
-each port, the crossbar and the queue manager, 54 in all. Each cluster
-holds:
+Release 2.0 carries spare gates for fixes that change metal only. Placement
+(``flow/scripts/5_2_place.tcl``) puts in release 1.1's clusters by query,
+with the same names and contents: 48 clusters at a 220 um pitch over the
+standard-cell rows (clear of the SRAMs by 20 um) and one more beside each
+port, the crossbar and the queue manager, 54 in all. Each cluster is laid
+out in one row and fixed before the other cells are legalized around it,
+and holds:
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +335,15 @@ holds:
 ``N`` numbers the clusters and ``SITE`` is ``grid`` or the block that the
 cluster serves (``port0`` to ``port3``, ``xbar``, ``qm``). Every spare input,
 the flop's clock and reset included, is tied low through the cluster's tie
-cell, and every output is open. The 540 cells take 8,230 um2, 0.89% of
-release 1.0's 926,204 um2 of standard cells, and count in the starting
-utilization.
+cell, and every output is open. The 540 cells take 8,230 um2, about 0.9% of
+the 883,045 um2 of standard cells in release 2.0's final database (release
+run rel-2.0), and count in the starting utilization.
 
 A fix that the spares can carry is made as a metal-only ECO on the final
 database:
 
-1. Rebuild release 1.1 (``make finish``) and pick the spares nearest to the
-   logic to change, by name (``get_cells spare_*``).
+1. Rebuild release 2.0 (``make finish`` at ``v2.0``) and pick the spares
+   nearest to the logic to change, by name (``get_cells spare_*``).
 2. In a stage of its own, read ``6_final.odb`` and start an incremental
    global route (``global_route -start_incremental``).
 3. Disconnect the chosen spare inputs from their tie net and connect them
@@ -354,24 +356,52 @@ database:
    ``placement`` and ``base_layers``, so that only metal and via layers may
    differ.
 
+Spares used by release 2.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To be written with the release 2.1 ECO: the spare cells that it uses, by
+cluster and cell, and the spares that remain free after it.
+
 Open items
 ----------
 
-Release 1.0 (run close-3) passes the sign-off command in every mode at every
-corner, with DRC and LVS clean, and every own check of the project. Release
-1.1, its layout with the ECO, has no sign-off verdict yet (Release 1.1
-record). What a board or tester should know of the limitations that remain:
+Release 2.0 (commit 3a09aab, tag ``v2.0``) is signed off. Its release run
+rel-2.0 passed the sign-off command in every mode at every corner, with DRC
+and LVS clean, and every own check of the project
+(``runs/release_2_0.rst``). It has the RTL of release 1.1, in which the
+five defects E1 to E5 of release 1.0 are fixed (Design review, Release 1.0
+read-through), on a new layout with functional clock gating. What a board
+or tester should know of the limitations that remain:
 
 - The interval between a ``shift`` and ``capture`` code change and the next
   ``test_clk`` edge is our choice of one period. Sign-off times each mode with
   ``test_mode`` constant, so the change itself is not timed.
 - Frames are delimited by an 8-cycle gap in the strobe, because the ring has
   no pads left for frame enables (Interface, Frames on the pins).
-- Release 1.0 carries the five defects E1 to E5 of the Design review
-  (Release 1.0 read-through), among them transmit counters that count
-  frames not seen at the pins and a rare frame one word too long. Release
-  1.1 fixes them. After a PHY retrains to a higher rate, release 1.1 keeps
-  the port at the old ``RX_RATE`` until the register updates.
+- After a PHY retrains to a higher rate, the port keeps the old ``RX_RATE``
+  as its limit until the register updates (the testbench allows 100 cycles).
+  A core reset alone leaves the port's own measured rate in place while
+  ``RX_RATE`` reads 0.
+- The unpacker's transmit margin is negative at the arbiter's bound. A frame
+  at 400 Mb/s whose every word waits 7 cycles for its bank would run dry at
+  byte 96 and leave with an inverted FCS. No bench run comes near it (lowest
+  transmit queue fill 6 entries), but it has not been shown that traffic
+  cannot hold the reader there (Specification, Rates and cut-through). A
+  fix is planned as a metal-only ECO on release 2.0's layout.
+- The idle core draws about 70% of its power at the workload (24.0 against
+  34.4 mW at the typical corner), since the clock tree above the functional
+  gates runs on every edge and 22 gates stay open while no frame moves.
+- The core clock tree meets its skew limit by 16 ps (0.584 ns against
+  0.6 ns). The figure is defined in the Specification (Clock skew), and
+  the branches that set it are in Clocking (Skew margin).
+
+The following concern sign-off rather than the board:
+
+- Sign-off leaves out the kit's extra DRC rules at a release of this size.
+  They were run on rel-2.0's GDS on their own (863 rules) and found no
+  marker.
+- Mutants 16, 30, 98 and 102 survive the testbench (Testbench). Mutant
+  102 is an equivalent change to ``RX_DROPS``, which a probe proves.
 
 Hand-off
 --------

@@ -672,11 +672,49 @@ centre and 2 mm from there to the far corner.
      - 3.15
      - against the 3.5 ns limit, 0.35 ns margin
 
-Skew is limited to 0.6 ns across every core-clock sink, SRAMs included. The
-SRAMs' early clock takes 0.3 ns of it, which leaves 0.3 ns across all flops
-and all four group trees. The interface tree reaches the four port regions
-and is built to the core tree's latency there (``capture`` above). Its
-latency enters the port budgets, because the ports are timed at the pins.
+The interface tree reaches the four port regions and is built to the core
+tree's latency there (``capture`` above). Its latency enters the port
+budgets, because the ports are timed at the pins.
+
+Clock skew
+^^^^^^^^^^
+
+Skew is limited to 0.6 ns on the core tree. The figure is the latest
+latency less the earliest over these sinks, as the own check
+``clock_tree`` measures it on the final database:
+
+- Sinks are the clock pins of every flop on the core tree, the core
+  shift-phase counter ahead of the group gates included, and the clock
+  pins of all ten SRAMs (``A_CLK`` and ``A_BIST_CLK``). Clock gates, both
+  group and functional, and the tree's buffers are not sinks. The
+  interface tree has no skew limit.
+- Latency is the arrival of the rising edge at a sink less its arrival at
+  the pin of the ``clk_core`` pad (``u_pad_clk_core/pad``), so the pad
+  counts and the board driver does not.
+- Both ends take the late derate (1.05 on cell and net delays).
+- The mode is ``func``.
+- The limit holds at every sign-off corner, each with its extracted
+  parasitics. The slow corner gives the largest figure.
+
+The plan clocked each SRAM 0.3 ns ahead of its bank slice and set that much
+of the limit aside. The tree as built hangs every SRAM at flop depth
+(Clocking, Balance), so the SRAM clock pins are ordinary sinks and the whole
+0.6 ns applies to every sink. The early-clock allowances in the timing
+budgets above are unused.
+
+The figure measures how evenly the tree is balanced, which is what the
+limit constrains. With the same derate at both ends it is the spread of the
+tree as built, scaled by 1.05. Whether a path between two registers meets
+timing across that spread is judged by sign-off's setup and hold, which
+derate the launch and capture clock paths apart and remove the pessimism
+of their common part. Taking the earliest sink at the early derate would
+add a tenth of its latency (about 0.25 ns at the slow corner) to the
+figure. About 40% of that lies in the pad, mux and trunk that every sink
+shares, where sign-off removes it from every path.
+``bist`` runs ``clk_core`` through the same cells as ``func``, and in
+``shift`` and ``capture`` ``test_clk`` enters at its own pad. The check
+reports the figure in those modes and the spread with the early derate for
+information (Clocking, Skew).
 
 Crossbar buses
 ^^^^^^^^^^^^^^
@@ -769,7 +807,11 @@ release 1.1, and sign-off proves each gate against the enable it replaces.
 Since the flat design has one gate for each enable behind the group gate
 that already clocks its flops, a functional gate never drives flops of two
 shift groups or of both trees. Synchronizers, reset synchronizers, the mode
-logic and the pad registers have no enable and are also excluded by name.
+logic and the pad registers are excluded by name. Apart from the source
+toggle of each event synchronizer, none of them has an enable. The check
+after synthesis (``scripts/checks/synth_ungated.py``) fails when a pattern
+matches no flop, when one of these registers is matched by no pattern, and
+when one of them is behind a functional gate.
 
 A closed gate saves its flops' clock power and the leaf buffers below it,
 about 78 fJ per flop and core edge at the typical corner, and costs 22 fJ

@@ -7,6 +7,8 @@ NUM_BANKS ?= 8
 # the choice is made in the specification's Power section.
 CLOCK_GATE_MIN ?= 1
 
+SYNTH_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # DESIGN
 TOP          ?= $(shell jq -r '.top' design.json)
 RTL_FILES    ?= $(shell jq -r '.files[]' design.json)
@@ -35,10 +37,17 @@ $(BUILD)/1_synth.stamp: synth-force
 	   sha256sum $(SYNTH_MK) flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A netlist that fails the ungated check is removed, so that the next make
+# synthesizes again instead of taking it as built.
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	TOP=$(TOP) BUILD=$(BUILD) NUM_BANKS=$(NUM_BANKS) CLOCK_PERIOD=$(CLOCK_PERIOD) CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
 	RTL_FILES="$(RTL_FILES)" \
 	yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log
+	@$(SYNTH_PYTHON) scripts/checks/synth_ungated.py --netlist $@ --patterns $(BUILD)/synth_ungated.txt \
+	  > $(BUILD)/synth_ungated.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) synth_ungated: ' $(BUILD)/synth_ungated.log | tail -n 1); \
+	echo "$${verdict:-FAIL synth_ungated: no verdict (exit $$status), see $(BUILD)/synth_ungated.log}"; \
+	case "$$status $$verdict" in "0 PASS"*) ;; *) rm -f $@; exit 1 ;; esac
 	@cat $(BUILD)/synth_size.txt
 
 synth-force:

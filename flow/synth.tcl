@@ -64,13 +64,24 @@ yosys rename -wire -suffix _reg t:*DFF*
 # enable is scan_en, which opens every functional gate in shift, where the
 # group gates alone stagger the edges; capture goes through the functional
 # enables. Synchronizers, reset synchronizers, the mode logic and the pad
-# registers have no enable in the RTL and are kept out by name as well.
+# registers have no enable in the RTL and are kept out by name as well. The
+# toggle of each event synchronizer does have an enable, and stays ungated
+# with the rest of its synchronizer.
 set gate_min $::env(CLOCK_GATE_MIN)
 set scan_enable {u_core.u_crt.scan_en}
 set ungated {
   n:*.u_crt.* n:*_sync.* n:*.u_sync.* n:*.g_write_sync* n:*.g_read_sync*
-  n:*.u_rx.rxd_q* n:*.u_rx.rxv_q* n:*.u_tx.txd_reg* n:*.u_tx.txv_reg*
+  n:*.u_rx.rxd_q* n:*.u_rx.rxv_q* n:*.u_tx.txd*_reg n:*.u_tx.txv_reg*
 }
+
+# Flops that each pattern matches, for the ungated check after synthesis
+set ungated_report [open $build/synth_ungated.txt w]
+foreach pattern $ungated {
+  set flops [string trim [tee -q -s result.string select -list t:*DFF* $pattern %i]]
+  puts $ungated_report "$pattern [llength [split $flops "\n"]]"
+}
+close $ungated_report
+
 if {$gate_min > 0} {
   if {[llength [split [string trim [tee -q -s result.string select -list w:$scan_enable]] "\n"]] != 1} {
     error "no wire $scan_enable for the clock gates' test enable"

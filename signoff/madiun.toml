@@ -189,6 +189,12 @@ patch = "tests/faults/cut_through_late.patch"
 build = "make eco-rtl"
 fails = "bench"
 
+[[fault]]
+name = "ungated_pattern_unmatched"
+patch = "tests/faults/txd_pattern_unmatched.patch"
+command = "make synth"
+says = "FAIL synth_ungated: n:*.u_tx.txd_reg* matches no flop"
+
 # The mutant runs cannot hold the reads, so the directed run answers for the
 # patch's own line: undone, the held frames run dry again.
 [[fault]]

@@ -65,16 +65,45 @@ proc tree_of_net {net} {
     }
     if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
       if {[regexp {g_group\\?\[(\d+)\\?\]} [$inst getName] -> group]} {
-        set tree group$group
+        set tree [expr {[string match *u_if_gate* [$inst getName]] ? "if_group" : "group"}]$group
       } else {
         set tree [tree_of_net [[$inst findITerm CLK] getNet]]
       }
     } elseif {[llength $inputs] == 1} {
       set tree [tree_of_net [[lindex $inputs 0] getNet]]
+    } elseif {[string match *u_if_clock_mux* [$inst getName]]} {
+      set tree if_trunk
     }
   }
   dict set tree_of $net $tree
   return $tree
+}
+
+# Cells from the clock mux down to a sink, each with the late latency at
+# its output
+proc branch {pin root} {
+  set cells {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
+    lappend cells [list [string map {\\ ""} [$inst getName]] $master [format %.3f [expr {$arrival - $root}]]]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  return [lreverse $cells]
 }
 
 # Earliest, mean and latest of a list of latencies
@@ -86,6 +115,7 @@ proc spread {values} {
 if {[info exists ::env(CHECK_CORNER)]} {
   # SESSION
   set corner $::env(CHECK_CORNER)
+  set mode $::env(CHECK_MODE)
   require_file $check $::env(CHECK_DB)
   require_file $check $::env(CHECK_SDC)
   read_db $::env(CHECK_DB)
@@ -111,7 +141,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
   }
 
   read_corner_views $corner
-  set ::SDC_MODE func
+  set ::SDC_MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
 
@@ -192,23 +222,35 @@ if {[info exists ::env(CHECK_CORNER)]} {
 
   # CORE TREE
   # Insertion counts from the pad's own pin, so the pad's buffer is part of
-  # it and the board driver is not.
-  set root_arrival [get_property [get_pins u_pad_clk_core/pad] arrival_max_rise]
+  # it and the board driver is not. In the scan modes test_clk runs both
+  # trees, and only the sinks below the core clock mux count.
+  set clock [expr {$mode in {shift capture} ? "test_clk" : "clk_core"}]
+  set root_pin [get_pins u_pad_$clock/pad]
+  set root_arrival [get_property $root_pin arrival_max_rise]
+  set root_early [get_property $root_pin arrival_min_rise]
   set tree_of {}
   set latencies {}
   set arrivals {}
-  foreach pin [clock_sinks clk_core] {
+  set early_latencies {}
+  foreach pin [clock_sinks $clock] {
+    set tree [tree_of_net [[sta::sta_to_db_pin $pin] getNet]]
+    if {[string match if_* $tree]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      verdict $check 0 "$corner: clk_core reaches no rising edge at [get_full_name $pin]"
+    set early [get_property $pin arrival_min_rise]
+    foreach value [list $arrival $early] {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        verdict $check 0 "$mode/$corner: $clock reaches no rising edge at [get_full_name $pin]"
+      }
     }
     set latency [expr {$arrival - $root_arrival}]
-    set tree [tree_of_net [[sta::sta_to_db_pin $pin] getNet]]
     dict lappend latencies $tree $latency
     lappend arrivals [list $latency [get_full_name $pin] $tree]
+    lappend early_latencies [list [expr {$early - $root_early}] [get_full_name $pin] $tree]
   }
   if {[llength $arrivals] == 0} {
-    verdict $check 0 "$corner: clk_core has no sinks"
+    verdict $check 0 "$mode/$corner: $clock has no sinks on the core tree"
   }
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest earliest_pin
@@ -222,13 +264,25 @@ if {[info exists ::env(CHECK_CORNER)]} {
   lassign [spread $all] - mean -
   puts "RESULT [list core $corner [llength $arrivals] $earliest $mean $latest $earliest_pin $latest_pin $parasitics]"
 
-  puts "Latest clk_core sinks at $corner:"
+  # For information, the earliest sink with the early derate
+  lassign [lindex [lsort -real -index 0 $early_latencies] 0] early_earliest early_pin
+  puts "RESULT [list early $corner $clock $early_earliest $early_pin]"
+
+  puts "Latest $clock sinks at $corner in $mode:"
   foreach entry [lrange [lreverse $arrivals] 0 9] {
     puts [format "  %7.3f ns  %-8s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
   }
-  puts "Earliest clk_core sinks at $corner:"
+  puts "Earliest $clock sinks at $corner in $mode:"
   foreach entry [lrange $arrivals 0 9] {
     puts [format "  %7.3f ns  %-8s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+  }
+  foreach end {latest earliest} pin [list $latest_pin $earliest_pin] {
+    foreach cell [branch [sta::find_pin $pin] $root_arrival] {
+      puts "RESULT [list branch $corner $end {*}$cell]"
+    }
+  }
+  if {$mode ne "func"} {
+    exit 0
   }
 
   # PORT REGIONS
@@ -256,9 +310,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
 }
 
 # DRIVER
+# The limits bind in func. The other modes and the early derate on the
+# earliest sink are reported for information only.
 set pairs {}
-foreach corner [dict keys $corner_views] {
-  lappend pairs [list func $corner]
+foreach mode $modes {
+  foreach corner [dict keys $corner_views] {
+    lappend pairs [list $mode $corner]
+  }
 }
 set results [run_sessions $check $pairs]
 
@@ -270,10 +328,22 @@ set worst_skew 0.0
 set over {}
 set regions {}
 set renamed {}
+set mode_rows {}
+set branches {}
 dict for {pair lines} $results {
-  set corner [lindex $pair 1]
+  lassign $pair mode corner
   foreach line $lines {
-    switch [lindex $line 0] {
+    set kind [lindex $line 0]
+    if {$kind eq "core"} {
+      lassign $line - - count earliest - latest
+      dict set mode_rows $pair core [list $count $earliest $latest]
+    } elseif {$kind eq "early"} {
+      dict set mode_rows $pair early [lrange $line 2 3]
+    }
+    if {$mode ne "func"} {
+      continue
+    }
+    switch $kind {
       tree {
         lassign $line - - tree count low mean high
         puts $report [format "%-16s %-8s %6d %7.3f ns %7.3f ns %7.3f ns %7.3f ns" $corner $tree $count \
@@ -297,6 +367,9 @@ dict for {pair lines} $results {
           lappend over $corner
         }
       }
+      branch {
+        dict lappend branches [lrange $line 1 2] [lrange $line 3 end]
+      }
       region {
         lappend regions $line
       }
@@ -304,6 +377,27 @@ dict for {pair lines} $results {
         lappend renamed [lindex $line 2]
       }
     }
+  }
+}
+
+puts $report "\nCore tree in every mode (report only). Skew takes the late derate at both ends;"
+puts $report "the early spread takes the earliest sink at the early derate."
+puts $report [format "%-8s %-16s %-9s %6s %10s %10s %10s %10s %10s" mode corner clock sinks earliest latest skew \
+  "early" "early"]
+puts $report [format "%-8s %-16s %-9s %6s %10s %10s %10s %10s %10s" "" "" "" "" "" "" "" earliest spread]
+foreach pair $pairs {
+  lassign $pair mode corner
+  lassign [dict get $mode_rows $pair core] count earliest latest
+  lassign [dict get $mode_rows $pair early] clock early
+  puts $report [format "%-8s %-16s %-9s %6d %7.3f ns %7.3f ns %7.3f ns %7.3f ns %7.3f ns" $mode $corner $clock \
+    $count $earliest $latest [expr {$latest - $earliest}] $early [expr {$latest - $early}]]
+}
+
+foreach end {latest earliest} {
+  puts $report "\nBranch of the $end sink at $skew_corner in func, late latency at each output"
+  foreach cell [dict get $branches [list $skew_corner $end]] {
+    lassign $cell name master latency
+    puts $report [format "  %7.3f ns  %-20s %s" $latency $master $name]
   }
 }
 
