@@ -44,6 +44,14 @@ ci: bench tx-margin ci-flow early check-floorplan check-pinout
 tx-margin: eco-rtl
 	tests/tx_margin/run.sh $(TX_MARGIN_MODELS)
 
+# HOST
+# Every run record names the host that made it
+.PHONY: host-info
+
+host-info:
+	@mkdir -p build
+	@bash scripts/host_info.sh | tee build/host.txt
+
 # WHOLE SIGN-OFF
 # Every stage is rebuilt where its inputs changed, then the sign-off command
 # judges the GDS and the project's own checks run on the same layout. Each
@@ -54,7 +62,7 @@ SIGNOFF_ARGS ?=
 
 # On the ECO path the flow does not otherwise build the placed database of
 # the new netlist, which the fault tm2_strap_pair_close starts from.
-signoff: gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen) $(if $(filter eco spare,$(LAYOUT_SOURCE)),$(PNR_OUT)/5_1_gpl.odb)
+signoff: host-info gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen) $(if $(filter eco spare,$(LAYOUT_SOURCE)),$(PNR_OUT)/5_1_gpl.odb)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \

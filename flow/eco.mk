@@ -22,7 +22,7 @@ ECO_INSERTED := 'u_core.g_pin*.u_scan_out.u_cell/A1'
 
 eco-force:
 
-base: $(BASE_DIR)/source.stamp
+base: host-info $(BASE_DIR)/source.stamp
 	@cd $(BASE_DIR) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory gds
 
 $(BASE_DIR)/source.stamp: eco-force
@@ -155,7 +155,8 @@ $(BASE_VERDICT): base
 	     echo "base: signoff run of release 2.0's configuration on the rebuilt base > $(BASE_DIR)/build/signoff-base.log"; \
 	     ( cd $(BASE_DIR) && signoff run signoff/madiun.toml --out build/signoff/base > build/signoff-base.log 2>&1 ); \
 	     tail -n 1 $(BASE_DIR)/build/signoff-base.log; \
-	     tail -n 1 $(BASE_DIR)/build/signoff-base.log | grep -q '^SIGNOFF PASS' || { echo "base: the rebuilt base fails release 2.0's sign-off"; exit 1; }; \
+	     python3 flow/scripts/base_verdict.py $(BASE_DIR)/build/signoff/base/report.json --out $(BASE_DIR)/verdict_checks.txt \
+	       || exit 1; \
 	     { echo $$sum; tail -n 1 $(BASE_DIR)/build/signoff-base.log; } > $@;; \
 	 esac
 

@@ -424,11 +424,30 @@ global_route -start_incremental
 # PATCH
 set touched {}
 set used {}
+# The spares and their tie nets are dont_touch from placement on. They are
+# freed for the edit and held again after it.
+set held_insts {}
+set held_nets {}
+proc free_for_edit {object kind} {
+  global held_insts held_nets
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    if {$kind eq "inst"} {
+      lappend held_insts $object
+    } else {
+      lappend held_nets $object
+    }
+  }
+}
+
 proc connect {inst pin net} {
   global touched
+  free_for_edit $inst inst
+  free_for_edit $net net
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    free_for_edit $old net
     dict set touched [$old getName] $old
     $iterm disconnect
   }
@@ -488,6 +507,13 @@ foreach path [dict keys $plans] chosen $best {
     lappend used [list $path $chosen [$inst getName] [master_of $inst] \
       [format %.1f [distance_um [dict get $plan anchor] [center $inst]]]]
   }
+}
+
+foreach inst [lsort -unique $held_insts] {
+  $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $held_nets] {
+  $net setDoNotTouch 1
 }
 
 # ROUTING
