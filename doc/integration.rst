@@ -359,8 +359,32 @@ database:
 Spares used by release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-To be written with the release 2.1 ECO: the spare cells that it uses, by
-cluster and cell, and the spares that remain free after it.
+Release 2.1 is not signed off. Its first trial (run eco-1 in
+``runs/release_2_1.rst``) took 10 spare cells from four grid clusters, one
+cluster for each unpacker, and missed timing, so the form of the change and
+the cells it takes may still change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unpacker
+     - cluster
+     - cells used
+   * - 0
+     - ``spare_23_grid``
+     - ``_mux2``, ``_nor2_0``
+   * - 1
+     - ``spare_29_grid``
+     - ``_mux2``, ``_inv_0``, ``_nand2_0``
+   * - 2
+     - ``spare_30_grid``
+     - ``_mux2``, ``_nor2_0``
+   * - 3
+     - ``spare_36_grid``
+     - ``_mux2``, ``_inv_0``, ``_nand2_0``
+
+After that trial 476 of the 486 spare cells would remain free, among them
+every spare flop and buffer and 50 of the 54 muxes.
 
 Open items
 ----------

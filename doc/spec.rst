@@ -292,43 +292,65 @@ rate. The sustained workload must reach at least 99% of line rate, the
 specification's throughput goal.
 
 The arbitration wait is not the whole cost of a transmit word. The unpacker
-holds one word and asks for the next only after the last byte of the word
-before has entered the transmit queue, so a word takes ``12 + w`` core cycles:
-eight byte pushes, one cycle to issue the read, one for the request, ``w``
-cycles of arbitration, two for the read return and one into the word buffer.
-That is 12 cycles without contention and 19 at the round-robin bound of 7,
-against the 18.4 of a word at 400 Mb/s.
+holds one word and issues the read for the next in the cycle in which the
+last byte of the word before enters the transmit queue, so a word takes
+``11 + w`` core cycles: eight byte pushes, the last of which overlaps the
+read's issue, one for the request, ``w`` cycles of arbitration, two for the
+read return and one into the word buffer. That is 11 cycles without
+contention and 18 at the round-robin bound of 7, against the 18.4 of a word
+at 400 Mb/s. The buffer holds no byte still to push when the read goes out,
+and the read data comes back three cycles later at the earliest, so the
+word is never written over (an assertion in the unpacker).
 
 The transmit side starts a frame once 8 entries are in view, and a push comes
 into view there two to three interface cycles later, so the fill is lowest
 in the first bytes of a frame. Counted from the push of the first word's last
-byte, the bytes of the next word are pushed at ``5 + w + j`` cycles
-(``j`` = 0 to 7) and each later word ``12 + w`` cycles after the one before.
+byte, the bytes of the next word are pushed at ``4 + w + j`` cycles
+(``j`` = 0 to 7) and each later word ``11 + w`` cycles after the one before.
 At the worst phase of the crossing a byte pushed at time ``t`` is in view at
 the k-th slot after the start when ``t`` is under ``k`` x 20 ns. With the same
 ``w`` on every word of a 400 Mb/s frame this gives a lowest fill of 6 entries
-at ``w`` of 0 or 1, 5 at 2 to 4 and 4 at 5 or 6, after which the fill rises.
-At ``w`` = 7 on every word the fill falls by about a quarter of an entry per
-word, and the frame runs dry at byte 96 (byte 128 at the best phase) and
-leaves with an inverted FCS. The arbiter's bound alone therefore leaves a
-negative margin at 400 Mb/s.
+at ``w`` of 0 to 2, 5 at 3 to 5 and 4 at 6 or 7, after which the fill rises,
+by about a sixth of an entry per word at ``w`` = 7. The transmit margin at
+the arbiter's bound is therefore 4 entries at 400 Mb/s. Release 2.0 asked
+for the next word one cycle later (``12 + w``), and there a frame whose every
+read waited 7 cycles ran dry at byte 96 and left with an inverted FCS.
 
-That case needs all seven other requesters of each bank (four writers and
-three readers at other addresses) to request within the six cycles after the
-reader's own request, in round-robin order, on each of the first twelve words
-of the frame. A writer, or a reader held back by its own full queue, moves one
-bank per 18.4 cycles at 400 Mb/s and per 19.6 at 375 Mb/s. Against the
-reader's 19 it drifts by at least 0.6 cycles per word, so it stays in that
-window for about ten words. We have not shown that no traffic holds all seven
-for twelve words.
+This form of the change puts the transmit queue's full flag, which carries
+the interface-down clear and settles late in the cycle, in front of the read
+issue. On release 2.0's layout that path misses setup by 4.69 ns (run eco-1,
+``runs/release_2_1.rst``), so the cycle has still to be taken elsewhere, and
+release 2.1 is not built from it.
+
+The margin per word is 0.4 cycles at the bound. A frame whose reads all
+waited 8 cycles, or 7 cycles and one more stall on every word, would run dry
+as in release 2.0. The links are fetched two cells ahead, so a cell boundary
+adds no stall while the link RAM keeps up.
+
+The directed run ``make tx-margin`` (``tests/tx_margin``) holds every read of
+one egress port for exactly 7 cycles at the bank arbiters, with all four
+ports at 400 Mb/s and frames of 256 to 1,500 bytes at seeded crossing
+phases, and compares every frame at the pins. On release 2.1's unpacker no
+frame runs dry and the lowest fill is 4 entries on the rooms and 5 on the
+uplink. On release 2.0's unpacker every frame of a held room runs dry
+between bytes 96 and 128 (``runs/tx_margin.rst``).
+
+Without the holds the bound is seldom reached. Every read of a frame waits 7
+cycles only when all seven other requesters of each bank (four writers and
+three readers at other addresses) request within the six cycles after the
+reader's own request, in round-robin order, word after word. A writer, or a
+reader held back by its own full queue, moves one bank per 18.4 cycles at
+400 Mb/s and per 19.6 at 375 Mb/s, so it drifts out of that window within
+about ten words. Release 2.1's margin does not rest on that drift.
 
 The probe ``tests/probes/tx_margin.sh MODELS_SV`` binds to every port and
 unpacker of the bench and records the fill as ``port_tx`` sees it at each
 data slot, leaving out the slots at which the frame's end entry is already in
-view. With the models of the release run's sign-off bench build and the RTL
-of 825c008 it gave the following. No read waited more than 2 cycles (the
-uplink in ``multicast``), and the longest time from a word's last byte to the
-next word in the buffer was ``5 + w`` cycles, as counted above.
+view. With the models of release 2.0's sign-off bench build and the RTL of
+825c008 (release 2.0's unpacker) it gave the following. No read waited more
+than 2 cycles (the uplink in ``multicast``), and the longest time from a
+word's last byte to the next word in the buffer was ``5 + w`` cycles, release
+2.0's count. The probe was not rerun on release 2.1's unpacker.
 
 .. list-table::
    :header-rows: 1

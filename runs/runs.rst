@@ -378,6 +378,33 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - SIGNOFF PASS (31 passed, ``record`` too); DRC (main rules, density) and LVS clean; ``make signoff passed``; core power 34.4 mW
      - 883,045
+   * - base-1
+     - 3a09aab, by ``make base`` at ab718df; another host, default threads
+     - release 2.0's flow to the GDS in ``build/base``
+     - +0.135 (flow)
+     - --
+     - -0.026 (flow)
+     - 0
+     - parts from rel-2.0 at global route (117 diodes against 98); ``6_final.odb`` ``ba719f4c...``
+     - --
+   * - base-1-signoff
+     - 3a09aab's configuration on base-1
+     - ``signoff run`` in ``build/base``
+     - --
+     - --
+     - -0.026 (sign-off)
+     - --
+     - FAIL: ``electrical`` 33 of 37 (three SRAM BIST-enable slews), ``slack`` 72 of 75 (two SRAM data-input holds); LVS 22 of 22
+     - --
+   * - eco-1
+     - b4de963 on base-1
+     - ``13_spare_eco``, finish, GDS; ``signoff run`` cut short
+     - -4.688 (flow)
+     - --
+     - -0.026 (flow)
+     - 0
+     - 10 spare cells, 34 nets rerouted, no cell added or moved; ``frozen`` 6 of 6; setup missed through the new read-issue path
+     - --
 
 Records of the runs that decided something:
 
@@ -399,5 +426,10 @@ Records of the runs that decided something:
   2.0, the rehearsal reh-1 and the release run rel-2.0.
 - ``reports_release_2_0.rst``: excerpts of rel-2.0's reports and hand-off
   read-back, and the clock-tree walk of the reports through the gates.
+- ``release_2_1.rst``: release 2.0 rebuilt on another host (base-1), release
+  2.0's sign-off on it, the spare count and the first ECO trial eco-1 of
+  release 2.1.
+- ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
+  and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on
   that release's RTL.

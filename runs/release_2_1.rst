@@ -1,0 +1,174 @@
+Release 2.1
+===========
+
+Release 2.1 is to be release 2.0's layout with a metal-only ECO on release
+1.1's spare cells, which the 2.0 flow carries, for the unpacker's transmit
+margin (T1 in the design review). The runs below are the trials on the way
+there. Release 2.1 is not signed off yet.
+
+All runs in this record ran on one host:
+
+.. code-block:: text
+
+   host cpu "Intel(R) Xeon(R) Processor @ 2.00GHz" family 6 model 85 stepping 4, cores 15,
+   fma yes, avx2 yes, avx512f yes, libm fma, glibc 2.41, openroad 26Q2, tunables none
+
+(``scripts/host_info.sh``). The host of release 2.0's rehearsal and release
+run recorded no such line, so its CPU model is not known.
+
+Base rebuild (run base-1)
+-------------------------
+
+``make base`` at ab718df rebuilt release 2.0 from 3a09aab with that commit's
+own makefiles, ``build/`` empty, default thread counts (8 for the back end),
+in 3 h 35 min on a loaded machine. Synthesis gives the same netlist as
+release 2.0 (MD5 ``abb17680...``, ``runs/synth_exclusion.rst``), and the
+stages repeat the release run up to the clock tree (placement worst slack
+-0.024 ns, 98 hold buffers). The first stage that differs is global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run rel-2.0 (reh-1's figures)
+     - base-1
+   * - worst setup slack before the global-route repair
+     - -0.419 ns
+     - -0.885 ns
+   * - antenna diodes
+     - 98
+     - 117
+   * - first and second ECO rounds, cells changed
+     - 1,356 and 445
+     - 1,321 and 398
+   * - final slow-corner setup, fast-corner hold (flow's extraction)
+     - +0.198, +0.092 ns
+     - +0.135, -0.026 ns
+   * - fill cells
+     - --
+     - 123,006
+   * - ``6_final.odb`` MD5
+     - ``202ce0a2...``
+     - ``ba719f4c...``
+
+These are the figures that a ``make signoff`` of 988d8b1 on another host
+gave before it was cut off, so base-1 repeats that host and not the release
+host. The cause was traced to one command. ``optimize_mirroring``, the last
+command of the placement and tree stages, visits nets in the order of a
+table keyed by their heap addresses and keeps a flip that leaves the wire
+length unchanged, so the session's heap history decides the orientation of
+one buffer (``wire6640``). After the tree stage the two orientations route
+differently: with the buffer in MY the global route gives the release's
+-0.419 ns and 98 diodes, in R0 it gives base-1's. No thread count or library
+setting reaches that order.
+
+Release 2.0's sign-off on base-1 (run base-1-signoff)
+-----------------------------------------------------
+
+``signoff run signoff/madiun.toml`` of release 2.0's configuration on
+base-1, in the base folder. Of its checks, every layout, logic, deck and
+function check that finished passed (LVS 22 of 22, equivalence, routing,
+grid, IR, power, mutants, gate-level runs), but two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   33 of 37 items passed
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core.u_qm.u_desc_ram.u_macro/A_BIST_REN
+              0.7429 ns (at most 0.5952), u_core.u_qm.u_link_ram.u_macro/A_BIST_REN 0.7418 ns
+   FAIL  slack        72 of 75 items passed
+         fail hold/func/fast_1p32V_m40C: -0.026011 ns (at least 0),
+              u_core.g_path[1].u_pack.wr_data[2]_reg/Q to u_core.u_xbar.g_bank[6].u_slice.u_ram.u_macro/A_DIN[2];
+              2 of 15627 endpoints miss, by 0.03134 ns in all
+
+The slew misses are the same three SRAM BIST read enables in every mode, and
+the hold misses the same two SRAM data inputs in ``func``, ``capture`` and
+``bist``. Release 2.0's flow therefore does not give a signed-off layout on
+every host: its margins (16 ps of skew, 0.092 ns of hold) do not cover the
+spread of one buffer's orientation. The base check of the 2.1 flow
+(``make base-check``, ``flow/scripts/base_verdict.py``) stops on this
+verdict before the ECO.
+
+Spare count and ECO trial (run eco-1)
+-------------------------------------
+
+The first form of the fix issues the next read in the cycle in which the
+buffered word's last byte is pushed (``eco/unpacker_tx_margin.patch``). In
+each unpacker the one gate that reads ``b_used`` feeds both the read issue
+and the frame end, so the read issue gets a copy of that gate in spare
+cells with ``b_used`` replaced by its next state, a spare mux of the flop's
+D and Q under its clock gate's enable. ``make spare-count`` on base-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unpacker
+     - shared gate
+     - cells needed
+     - cluster chosen
+     - distance (um)
+   * - 0
+     - ``sg13g2_nor2_1 _23808_``
+     - mux2, nor2
+     - ``spare_23_grid``
+     - 248
+   * - 1
+     - ``sg13g2_nand2b_1 _26924_``
+     - mux2, inv, nand2
+     - ``spare_29_grid``
+     - 251
+   * - 2
+     - ``sg13g2_nor2_1 _27478_``
+     - mux2, nor2
+     - ``spare_30_grid``
+     - 134
+   * - 3
+     - ``sg13g2_nand2b_1 _28159_``
+     - mux2, inv, nand2
+     - ``spare_36_grid``
+     - 137
+
+Unpackers 1 and 3 both have ``spare_36_grid`` nearest, and a cluster has one
+mux, so the stage takes the choice with the least total distance (771 um).
+The stage ``13_spare_eco`` of b4de963 (``make gds`` with the base verdict
+taken as given, since base-1-signoff ran beside it) on base-1 then used 10
+spare cells, rerouted 34
+nets, added, removed, moved and resized no cell, and left no router marker
+and no antenna violation (1,131 s, 8 threads). The finishing stage added no
+fill (123,006 cells as in base-1). Sign-off on the result (run eco-1-signoff,
+cut short at the end of the session) passed ``frozen`` 6 of 6 with
+``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` kept, and ``placement``, ``antenna``, ``structure`` and
+``parasitics``. Its timing, deck and project checks had not finished when
+the session ended.
+
+The rerouted nets, drawn by ``scripts/reports/eco_picture.tcl`` over the
+final layout, are in ``runs/eco1_nets.png``: the four unpackers' logic lies
+around the two central RAMs.
+
+Timing fails by far:
+
+.. code-block:: text
+
+   slow setup  +0.135 ns (base-1)  ->  -4.688 ns (eco-1)
+   Startpoint: u_core.u_crt.u_if_down_sync.q_reg
+   Endpoint:   u_core.g_path[1].u_unpack.q_next[4]_reg
+     ...  fanout trees of the interface-down flag  ...   7.814
+     _27101_/Y (nand2_1)  9.855   _40564_/Y (o21ai_1, enable of b_used)  10.898
+     spare_29_grid_mux2/X  11.385   spare_29_grid_nand2_0/Y  12.152
+     _26925_/Y (read issue)  12.518  ...  q_next[4]_reg/D  15.634
+     slack -4.688
+
+The last byte's push depends on the transmit queue's full flag, which
+carries the interface-down clear and arrives late in the cycle. In release
+2.0 it ends at ``b_used``, ``b_full`` and ``byte_pos``. The fix puts it in
+front of the read issue and everything the issue updates, about 3.5 ns more
+of logic. No repair within the ECO's scope can recover that, and an
+all-layer implementation of the same RTL would have the same depth. The fix
+must therefore take its cycle elsewhere, with the transmit queue's flag kept
+out of the read issue. The candidate is to offer the word's first byte
+straight from the read data in the cycle in which it returns, which leaves
+the read issue and the buffer's overwrite rule as in release 2.0.
+
+Not done in this session: the second form of the fix and its spare count,
+the sign-off of eco-1 to its end (DRC, timing report, faults and the own
+checks did not finish), and the release run.

@@ -80,13 +80,45 @@ Release 1.0 is commit d13fe73 (tag `v1.0`), signed off with
 (`runs/release_1_0.rst`). Checked out on its own, `make signoff` rebuilds
 its layout with that commit's flow.
 
+## Release 2.1, in progress
+
+Release 2.1 is to be release 2.0's layout with a metal-only ECO on the
+spare cells for the unpacker's transmit margin (T1 in
+`doc/design_review.rst`). It is not signed off. The work so far is in
+`runs/release_2_1.rst`, and its figures come from runs on the files of
+commit b4de963 on one host:
+
+- The directed run `make tx-margin` holds every read of one egress port for
+  the arbiter's bound of 7 cycles. On release 2.0's unpacker every held
+  frame runs dry (bytes 96 to 196), and on the patched unpacker none does
+  (lowest fill 4 entries, `runs/tx_margin.rst`).
+- The patch (`eco/unpacker_tx_margin.patch`, applied by `make eco-rtl` to a
+  copy that `design.json` names) issues the next read in the cycle of the
+  word's last push. Its spare-cell ECO (`flow/scripts/13_spare_eco.tcl`,
+  run eco-1) is metal-only by sign-off's `frozen` (10 spare cells, 34 nets
+  rerouted, no cell added, removed or moved), but misses
+  setup by 4.69 ns: the last push depends on the transmit queue's full
+  flag, which arrives late. The fix needs another form, and release 2.1
+  has none yet.
+- Release 2.0 rebuilt from 3a09aab on this host (run base-1) differs from
+  the release run from global route on, because one buffer's orientation
+  after `optimize_mirroring` depends on the session's heap history. Release
+  2.0's sign-off on that layout fails on three SRAM BIST-enable slews
+  (0.743 ns against 0.595 ns) and two SRAM data-input holds (-0.026 ns), so
+  release 2.0's flow does not give a signed-off layout on every host.
+
+At this commit `make signoff` follows the 2.1 path (`LAYOUT_SOURCE=spare`):
+it rebuilds release 2.0 in `build/base`, has release 2.0's sign-off judge it
+where its MD5 differs from the release run's (`make base-check`), and stops
+there on a failing verdict, as it does on this host. Release 2.0 itself is
+built from its tag, as below.
+
 ## Status
 
 Release 2.0 is signed off at commit 3a09aab (tag `v2.0`). Every figure of
 release 2.0 below comes from its release run rel-2.0:
-`make signoff SIGNOFF_ARGS=--release` in a fresh clone of 3a09aab
-(`/var/cache/madiun-rel20/src`), `build/` empty, one start, default thread
-counts, sign-off 1.6d. Its final database is byte for byte that of the
+`make signoff SIGNOFF_ARGS=--release` in a fresh clone of 3a09aab,
+`build/` empty, one start, default thread counts, sign-off 1.6d. Its final database is byte for byte that of the
 rehearsal reh-1, whose figures `runs/signoff.csv` holds, and `record`
 passed on 21 of 21 figures. The release 1.1 column is release 1.1's release
 run (`runs/release_1_1.rst`). `signoff/pending` is empty.
@@ -125,7 +157,7 @@ with placement parasitics.
 | flip-flops (`sequential_power_mw`) | 25.8 | 9.7 |
 | combinational (`combinational_power_mw`) | 3.6 | 3.1 |
 | ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 |
-| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0 |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) |
 
 Release 2.0 has 582 functional gates (1,301 gate cells with their copies)
 over 5,329 of the 6,592 flops, on 2,122 leaf buffers, and 322 stage buffers
@@ -145,10 +177,16 @@ Open items and known weaknesses:
   (`signoff run signoff/madiun.toml --only drc`, 863 rules) and found no
   marker.
 - The unpacker's transmit margin is negative at the arbiter's bound: a
-  frame at 400 Mb/s whose every word waits 7 cycles would run dry at byte
-  96. No bench run comes near it (lowest fill 6 entries), and we have not
-  shown that traffic can hold all seven other requesters there for twelve
-  words (specification, Rates and cut-through; `tests/probes/tx_margin.sh`).
+  frame at 400 Mb/s whose every word waits 7 cycles runs dry at byte 96.
+  The directed run `make tx-margin` shows it on release 2.0's RTL. No bench
+  run without the holds comes near it (lowest fill 6 entries). Release 2.1
+  is to fix it, and its first form misses timing (above).
+- Release 2.0's flow does not repeat on every host. One buffer's
+  orientation after `optimize_mirroring` follows the session's heap
+  history, and the two outcomes route differently. Rebuilt on this host,
+  the layout misses hold by 0.026 ns at two SRAM data inputs and slew at
+  three SRAM BIST read enables (`runs/release_2_1.rst`). Release 2.0's
+  margins do not cover that spread.
 - 22 gates stay open in the idle window (transmit slot-rate registers, some
   queue manager and tag buffer registers), and the tree above the gates
   runs on every edge, so the idle core draws about 70% of the workload's
@@ -192,7 +230,10 @@ No kit file is copied into the repository.
 | `make place`, `make grt` | floorplan, grid, scan, placement with the clock leaves and spare cells, global route |
 | `make cts`, `make route`, `make eco` | clock trees through the gates, detailed route, and the two ECO rounds on the routed database (repair, clock balance on the extracted wires, design rules) |
 | `make finish`, `make gds` | fill cells and final views, the GDS with seal ring and fill |
-| `make gds LAYOUT_SOURCE=eco` | release 1.1's ECO path on release 1.0's layout (`make base`, `make eco-patch`, `flow/scripts/12_*`); it serves release 1.1's own commit, not the gated netlist |
+| `make eco-rtl`, `make tx-margin` | the patched copy of the unpacker, and the directed run at the arbiter's bound on release 2.0's and the patched unpacker (in CI and in `make signoff`) |
+| `make base`, `make base-check`, `make spare-count` | release 2.0 rebuilt from 3a09aab in `build/base`, its MD5 against the release run's and, where it differs, release 2.0's sign-off on it, and the count of spare cells that the 2.1 change needs |
+| `make gds` (`LAYOUT_SOURCE=spare`, the default) | the spare-cell ECO on the rebuilt base (`flow/scripts/13_spare_eco.tcl`), fill kept, GDS |
+| `make gds LAYOUT_SOURCE=eco` | release 1.1's all-layer ECO stages (`make eco-patch`, `flow/scripts/12_*`) on the base layout |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist with and without supplies, SPEF at maximum and minimum RC and the SDC of each mode in `build/madiun/handoff`, each read back as written |
 | `make reports` | timing by mode at both corners, static IR in func and shift, clock insertion and skew by group, from the final database |
 | `make pinout-doc`, `make check-pinout` | write `doc/pinout.rst` from the placed database, and compare it (in CI) |
