@@ -107,6 +107,12 @@ commit b4de963 on one host:
   (0.743 ns against 0.595 ns) and two SRAM data-input holds (-0.026 ns), so
   release 2.0's flow does not give a signed-off layout on every host.
 
+- The mutant runs on the patched RTL (a CI dry run of 3fc05aa) catch 27 of
+  30 and 18 of 20. Survivor 31 is the patch's own line, which the mutant
+  build cannot reach since the holds do not bind there; the fault
+  `tx_margin_fix_undone` shows the directed run catching it. Survivors 16,
+  30, 98 and 102 are release 2.0's.
+
 At this commit `make signoff` follows the 2.1 path (`LAYOUT_SOURCE=spare`):
 it rebuilds release 2.0 in `build/base`, has release 2.0's sign-off judge it
 where its MD5 differs from the release run's (`make base-check`), and stops
