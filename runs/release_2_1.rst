@@ -169,6 +169,103 @@ out of the read issue. The candidate is to offer the word's first byte
 straight from the read data in the cycle in which it returns, which leaves
 the read issue and the buffer's overwrite rule as in release 2.0.
 
-Not done in this session: the second form of the fix and its spare count,
+Second form (run bypass-1)
+--------------------------
+
+The candidate offers the word's first byte from the read bus in the cycle
+in which it returns. Only byte lane 0 is bypassed, since ``byte_pos`` is 0
+in that cycle, and the read issue and the word buffer's overwrite rule stay
+as in release 2.0. A word then also takes ``11 + w`` cycles. As a patch on
+release 2.0's unpacker:
+
+.. code-block:: diff
+
+   --- a/rtl/unpacker.sv
+   +++ b/rtl/unpacker.sv
+   @@ -97,2 +97,3 @@
+        logic [2:0]  byte_pos;
+   +    logic [63:0] head_word;    // b_data, with byte 0 from the read bus in the return cycle
+
+   @@ -301,2 +302,5 @@
+                end
+   +
+   +            // A one-byte last word can end in its return cycle, so the
+   +            // clear must override the fill.
+                if (word_end) begin
+   @@ -323,4 +327,9 @@
+
+   +    // The word's first byte is offered in the cycle in which it returns,
+   +    // which saves a cycle per word. Only byte lane 0 is bypassed, because
+   +    // byte_pos is always 0 in that cycle.
+   +    assign head_word = {b_data[63:8], rd_rvalid ? rd_rdata[7:0] : b_data[7:0]};
+   +
+        always_comb begin
+   -        out_valid = busy & (b_full | end_due);
+   +        out_valid = busy & (b_full | rd_rvalid | end_due);
+            out_port  = ingress_port;
+   @@ -331,3 +340,12 @@
+                out_kind = first_out ? KIND_START : KIND_DATA;
+   -            out_data = b_data[8*byte_pos +: 8];
+   +            out_data = head_word[8*byte_pos +: 8];
+   +        end
+   +    end
+   +
+   +    // bypass only into an empty buffer
+   +    always_ff @(posedge clk) begin
+   +        if (rd_rvalid) begin
+   +            assert (!b_full);
+   +            assert (byte_pos == 3'd0);
+   +            assert (!sending_end);
+            end
+   @@ -398,6 +416,6 @@
+
+   -            // two cycles on the read-return path, one into the buffer
+   +            // two cycles on the read-return path
+                if (b_alloc) begin
+                    b_timed <= req_timed;
+   -                b_age   <= req_age + 5'd3;
+   +                b_age   <= req_age + 5'd2;
+                end
+   @@ -406,4 +424,4 @@
+
+   -    // Once in the buffer a word waits only for the transmit stream, so its
+   -    // age is final there.
+   +    // From its return cycle on a word waits only for the transmit stream,
+   +    // so its age is final there.
+        always_ff @(posedge clk) begin
+
+In a clone of 73624a2 with this patch in place of the first form, sign-off's
+bench passed 17 of 17 (``bench_cut_through_latency_ns=1620``, as in release
+2.0), and ``tests/tx_margin/run.sh`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held port
+     - release 2.0
+     - bypass: ran dry
+     - bypass: lowest fill (bytes 1 to 15 / later)
+   * - 0 (uplink)
+     - 15 of 18 frames dry
+     - 0
+     - 4 / 7
+   * - 1
+     - 11 of 11 dry
+     - 0
+     - 4 / 4
+   * - 2
+     - 10 of 10 dry
+     - 0
+     - 4 / 5
+   * - 3
+     - 12 of 12 dry
+     - 0
+     - 4 / 4
+
+Its cells per unpacker are eight 2-input muxes on byte lane 0 and one OR on
+``out_valid``, against one spare mux per cluster. Neither its spare count
+nor its timing has been taken yet.
+
+Not done in this session: the second form's spare count and layout,
 the sign-off of eco-1 to its end (DRC, timing report, faults and the own
 checks did not finish), and the release run.

@@ -98,8 +98,10 @@ commit b4de963 on one host:
   run eco-1) is metal-only by sign-off's `frozen` (10 spare cells, 34 nets
   rerouted, no cell added, removed or moved), but misses
   setup by 4.69 ns: the last push depends on the transmit queue's full
-  flag, which arrives late. The fix needs another form, and release 2.1
-  has none yet.
+  flag, which arrives late. The fix needs another form. A candidate that
+  offers each word's first byte from the read bus in its return cycle
+  passes the bench and the directed run (run bypass-1), and has no layout
+  yet.
 - Release 2.0 rebuilt from 3a09aab on this host (run base-1) differs from
   the release run from global route on, because one buffer's orientation
   after `optimize_mirroring` depends on the session's heap history. Release
