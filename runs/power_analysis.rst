@@ -40,9 +40,9 @@ Estimate
 
 .. code-block:: sh
 
-   make power-estimate POWER_DB=/var/cache/madiun-rel12/build/madiun/6_final.odb POWER_OUT=build/power/rel11
+   make power-estimate POWER_DB=RELEASE_1_1_CLONE/build/madiun/6_final.odb POWER_OUT=build/power/rel11
    make power-estimate POWER_NETLIST=build/madiun/1_synth.v POWER_OUT=build/power/madiun_1_synth
-   make power-table POWER_SIGNOFF_INSTANCES=/var/cache/madiun-rel12/build/signoff/madiun/power/instances.tsv \
+   make power-table POWER_SIGNOFF_INSTANCES=RELEASE_1_1_CLONE/build/signoff/madiun/power/instances.tsv \
      POWER_SIGNOFF_CORE_MW=67.49
 
 ``make power-idle`` runs the same steps on our own idle testbench instead of
@@ -51,8 +51,11 @@ the workload (Idle power below).
 Calibration on release 1.1
 --------------------------
 
+``RELEASE_1_1_CLONE`` stands for the folder of release 1.1's release-run
+clone on its host.
+
 We ran the estimate on release 1.1's final database
-(``/var/cache/madiun-rel12/build/madiun/6_final.odb``, no functional gates),
+(``RELEASE_1_1_CLONE/build/madiun/6_final.odb``, no functional gates),
 once with placement parasitics and once with the release run's extracted
 ``6_final.spef`` at nominal capacitance. Both read the same SAIF. The traced
 window was exactly the bench's::
@@ -632,10 +635,10 @@ after ``rst_core_n`` rose::
 
 .. code-block:: sh
 
-   make power-idle POWER_DB=/var/cache/madiun-rel12/build/madiun/6_final.odb POWER_IDLE_OUT=build/power/rel11_idle
+   make power-idle POWER_DB=RELEASE_1_1_CLONE/build/madiun/6_final.odb POWER_IDLE_OUT=build/power/rel11_idle
    make power-idle POWER_DB=build/power/cts1.odb POWER_IDLE_OUT=build/power/cts1_idle
    make power-idle POWER_DB=build/power/cts3.odb POWER_IDLE_OUT=build/power/cts3_idle
-   make power-estimate POWER_DB=/var/cache/madiun-rel12/build/madiun/6_final.odb POWER_OUT=build/power/rel11_rerun
+   make power-estimate POWER_DB=RELEASE_1_1_CLONE/build/madiun/6_final.odb POWER_OUT=build/power/rel11_rerun
 
 The last command repeats the calibration's workload run with the platform's
 Liberty, so that every row below reads the same library. It gives 62.62 mW

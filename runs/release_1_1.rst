@@ -152,7 +152,7 @@ Release run
 -----------
 
 The release run is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
-(``/var/cache/madiun-rel12/src``) whose build folder started empty. It went
+whose build folder started empty. It went
 in four starts, each at a later commit, and make redid only the stages
 whose inputs' content had changed:
 

@@ -259,7 +259,7 @@ Rehearsal
 ---------
 
 Run reh-1 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
-(``/var/cache/madiun-reh/src``) with ``build/`` empty, at the default thread
+with ``build/`` empty, at the default thread
 counts. The flow is 85259d9's, which later commits keep.
 
 .. list-table::
@@ -324,7 +324,7 @@ Release run
 -----------
 
 Run rel-2.0 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
-3a09aab (``/var/cache/madiun-rel20/src``), with ``build/`` an empty folder,
+3a09aab, with ``build/`` an empty folder,
 in one start and at the default thread counts (8 for placement and routing,
 8 for the back end). It took 164 minutes from the empty folder to the
 verdict: 112 minutes of flow to the GDS, then sign-off, the own checks, the

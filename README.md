@@ -118,7 +118,9 @@ commit b4de963 on one host:
 At this commit `make signoff` follows the 2.1 path (`LAYOUT_SOURCE=spare`):
 it rebuilds release 2.0 in `build/base`, has release 2.0's sign-off judge it
 where its MD5 differs from the release run's (`make base-check`), and stops
-there on a failing verdict, as it does on this host. Release 2.0 itself is
+there on a failing verdict. On this host that verdict fails (run
+base-1-signoff, run by hand beside the ECO trial rather than through
+`make base-check`). Release 2.0 itself is
 built from its tag, as below.
 
 ## Status
