@@ -262,9 +262,23 @@ bench passed 17 of 17 (``bench_cut_through_latency_ns=1620``, as in release
      - 0
      - 4 / 4
 
-Its cells per unpacker are eight 2-input muxes on byte lane 0 and one OR on
-``out_valid``, against one spare mux per cluster. Neither its spare count
-nor its timing has been taken yet.
+A mutant run on it (``--only mutants``) caught 28 of 30 and 18 of 20, and no
+mutant fell on the changed lines.
+
+As an ECO it needs at least 9 cells per unpacker: a mux on each of the
+eight ``b_data[0..7]`` outputs (the buffer's byte lane 0, since unpacker 0
+has no separate ``out_data`` nets in release 2.0's netlist) selecting
+``rd_rdata`` under ``rd_rvalid``, and a NOR of ``b_full`` and ``rd_rvalid``
+in place of the inverter on ``out_valid``'s ``b_full`` term. A cluster holds
+one mux, so 8 clusters per unpacker would be needed. With lanes built from
+three NAND2 or three NOR2 as well, 17 cells in 4 clusters carry it. That
+recipe, applied by script to release 2.0's synthesized netlist, equals the
+synthesized bypass RTL in an ABC miter cut at every register, gate, pad and
+macro (24,126 points, UNSAT; the unchanged netlist against the same target
+gives SAT). Its timing was only estimated, from base-1's routed paths
+shifted by the later read data: 0.1 ns of slack on unpacker 1's lane 4 and
+0.24 ns on its ``out_valid`` path, before the detour to the spares. No
+layout of it has been made.
 
 Not done in this session: the second form's spare count and layout,
 the sign-off of eco-1 to its end (DRC, timing report, faults and the own
