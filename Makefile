@@ -50,7 +50,7 @@ tx-margin: eco-rtl
 
 host-info:
 	@mkdir -p build
-	@bash scripts/host_info.sh | tee build/host.txt
+	@bash scripts/host_info.sh > build/host.txt; status=$$?; cat build/host.txt; exit $$status
 
 # WHOLE SIGN-OFF
 # Every stage is rebuilt where its inputs changed, then the sign-off command

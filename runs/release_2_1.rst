@@ -62,6 +62,29 @@ differently: with the buffer in MY the global route gives the release's
 -0.419 ns and 98 diodes, in R0 it gives base-1's. No thread count or library
 setting reaches that order.
 
+A study of the stage databases (run mirror-1, on this host) confirmed the
+cause:
+
+- Thread counts of 4 and 8 gave identical databases for 5_place, 7_cts and
+  8_grt. Masking FMA in the math library (``GLIBC_TUNABLES`` with
+  ``glibc.cpu.hwcaps=-FMA``; glibc 2.41 silently ignores the old
+  ``_Usable`` names) changed none of the databases from 2_floorplan to
+  5_1_gpl or of 8_grt.
+- A database saved after every command of 5_place was identical up to
+  ``optimize_mirroring`` and differed in one instance after it. On a saved
+  database that command alone flips between the two outcomes when the
+  memory layout is disturbed with a preloaded library.
+- A 7_cts run whose only change was one more ``write_db`` gave the MY
+  orientation. From it the later stages repeated the release run (-0.419 ns
+  and 98 diodes at global route, ECO rounds of 1,356 and 445 cells) and
+  the final ``6_final.odb`` had the release run's MD5, ``202ce0a2...``, on
+  this host.
+- Running ``optimize_mirroring`` in an OpenROAD session of its own on the
+  written database, with the orientations copied back by name, gave the
+  same result for every disturbance tried (5 for 5_place, 2 for 7_cts, the
+  release's orientation in 7_cts). That change is not in the flow yet. It
+  would also change release 2.0's flow, from which the base is built.
+
 Release 2.0's sign-off on base-1 (run base-1-signoff)
 -----------------------------------------------------
 
