@@ -543,3 +543,73 @@ hand-off views (each read back as written) and the reports passed, and the
 run ended with ``make signoff failed: signoff own-checks``: the faults and
 the utilization check above.
 
+
+Neighbour nets and clock arrivals (runs routes-1, arrivals-1, fixed-1 to fixed-3)
+-----------------------------------------------------------------------------------
+
+Sign-off counts rerouted nets but does not name them. Two probes name them
+and measure what they did to the core clock, on the start (release 2.0's
+final database, MD5 ``202ce0a2...``) and eco21-signoff's ECO database
+(``13_spare_eco.odb``, MD5 ``7211a7d2...``), with the flow's extraction
+that the stage writes before and after its edit (``13_before*.spef``,
+``13_spare_eco*.spef``).
+
+- Run routes-1, ``tests/probes/eco_routes.py`` (a net's route is its
+  wire's raw entries as stored): 50,856 nets at the start and 50,968 at
+  the end; the 206 that the stage names are the 112 new nets and 94
+  existing ones, all rerouted; 62 nets that the stage does not name were
+  rerouted too, 268 in all, as sign-off's ``nets_rerouted``. Two of the 62
+  are clock nets: ``u_core_g_path_2__u_unpack_b_data_cg231_11_gclk`` (a
+  gate output of unpacker 2's word buffer) and
+  ``u_core_g_port_3__u_port_u_rx_crc_cg470_leaf2_net`` (a leaf of port 3's
+  receive CRC). The other 60 are signal nets near the lanes: 34 buffer
+  outputs, 17 other logic nets, three read-bus flop outputs
+  (``bank_rdata``), two SRAM outputs (``u_ram.dout``), three other flop
+  outputs and one tie-high net. With a limit of
+  0 the probe fails on this pair; it also fails when it is given the start
+  database twice, since the stage's new nets are missing.
+- Run arrivals-1, ``tests/probes/clock_arrivals.sh`` (the own check
+  ``clock_tree`` with every sink's late arrival written out), ``func``:
+
+  .. code-block:: text
+
+     slow_1p08V_125C func: skew start 0.583933 ns, end 0.583751 ns (-0.182 ps); 1028 of 4914 sinks moved over 1 ps, most +14.083 ps at u_core.g_path[1].u_unpack.b_data[40]_reg/CLK
+     typ_1p20V_25C func: skew start 0.383197 ns, end 0.383230 ns (+0.033 ps); 769 of 4914 sinks moved over 1 ps, most +8.482 ps at u_core.g_path[1].u_unpack.b_data[16]_reg/CLK
+     fast_1p32V_m40C func: skew start 0.274346 ns, end 0.274387 ns (+0.041 ps); 644 of 4914 sinks moved over 1 ps, most +4.500 ps at u_core.g_path[1].u_unpack.b_data[16]_reg/CLK
+
+  With a limit of 10 ps a sink the probe failed on this pair (14.083 ps);
+  its default limit is the 16 ps of skew margin. The skew figure moved by
+  0.2 ps; the arrivals that moved most are the word-buffer flops of
+  unpackers 1 and 2, whose clock leaves run beside the new lane wires.
+
+Three copies of the stage held existing wires during its detailed route
+(4 and 3 threads, outputs outside the repository):
+
+- fixed-1 set the net-level wire type of every untouched net to FIXED. The
+  router rerouted the same 62 nets: it reads the wire type of each path,
+  not of the net.
+- fixed-2 marked every path of every untouched net FIXED
+  (``tests/probes/wire_type.tcl``, which writes each wire again entry for
+  entry; on all 50,773 routed signal nets of the start the rewritten wires
+  equal the old ones but for the wire-type bits). The router could not
+  clear its own violations around the held wires: 970 after the first
+  iteration, 43 from the ninth on, and the eleventh iteration had run 10
+  minutes at 9.7 GB when it was stopped. Holding every neighbour is not a
+  way to route these lanes.
+- fixed-3 held the 6,375 clock nets only. The router converged to 0
+  violations in four iterations, no antenna net, the same setup (+0.198 ns)
+  and hold (+0.092 ns) and lane slacks; ``eco_routes.py`` found 60
+  untouched nets rerouted, none of them a clock net. The clock arrivals
+  came out as in arrivals-1 (skew -0.182 ps at the slow corner, the same
+  largest move): the moves come from the new wires beside the clock
+  leaves, not from the two rerouted clock nets.
+
+``tests/probes/eco_fixed_wires.sh clock`` is fixed-3 made repeatable: it
+writes the stage's copy with the wire-type edits, runs it on
+``build/base`` and ends with ``eco_routes.py``. Its run fixed-3p (4
+threads, 1,136 s for the stage) gave the same: 0 markers, 0 antenna nets,
+206 nets touched, 60 untouched nets rerouted and no clock net among them,
+266 in all. Release 2.1's stage does
+not hold the clock nets: its release run had started when fixed-3 was
+measured, and the release is that run's commit. The change belongs in the
+next ECO.
