@@ -359,8 +359,9 @@ database:
 Spares used by release 2.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 2.1's ECO (``flow/scripts/13_spare_eco.tcl``, the form of trial
-eco21-5 in ``runs/release_2_1.rst``) takes 116 spare cells from 18
+Release 2.1's ECO (``flow/scripts/13_spare_eco.tcl``; its release run
+rel-2.1 gave the database of trial eco21-5 byte for byte,
+``runs/release_2_1.rst``) takes 116 spare cells from 18
 clusters. Each unpacker uses four clusters for its eight byte lanes, two
 lanes to a cluster (the ``_mux2``, and a select built from both
 ``_nand2``, one ``_nor2`` and both ``_inv``), each cluster's ``_buf`` to
@@ -398,13 +399,16 @@ their input and have an open output.
 Open items
 ----------
 
-Release 2.0 (commit 3a09aab, tag ``v2.0``) is signed off. Its release run
-rel-2.0 passed the sign-off command in every mode at every corner, with DRC
+Release 2.1 (commit 347c0c7, tag ``v2.1``) is signed off. Its release run
+rel-2.1 rebuilt release 2.0's layout byte for byte, made the metal-only ECO
+for the unpacker's transmit margin on the spare cells and passed the
+sign-off command with ``--release`` in every mode at every corner, with DRC
 and LVS clean, and every own check of the project
-(``runs/release_2_0.rst``). It has the RTL of release 1.1, in which the
-five defects E1 to E5 of release 1.0 are fixed (Design review, Release 1.0
-read-through), on a new layout with functional clock gating. What a board
-or tester should know of the limitations that remain:
+(``runs/release_2_1.rst``). Release 2.0 (commit 3a09aab, tag ``v2.0``) is
+signed off too (``runs/release_2_0.rst``). Both have the RTL of release
+1.1, in which the five defects E1 to E5 of release 1.0 are fixed (Design
+review, Release 1.0 read-through); 2.1 adds the unpacker's change. What a
+board or tester should know of the limitations that remain:
 
 - The interval between a ``shift`` and ``capture`` code change and the next
   ``test_clk`` edge is our choice of one period. Sign-off times each mode with
@@ -415,24 +419,27 @@ or tester should know of the limitations that remain:
   as its limit until the register updates (the testbench allows 100 cycles).
   A core reset alone leaves the port's own measured rate in place while
   ``RX_RATE`` reads 0.
-- The unpacker's transmit margin is negative at the arbiter's bound. A frame
-  at 400 Mb/s whose every word waits 7 cycles for its bank would run dry at
-  byte 96 and leave with an inverted FCS. No bench run comes near it (lowest
-  transmit queue fill 6 entries), but it has not been shown that traffic
-  cannot hold the reader there (Specification, Rates and cut-through). A
-  fix is planned as a metal-only ECO on release 2.0's layout.
+- Release 2.1's unpacker keeps every 400 Mb/s frame fed when every read
+  waits the arbiter's bound of 7 cycles (lowest transmit queue fill 4
+  entries in the directed run), with a margin of one cycle of wait: with
+  reads held 8 cycles it runs dry again (Specification, Rates and
+  cut-through). Release 2.0's margin is negative at the bound.
 - The idle core draws about 70% of its power at the workload (24.0 against
   34.4 mW at the typical corner), since the clock tree above the functional
   gates runs on every edge and 22 gates stay open while no frame moves.
 - The core clock tree meets its skew limit by 16 ps (0.584 ns against
   0.6 ns). The figure is defined in the Specification (Clock skew), and
-  the branches that set it are in Clocking (Skew margin).
+  the branches that set it are in Clocking (Skew margin). Release 2.1's ECO
+  left the figure within 0.2 ps but moved the arrival at some word-buffer
+  flops by up to 14 ps, through the coupling of its new wires.
 
 The following concern sign-off rather than the board:
 
 - Sign-off leaves out the kit's extra DRC rules at a release of this size.
-  They were run on rel-2.0's GDS on their own (863 rules) and found no
-  marker.
+  They were run on rel-2.0's GDS on their own (863 rules), and on release
+  2.1's database in its sign-off trial, and found no marker.
+- The detailed route of release 2.1's ECO moved 62 nets besides the 206
+  that the ECO touched, two of them clock nets (``runs/release_2_1.rst``).
 - Mutants 16, 30, 98 and 102 survive the testbench (Testbench). Mutant
   102 is an equivalent change to ``RX_DROPS``, which a probe proves.
 

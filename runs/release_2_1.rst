@@ -1,11 +1,11 @@
 Release 2.1
 ===========
 
-Release 2.1 is to be release 2.0's layout with a metal-only ECO on release
-1.1's spare cells, which the 2.0 flow carries, for the unpacker's transmit
-margin (T1 in the design review). The runs below are the trials on the way
-there. Release 2.1 is not signed off yet: its release run has not been
-made.
+Release 2.1 is release 2.0's layout with a metal-only ECO on release 1.1's
+spare cells, which the 2.0 flow carries, for the unpacker's transmit margin
+(T1 in the design review). It is signed off: its release run rel-2.1 (the
+last section) is commit 347c0c7, tag ``v2.1``. The sections before it are
+the trials on the way there.
 
 All runs in this record ran on one host:
 
@@ -613,3 +613,100 @@ threads, 1,136 s for the stage) gave the same: 0 markers, 0 antenna nets,
 not hold the clock nets: its release run had started when fixed-3 was
 measured, and the release is that run's commit. The change belongs in the
 next ECO.
+
+Release run (run rel-2.1)
+-------------------------
+
+Run rel-2.1 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+347c0c7, with ``build/`` an empty folder, in one start and at the default
+thread counts (8 for placement and routing), on the host above. The
+clone's parent folder held a link to the customer's locked files, so that
+sign-off's ``lock`` check had them to compare (it passed, 3 of 3). It
+started at 23:03 UTC, gave the sign-off verdict at 03:39 UTC (276 minutes)
+and ended with ``make signoff passed`` at 04:17 UTC (314 minutes).
+
+- **Base** (``make base``, release 2.0's sources of 3a09aab with
+  ``eco/base_mirroring.patch``): 192 minutes from the empty folder to its
+  GDS. Every stage repeated release 2.0's release run: 98 hold buffers and
+  98 diodes, detailed route 2,508 s with 0 markers, ECO rounds that changed
+  1,356 and 445 cells, 123,143 fill cells. ``6_final.odb`` MD5
+  ``202ce0a22ec5232f863efb985c3112eb``, equal to release 2.0's release
+  run, so ``make base-check`` passed on the MD5 and release 2.0's own
+  sign-off was not needed.
+- **ECO** (``13_spare_eco``, 944 s): 116 spare cells, 206 nets touched, 0
+  cells added, removed, moved or resized, 0 markers, 0 antenna nets. Its
+  database is byte for byte eco21-5's and eco21-signoff's (MD5
+  ``7211a7d2beb07ae48c28a8b9a76cc9ef``); finishing kept the fill (123,143
+  cells) and the final database has the same MD5. GDS 740 s.
+- **Sign-off** (``signoff run signoff/madiun.toml --release``, 53 minutes):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3        PASS  macros       11 of 11
+   PASS  design       14 of 14      PASS  gatesim      24 of 24
+   PASS  size         2 of 2        PASS  power        5 of 5
+   PASS  structure    6 of 6        PASS  coverage     3 of 3
+   PASS  antenna      1 of 1        PASS  routing      6 of 6
+   PASS  placement    3 of 3        PASS  rtl          6 of 6
+   PASS  grid         11 of 11      PASS  mutants      2 of 2
+   PASS  parasitics   3 of 3        PASS  ir           2 of 2
+   PASS  electrical   37 of 37      PASS  lvs          22 of 22 (1,862 s)
+   PASS  slack        75 of 75      PASS  drc          3 of 3 (2,250 s)
+   PASS  crossings    15 of 15      PASS  goals        3 of 3
+   PASS  corners      18 of 18      PASS  faults       6 of 6 (830 s)
+   PASS  equiv        6 of 6        PASS  record       21 of 21
+   PASS  bench        17 of 17      N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  frozen       6 of 6        N/A   levels       no macro is a hardened block
+   PASS  exceptions   3 of 3
+   PASS  clocks       20 of 20
+   PASS  constrained  33 of 33
+   PASS  sdc          44 of 44
+   SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels
+
+Its figures equal eco21-signoff's, since the database is the same: setup
++0.198 ns (``func``, ``bist``) and +0.765 ns (``shift``, ``capture``) at
+the slow corner, hold +0.092 ns (``shift`` and ``capture`` at the fast
+corner), clock slew 95 ps, IR drop VDD 0.212% and VSS 0.246% (limit 1.6%),
+power 81.383 mW, core power 34.486 mW (goal at most 45), clock network
+19.220, flip-flops 9.648, combinational 3.117, SRAMs 2.500 and pads 46.897
+mW; lines 97.7%, branches 97.6%, mutants 28 of 30 and 18 of 20 (survivors
+16, 30, 98, 102); ``frozen``: base layers, placement, pins, pin order,
+outline and clock tree with 0 changes, 0 cells added, removed, resized or
+moved, 268 nets rerouted (the 206 touched and 62 neighbours, section
+above). ``record`` compared 21 figures with ``runs/signoff.csv``, which
+holds release 2.0's rehearsal: all within 2%, power 81.383 against 81.328
+mW, synthesis cells 28,426 against 28,338 (the patch), wire length
+4.350e6 against 4.318e6 um. The kit's extra DRC rules were not run, since
+this is a release of over 10,000 cells; they ran on the same database in
+eco21-signoff and found no marker.
+
+The rest of ``make signoff`` on the same build, all passed:
+
+.. code-block:: text
+
+   PASS check_pinout: doc/pinout.rst equals the table of build/madiun/6_final.odb
+   PASS scan_sim: 16 chains, 6588 flops, flush, load, capture and unload clean, seed 1
+   PASS bist_sim: done after 5130 core cycles (5130 to 5131), pass bit set, index 15, seed 1
+   PASS release 2.0 runs dry with every read held 7 cycles, the patched unpacker does not
+   PASS four_state: synth 0 of 4441, final 0 of 5933 output pins, flops with reset and enables unknown over 400 clk_if cycles after the minimum reset
+   PASS clock_tree: insertion 3.097 ns at slow_1p08V_125C (limit 3.5), skew 0.584 ns at slow_1p08V_125C (limit 0.6), func mode, extracted parasitics
+   PASS clock_slew: not applicable, the SDC sets no clock-path slew limit in any mode
+   PASS hold_buffers: hold buffers 0.89% of standard-cell area (limit 10%), 475 cells, 7887 of 883045 um2
+   PASS utilization: starting utilization 50.18% (limit 52%), cells 525853 um2, spare cells 8230 um2 and macros 1291438 um2 over a core of 3637712 um2
+   PASS tm2_spacing: 0 TopMetal2 gaps under 5.0 um beside a line wider than 5.0 um over more than 50.0 um (222 shapes, 122 wide parts)
+   PASS shift_ir: VDD 0.111%, VSS 0.105% at 1.25 times the core's shift power of 14.97 mW (limit 2.0% per rail), extracted parasitics
+   hand-off views written and read back in 175 s (GDS, LEF, netlist with and without supplies, SPEF at maximum and minimum RC, Liberty at three corners, SDC of four modes)
+   reports in build/madiun/reports/final, 210 s
+   make signoff passed
+
+The floorplan check (44 of 44) and the scan chain check (91 of 91) passed
+too. The hand-off read-back timed the written netlist, SPEF and SDC: func
+at the slow corner setup 0.1982 ns and hold 0.2313 ns, shift 0.7645 and
+0.2214 ns, func at the fast corner 5.3745 and 0.1002 ns. The databases of
+rel-2.1 are those of the probes' runs routes-1 and arrivals-1 above (the
+same MD5), so their figures are rel-2.1's: 62 untouched nets rerouted, two
+of them clock nets, and the core skew moved by -0.18 ps.
+
+``runs/signoff.csv`` still holds release 2.0's rehearsal figures; rel-2.1
+was not a ``--record`` run. The layout picture of rel-2.1's final database
+is ``runs/layout_release_2_1.png`` (``scripts/reports/layout_picture.tcl``).

@@ -486,6 +486,69 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - --
      - ``faults`` 6 of 6
      - --
+   * - routes-1
+     - ``tests/probes/eco_routes.py`` on rel-2.0's and eco21-signoff's databases
+     - probe
+     - --
+     - --
+     - --
+     - --
+     - 268 routes changed: the 206 touched nets and 62 others, two of them clock nets
+     - --
+   * - arrivals-1
+     - ``tests/probes/clock_arrivals.sh`` on the same pair, flow extraction
+     - probe
+     - --
+     - --
+     - --
+     - --
+     - skew 0.583933 to 0.583751 ns (slow, ``func``); 1,028 sinks moved over 1 ps, most +14.083 ps
+     - --
+   * - fixed-1
+     - ``13_spare_eco`` copy, net-level wire type FIXED on untouched nets, 4 threads
+     - ``13_spare_eco``
+     - --
+     - --
+     - --
+     - --
+     - the same 62 untouched nets rerouted
+     - --
+   * - fixed-2
+     - ``13_spare_eco`` copy, every path of every untouched net FIXED, 4 threads
+     - stopped in the detailed route
+     - --
+     - --
+     - --
+     - --
+     - 970 violations after the first iteration, 43 from the ninth; stopped in the eleventh
+     - --
+   * - fixed-3
+     - ``13_spare_eco`` copy, every path of the 6,375 clock nets FIXED, 3 threads
+     - ``13_spare_eco``
+     - +0.198 (flow)
+     - --
+     - +0.092 (flow)
+     - 0
+     - 60 untouched nets rerouted, no clock net; 0 antenna nets; 1,708 s
+     - --
+   * - fixed-3p
+     - ``tests/probes/eco_fixed_wires.sh clock`` at 320e8b5, 4 threads
+     - ``13_spare_eco``
+     - --
+     - --
+     - --
+     - 0
+     - 60 untouched nets rerouted, no clock net; 0 antenna nets; 1,136 s
+     - --
+   * - rel-2.1
+     - 347c0c7, ``make signoff SIGNOFF_ARGS=--release``, fresh clone, ``build/`` empty, one start
+     - base, ``13_spare_eco``, GDS, ``signoff run --release``, own checks, hand-off, reports
+     - +0.198 (sign-off)
+     - --
+     - +0.092 (sign-off)
+     - 0
+     - SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels; base MD5 ``202ce0a2...`` and ECO MD5 ``7211a7d2...`` as before; core power 34.5 mW
+     - 8.8304e5
 
 Records of the runs that decided something:
 
@@ -509,8 +572,9 @@ Records of the runs that decided something:
   read-back, and the clock-tree walk of the reports through the gates.
 - ``release_2_1.rst``: release 2.0 rebuilt on another host (base-1), release
   2.0's sign-off on it, the cause of the difference and base-2, the first ECO trial eco-1, the
-  second form of the fix, its ECO trials eco21-2 to eco21-5 and the
-  sign-off trial eco21-signoff.
+  second form of the fix, its ECO trials eco21-2 to eco21-5, the
+  sign-off trial eco21-signoff, the probes on the rerouted nets and clock
+  arrivals, and the release run rel-2.1.
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
   and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on

@@ -8,14 +8,16 @@ buffer of eight 512x64 SRAM banks and forwarded by tag, with cut-through where
 the rates allow. The core runs at 115 MHz. The chip has a 95-pad ring,
 staggered-shift scan in four groups and March C- BIST on its ten SRAMs.
 
-![Routed chip, release 2.0 (release run rel-2.0, 3a09aab)](runs/layout_release_2_0.png)
+![Routed chip, release 2.1 (release run rel-2.1, 347c0c7)](runs/layout_release_2_1.png)
 
-The routed chip of release 2.0, from the final database of its release run
-rel-2.0 at 3a09aab (tag `v2.0`): 95 pads on a
+The routed chip of release 2.1, from the final database of its release run
+rel-2.1 at 347c0c7 (tag `v2.1`): release 2.0's layout, 95 pads on a
 2,640 um die, the eight 512x64 banks two to each core edge with their pins
-facing the centre, the two 512x16 RAMs in the middle, and the gated clock
-trees of the fresh flow. Release 1.1's picture is
-`runs/layout_release_1_1.png`, release 1.0's `runs/layout_close3.png`.
+facing the centre, the two 512x16 RAMs in the middle and the gated clock
+trees, with the metal-only ECO of 2.1 on 116 spare cells. The ECO's nets
+alone are drawn in `runs/eco21_nets.png`. Release 2.0's picture is
+`runs/layout_release_2_0.png`, release 1.1's `runs/layout_release_1_1.png`,
+release 1.0's `runs/layout_close3.png`.
 
 The specification is in `doc/` (start at `doc/index.rst`): the design and its
 budgets in `doc/spec.rst`, everything at the pins and registers in
@@ -24,6 +26,64 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 `doc/floorplan.rst` and the review table in `doc/design_review.rst`.
 
 ## Release
+
+Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
+rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
+commit with `build/` empty, went in one start from the empty folder to the
+sign-off verdict in 276 minutes on this host (CPU line in
+`runs/release_2_1.rst`), and to the end in 314; it ended with
+`SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels` and
+`make signoff passed`. The run rebuilt
+release 2.0 in `build/base` to its release run's final database byte for
+byte (MD5 `202ce0a2...`), mapped the 2.1 fix onto release 1.1's spare cells
+with a metal-only ECO, and signed the result off with `frozen` holding
+release 2.0's base layers, placement, pins, pin order, outline and clock
+tree. Every target of release 2.0 holds on it, core power 34.5 mW among
+them (at most 45 mW). To build release 2.1 again, clone the repository,
+check out `v2.1`, link `build/` to an empty folder and run `make signoff`
+(about five and a quarter hours on 15 cores, over three of them the base).
+Commits after the tag add records, documents and probes under
+`tests/probes`; the flow, the RTL patch and the sign-off configuration are
+the tag's.
+
+What changes from release 2.0:
+
+- **The fix** for the unpacker's transmit margin (T1 in
+  `doc/design_review.rst`). `eco/unpacker_tx_margin.patch` is applied by
+  `make eco-rtl` to a copy that `design.json` names, so `rtl/` stays
+  release 2.0's. Each word's first byte goes to the transmit queue from the
+  read bus in the cycle in which it returns, so a word takes `11 + w` core
+  cycles, 18 at the arbiter's bound of 7 against 18.4 for a word at
+  400 Mb/s. The directed run `make tx-margin` holds every read of one
+  egress port for 7 cycles: release 2.0's unpacker runs dry in every held
+  frame (bytes 96 to 196), the patched one in none, lowest fill 4 entries
+  (run tx-margin-2, `runs/tx_margin.rst`). A first form that issued the
+  read a cycle earlier missed setup by 4.69 ns on the layout (run eco-1)
+  and was dropped.
+- **The ECO** (`flow/scripts/13_spare_eco.tcl`, stage `13_spare_eco`) maps
+  the change onto 116 spare cells found by query: four clusters for each
+  unpacker's eight byte lanes (a MUX2, and a select of NAND2, NAND2, NOR2,
+  INV and INV, with the cluster's BUF8 repeating `b_full`) and one NOR2 in
+  place of the inverter that drove `out_valid`. No cell is added, removed,
+  resized or moved and the fill stays; the 206 nets that the stage touches
+  are routed up to Metal4 (rel-2.1: 0 router markers, 0 antenna nets,
+  least lane slack +0.458 ns). The cells used and left are in
+  `doc/integration.rst` (Spare cells); the trials are in
+  `runs/release_2_1.rst`.
+- **Repeatability.** Release 2.0's flow, rebuilt on this host, had parted
+  from its release run at global route (run base-1), and release 2.0's
+  sign-off failed on that layout (run base-1-signoff). The cause is
+  `optimize_mirroring`, which breaks ties between nets in heap-address
+  order. The flow now runs it in a session of its own
+  (`optimize_mirroring_alone` in `flow/scripts/common.tcl`), and `make base`
+  applies the same change to release 2.0's sources
+  (`eco/base_mirroring.patch`). Runs base-2 and rel-2.1 rebuilt release 2.0
+  with its release run's figures at every stage and its final MD5. No
+  second host was available to repeat it.
+
+The directed run, the count of spares, the ECO trials, the sign-off trial,
+the probes on the rerouted nets and the release run are in
+`runs/release_2_1.rst`.
 
 Release 2.0 is commit 3a09aab (tag `v2.0`), signed off. Its release run
 rel-2.0, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -80,127 +140,55 @@ Release 1.0 is commit d13fe73 (tag `v1.0`), signed off with
 (`runs/release_1_0.rst`). Checked out on its own, `make signoff` rebuilds
 its layout with that commit's flow.
 
-## Release 2.1, in progress
-
-Release 2.1 is release 2.0's layout with a metal-only ECO on the spare
-cells for the unpacker's transmit margin (T1 in `doc/design_review.rst`).
-It is not signed off and not tagged: its release run, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of one commit with `build/` empty,
-has not been made. The work is in `runs/release_2_1.rst`; the figures below
-come from commits 33de4e3 to 48dad28 on one host (CPU line in that record),
-each naming its run.
-
-- **The fix** (`eco/unpacker_tx_margin.patch`, applied by `make eco-rtl` to
-  a copy that `design.json` names; `rtl/` stays release 2.0's). Each word's
-  first byte goes to the transmit queue from the read bus in the cycle in
-  which it returns, so a word takes `11 + w` core cycles, 18 at the
-  arbiter's bound against 18.4 for a word at 400 Mb/s. The directed run
-  `make tx-margin` holds every read of one egress port for 7 cycles: release
-  2.0's unpacker runs dry in every held frame (bytes 96 to 196), the patched
-  one in none, lowest fill 4 entries (run tx-margin-2, `runs/tx_margin.rst`).
-  Bench 17 of 17; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and
-  102 as in release 2.0. A first form that issued the read a cycle earlier
-  missed setup by 4.69 ns on the layout (run eco-1) and was dropped.
-- **The ECO** (`flow/scripts/13_spare_eco.tcl`, stage `13_spare_eco`) maps
-  the change onto 116 spare cells by query: four clusters for each
-  unpacker's eight byte lanes and one NOR2 for its `out_valid`, with no cell
-  added, removed or moved and the fill kept; 206 nets are rerouted, up to
-  Metal4 so that no gate sees a long wire before its driver joins it
-  (trial eco21-5: 0 antenna nets, 0 router markers, least lane slack
-  +0.458 ns, setup +0.198 ns and hold +0.092 ns as before). The cells used
-  and left are in `doc/integration.rst` (Spare cells).
-- **Repeatability.** Release 2.0 rebuilt on this host had parted from the
-  release run at global route (run base-1), and release 2.0's sign-off
-  failed on it (run base-1-signoff). The cause is `optimize_mirroring`,
-  which breaks ties between nets in heap-address order. The flow now runs it
-  in a session of its own (`optimize_mirroring_alone` in
-  `flow/scripts/common.tcl`), and `make base` applies the same change to
-  release 2.0's sources (`eco/base_mirroring.patch`). With it this host
-  rebuilt release 2.0 with the release run's figures at every stage and its
-  final MD5, `202ce0a2...` (run base-2, `make base` at 33de4e3), and
-  `make base-check` passes on the MD5 alone. No second host was available
-  to repeat it.
-- **Sign-off trial** (run eco21-signoff, `make signoff` at b178983 with
-  release 2.0's final database as the base): `SIGNOFF FAIL madiun (not
-  signed off): 30 passed; failed: faults`. Every layout, timing and logic
-  check passed: setup +0.198 ns, hold +0.092 ns, `electrical` 37 of 37,
-  DRC with the kit's extra rules and LVS clean, `equiv` against the patched
-  RTL, `frozen` 6 of 6 with 0 cells added, removed, resized or moved and the
-  clock tree unchanged, core power 34.5 mW, `record` 21 of 21. Two of the
-  project's own faults failed for reasons of their own (a missing bench
-  model in sign-off's clean copy, and a cut-through fault that the earlier
-  first byte brought back inside the bound); both are fixed in 48dad28, and
-  `signoff run --only faults` then passed 6 of 6 (run eco21-faults).
-  `scan_sim`, `bist_sim`, `four_state`, `shift_ir` and `make tx-margin`
-  passed on the final layout, and `clock_tree` gave 3.097 ns of insertion
-  and 0.584 ns of skew, as in release 2.0. `utilization` failed only for
-  want of the base's placement report in the trial's base folder, and
-  passed (50.18%) with base-2's.
-  Sign-off counted 268 rerouted nets: the 206 that the stage touched and 62
-  neighbours that the detailed router moved while it cleared its own
-  violations, so the stage's aim of rerouting the touched nets alone is not
-  met.
-
-Open for release 2.1: the release run itself (fresh clone, `build/` empty,
-one start, `--release`; about five hours on this host), so that one commit
-passes every check with the fixed faults; the README's 2.1 targets table
-and the tag `v2.1` from that run; the 62 neighbour nets that the detailed
-router reroutes; and a second host for the repeatability change. The
-margin at the bound is one cycle of arbitration wait, and the 16 clusters
-around the crossbar are now in use.
-
-`make signoff` at this commit follows the 2.1 path (`LAYOUT_SOURCE=spare`):
-it rebuilds release 2.0 in `build/base` (about three and a half hours on
-15 cores), compares its MD5 with the release run's (`make base-check`; on a
-difference release 2.0's own sign-off judges the base first), runs the ECO,
-finishes the layout and signs it off. Release 2.0 itself is built from its
-tag, as above.
-
 ## Status
 
-Release 2.0 is signed off at commit 3a09aab (tag `v2.0`). Every figure of
-release 2.0 below comes from its release run rel-2.0:
-`make signoff SIGNOFF_ARGS=--release` in a fresh clone of 3a09aab,
-`build/` empty, one start, default thread counts, sign-off 1.6d. Its final database is byte for byte that of the
-rehearsal reh-1, whose figures `runs/signoff.csv` holds, and `record`
-passed on 21 of 21 figures. The release 1.1 column is release 1.1's release
-run (`runs/release_1_1.rst`). `signoff/pending` is empty.
+Release 2.1 is signed off at commit 347c0c7 (tag `v2.1`). Every figure of
+release 2.1 below comes from its release run rel-2.1: `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of 347c0c7, `build/` empty, one
+start, default thread counts (`runs/release_2_1.rst`). Its ECO database is
+byte for byte the one of the sign-off trial eco21-signoff, and `record`
+passed on 21 of 21 figures against `runs/signoff.csv` (release 2.0's
+rehearsal figures, within 2%). The release 2.0
+column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
+`runs/release_1_1.rst`. `signoff/pending` is empty.
 
-| target (specification) | release 1.1 (release run) | release 2.0 (release run rel-2.0, 3a09aab) |
+| target (specification) | release 2.0 (release run rel-2.0, 3a09aab) | release 2.1 (release run rel-2.1, 347c0c7) |
 | --- | --- | --- |
-| core power at the workload at most 45 mW (`core_power_mw`, new in 2.0) | 67.5 mW | 34.4 mW, goal `core_power_mw` passes |
-| setup at the slow corner, every mode (115 MHz, 5% OCV, 0.26 ns) | +0.172 ns | +0.198 ns in `func` and `bist`, +0.765 ns in `shift` and `capture` |
-| hold at the fast corner, every mode | +0.084 ns | +0.092 ns worst (`shift`), met in every mode at every corner |
-| interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37 | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps |
-| shift clock 50 MHz, four staggered groups | met; groups of 1,677 / 1,643 / 1,609 / 1,659 flops | met; the same groups, chains of 395 to 417 flops on the core tree and 423 to 427 on the interface tree |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 2.693 ns, 0.415 ns | 3.097 ns, 0.584 ns |
-| static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.342%, VSS 0.386%; shift 0.102 / 0.104% | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% (own check) |
-| starting utilization at most 52% with spare cells | 51.84% | 50.17% |
-| hold buffers under 10% of cell area | 0.92% | 0.89% |
-| GDS with seal ring and fill, DRC and LVS | clean, LVS passes | clean with the main rules and density (591 rules, 1,535 s); the kit's extra rules too (863 rules, 3,414 s, `--only drc` on rel-2.0's GDS); LVS passes (1,449 s) |
-| line rate at least 99%, cut-through within 9 cycles | 100.00%, assertion holds | 100%, assertion holds |
-| bench, coverage, gate-level runs, mutants | 17 of 17; survivors 16, 30, 98 | 17 of 17, `gatesim` 24 of 24 with the gates; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 |
-| equivalence, crossings, structure, faults | pass; 4 of 4 faults | pass (the gates proved as enables); 4 of 4 faults |
-| scan and BIST simulations on the final netlist | pass | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes |
-| sign-off verdict | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` |
+| no frame runs dry at 400 Mb/s with every read held for the arbiter's bound (new in 2.1) | runs dry in every held frame (bytes 96 to 196; directed run) | no frame runs dry, lowest fill 4 entries; `make tx-margin` passes |
+| metal-only ECO: no cell added, removed, resized or moved; clock tree kept (new in 2.1) | - | `frozen` 6 of 6 (base layers, placement, pins, pin order, outline, clock tree): 0 cells added, removed, resized or moved; 268 nets rerouted |
+| core power at the workload at most 45 mW (`core_power_mw`) | 34.4 mW | 34.5 mW, goal `core_power_mw` passes |
+| setup at the slow corner, every mode (115 MHz, 5% OCV, 0.26 ns) | +0.198 ns in `func` and `bist`, +0.765 ns in `shift` and `capture` | +0.198 ns in `func` and `bist`, +0.765 ns in `shift` and `capture` |
+| hold at the fast corner, every mode | +0.092 ns worst (`shift`), met in every mode at every corner | +0.092 ns worst (`shift`), met in every mode at every corner |
+| interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps |
+| shift clock 50 MHz, four staggered groups | met; the same groups as release 1.1, chains of 395 to 417 flops on the core tree and 423 to 427 on the interface tree | met; the same chains (the ECO uses no flop) |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 3.097 ns, 0.584 ns | 3.097 ns, 0.584 ns (skew moved by -0.18 ps, run arrivals-1) |
+| static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% (own check) | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.105% (own check) |
+| starting utilization at most 52% with spare cells | 50.17% | 50.18% (the base's placement) |
+| hold buffers under 10% of cell area | 0.89% | 0.89% |
+| GDS with seal ring and fill, DRC and LVS | clean with the main rules and density (591 rules, 1,535 s); the kit's extra rules too (863 rules, 3,414 s, `--only drc` on rel-2.0's GDS); LVS passes (1,449 s) | clean with the main rules and density (591 rules, 2,250 s); the kit's extra rules on the same database in the trial eco21-signoff, clean; LVS passes (1,862 s) |
+| line rate at least 99%, cut-through within 9 cycles | 100%, assertion holds | 100%, assertion holds |
+| bench, coverage, gate-level runs, mutants | 17 of 17, `gatesim` 24 of 24 with the gates; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 | 17 of 17, `gatesim` 24 of 24; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 |
+| equivalence, crossings, structure, faults | pass (the gates proved as enables); 4 of 4 faults | pass, `equiv` and `rtl` against the patched RTL; 6 of 6 faults |
+| scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes |
+| sign-off verdict | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` | SIGNOFF PASS, 32 checks with `lock` and `record`; `--release` bars pass; `make signoff passed` |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
 idle row comes from `make power-idle`, an own testbench that holds the chip
 ready without traffic, run on rel-2.0's final database with that run's
 typical SPEF (`make power-estimate` on reh-1's identical database gives
-81.53 mW at the workload against sign-off's 81.33 mW), and on release 1.1's
-with placement parasitics.
+81.53 mW at the workload against sign-off's 81.33 mW). It was not run on
+release 2.1's database.
 
-| group | release 1.1 | release 2.0 (rel-2.0) |
-| --- | --- | --- |
-| whole chip (`power_mw`) | 114.4 | 81.3 |
-| pads (`pad_power_mw`) | 46.9 | 46.9 |
-| core, the difference | 67.5 | 34.4 |
-| clock network (`clock_power_mw`) | 35.6 | 19.2 |
-| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 |
-| combinational (`combinational_power_mw`) | 3.6 | 3.1 |
-| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 |
-| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) |
+| group | release 1.1 | release 2.0 (rel-2.0) | release 2.1 (rel-2.1) |
+| --- | --- | --- | --- |
+| whole chip (`power_mw`) | 114.4 | 81.3 | 81.4 |
+| pads (`pad_power_mw`) | 46.9 | 46.9 | 46.9 |
+| core, the difference | 67.5 | 34.4 | 34.5 |
+| clock network (`clock_power_mw`) | 35.6 | 19.2 | 19.2 |
+| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 |
+| combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 |
+| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run |
 
 Release 2.0 has 582 functional gates (1,301 gate cells with their copies)
 over 5,329 of the 6,592 flops, on 2,122 leaf buffers, and 322 stage buffers
@@ -211,36 +199,52 @@ stay open while idle.
 Open items and known weaknesses:
 
 - The clock tree meets its skew limit by 16 ps (0.584 ns against 0.6 ns).
-  The trials before the rehearsal missed it after routing (0.945 ns in
-  flow-1), which the fitted layer figures and the larger tree leaves
-  closed; the groups' branches still spread by up to 0.6 ns once routed
-  (`runs/release_2_0.rst`).
+  The trials of release 2.0 before its rehearsal missed it after routing
+  (0.945 ns in flow-1); the groups' branches still spread by up to 0.6 ns
+  once routed (`runs/release_2_0.rst`). The 2.1 ECO moved the skew by
+  -0.18 ps at the slow corner, but the arrival at 1,028 of the 4,914 sinks
+  by over 1 ps and at unpacker 1's word-buffer flops by up to +14.1 ps, from
+  the coupling of the new lane wires beside their clock leaves (run
+  arrivals-1, `tests/probes/clock_arrivals.sh`). A later ECO in the same
+  area could spend the margin that way.
+- The ECO's detailed route rerouted 62 nets that the stage did not touch,
+  268 in all (sign-off's `nets_rerouted`): 60 signal nets beside the lanes
+  and two clock nets, a gate output of unpacker 2's word buffer and a leaf
+  of port 3's receive CRC (run routes-1, `tests/probes/eco_routes.py`).
+  The stage's aim of rerouting the touched nets alone is not met, and the
+  ECO does touch two clock nets, though not by its edit. Holding the clock
+  nets' wires FIXED during the route keeps the router off them with the
+  same timing and no marker (`tests/probes/eco_fixed_wires.sh clock`, run
+  fixed-3p: 60 untouched nets, no clock net); holding every untouched net
+  does not converge (run fixed-2). Release 2.1's stage does not hold them,
+  since its release run had started; the change belongs in the next ECO.
 - At a release of over 10,000 cells sign-off leaves out the kit's extra
-  DRC rules. They ran on rel-2.0's GDS in a run of their own
-  (`signoff run signoff/madiun.toml --only drc`, 863 rules) and found no
-  marker.
-- Release 2.0's unpacker has a negative transmit margin at the arbiter's
-  bound: a frame at 400 Mb/s whose every word waits 7 cycles runs dry at
-  byte 96. No bench run without the holds comes near it (lowest fill 6
-  entries). Release 2.1 fixes it (above), with a margin of one cycle of
-  arbitration wait, 0.4 cycles a word: with every read held 8 cycles the
-  patched unpacker runs dry again.
-- Release 2.0's flow, as tagged, does not repeat on every host: one
-  buffer's orientation after `optimize_mirroring` follows the session's
-  heap history, and the two outcomes route differently. Rebuilt that way
-  on this host, the layout misses hold by 0.026 ns at two SRAM data inputs
-  and slew at three SRAM BIST read enables (run base-1-signoff), so release
-  2.0's margins do not cover that spread. The flow after the tag runs the
-  command in a session of its own; that rests on measurements on one host,
-  not on a guarantee, since another build of OpenROAD, Tcl or glibc could
-  lay out the heap differently (`runs/release_2_1.rst`).
+  DRC rules. On release 2.1's layout they ran in the sign-off trial
+  eco21-signoff, whose ECO database is byte for byte rel-2.1's, and found
+  no marker (5,749 s for the DRC with them); on release 2.0's in a run of
+  their own on rel-2.0's GDS.
+- The 2.1 fix leaves a transmit margin of one cycle of arbitration wait at
+  the bound, 0.4 cycles a word: with every read held 8 cycles the patched
+  unpacker runs dry again (`runs/tx_margin.rst`). The bound of 7 is the
+  round-robin arbiter's.
+- The flow repeats byte for byte on this host (runs base-2 and rel-2.1
+  rebuilt release 2.0's final database, MD5 `202ce0a2...`, and the ECO
+  gave the trial's database, MD5 `7211a7d2...`). No second host was
+  available. Release 2.0's flow as tagged did not repeat here: one
+  buffer's orientation after `optimize_mirroring` followed the session's
+  heap history, and the layout it gave missed hold by 0.026 ns at two SRAM
+  data inputs (run base-1-signoff). Running the command in a session of
+  its own rests on measurements on one host, not on a guarantee, since
+  another build of OpenROAD, Tcl or glibc could lay out the heap
+  differently (`runs/release_2_1.rst`).
 - 22 gates stay open in the idle window (transmit slot-rate registers, some
   queue manager and tag buffer registers), and the tree above the gates
-  runs on every edge, so the idle core draws about 70% of the workload's
-  (24.0 against 34.4 mW). Those enables could be tightened in the RTL.
+  runs on every edge, so release 2.0's idle core draws about 70% of the
+  workload's (24.0 against 34.4 mW). Those enables could be tightened in
+  the RTL.
 - The clock-tree lines of v2.0's `make reports` summary count the
   functional gates' clock pins as sinks in place of their flops, and so
-  show a core spread of 0.806 ns. The walk is fixed after the tag, and on
+  show a core spread of 0.806 ns. The walk is fixed after that tag, and on
   rel-2.0's database it gives 0.584 ns, as the `clock_tree` check does.
 - Mutant survivors 16, 30, 98 and 102 remain (`doc/testbench.rst`). 102,
   an add of zero to `RX_DROPS`, is equivalent: reh-1's sign-off proved it,
