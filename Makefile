@@ -7,11 +7,9 @@ export TMPDIR := /tmp
 
 all: ci
 
-include flow/eco_rtl.mk
 include flow/synth.mk
 -include flow/pnr.mk
 -include flow/backend.mk
--include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/reports/reports.mk
 -include scripts/pinout/pinout.mk
@@ -23,11 +21,8 @@ include flow/synth.mk
 
 SIGNOFF_CONFIG := signoff/madiun.toml
 
-# Synthesis reads the patched copy of the unpacker that design.json names
-$(BUILD)/1_synth.stamp: $(ECO_RTL)
-
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
-bench: eco-rtl
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 early: build/madiun/5_1_gpl.odb
@@ -45,7 +40,7 @@ ci: bench tx-margin ci-flow early check-floorplan check-pinout
 # makes for a fault leaves out its own output), one is made here.
 TX_MARGIN_BENCH := build/signoff/tx-margin-bench
 
-tx-margin: eco-rtl
+tx-margin:
 	@if [ -z "$(TX_MARGIN_MODELS)" ] && ! ls build/signoff/*/bench/models.sv > /dev/null 2>&1; then \
 	  echo "tx-margin: no sign-off bench build, so one is made: signoff run --only bench --out $(TX_MARGIN_BENCH)"; \
 	  signoff run $(SIGNOFF_CONFIG) --only bench --out $(TX_MARGIN_BENCH) > build/tx-margin-bench.log 2>&1; \
@@ -70,9 +65,7 @@ host-info:
 SIGNOFF_OUT := build/signoff/madiun
 SIGNOFF_ARGS ?=
 
-# On the ECO path the flow does not otherwise build the placed database of
-# the new netlist, which the fault tm2_strap_pair_close starts from.
-signoff: host-info gds $(if $(filter eco,$(LAYOUT_SOURCE)),eco-frozen) $(if $(filter eco spare,$(LAYOUT_SOURCE)),$(PNR_OUT)/5_1_gpl.odb)
+signoff: host-info gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; \
 	tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \

@@ -25,7 +25,7 @@
     "rtl/tag_engine.sv",
     "rtl/sram_bist.sv",
     "rtl/packer.sv",
-    "build/eco_rtl/unpacker.sv",
+    "rtl/unpacker.sv",
     "rtl/queue_manager.sv",
     "rtl/madiun_core.sv",
     "rtl/madiun.sv"

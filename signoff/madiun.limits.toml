@@ -92,5 +92,5 @@ min = 99.0
 
 # OUTLINE, fixed at RTL freeze
 [[goal]]
-figure = "die_area_um2"          # 2,640 um square: 52% starting utilization of the frozen netlist; the pad ring alone needs 2,560 um
-max = 6969600.0
+figure = "die_area_um2"          # 2,660 um square: 52% starting utilization of the netlist that placement starts from, scan flops included (about 2,655 um); the pad ring alone needs 2,560 um
+max = 7075600.0

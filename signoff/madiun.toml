@@ -45,13 +45,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# ECO START
-# Release 2.1 is release 2.0's layout with a change in metal only. The
-# spare cells that carry it stand where release 2.0 placed them.
-[frozen]
-start = "build/base/build/madiun/6_final.odb"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -186,7 +179,6 @@ needs = ["$pnr/6_final.odb"]
 [[fault]]
 name = "cut_through_word_late"
 patch = "tests/faults/cut_through_late.patch"
-build = "make eco-rtl"
 fails = "bench"
 
 [[fault]]
@@ -200,9 +192,8 @@ says = "FAIL synth_ungated: n:*.u_tx.txd_reg* matches no flop"
 [[fault]]
 name = "tx_margin_fix_undone"
 patch = "tests/faults/tx_margin_fix_undone.patch"
-build = "make eco-rtl"
 command = "make tx-margin"
-says = "FAIL the patched unpacker with reads held on port mask 1 did not pass"
+says = "FAIL the present unpacker with reads held on port mask 1 did not pass"
 
 # The patched grid is rebuilt from the floorplan through global placement,
 # where CI runs the floorplan check.

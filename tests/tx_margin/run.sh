@@ -19,13 +19,15 @@ out=build/tx_margin
 mkdir -p $out
 
 # BUILD
-make -s eco-rtl
 design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-grep -q "build/eco_rtl/unpacker.sv" <<< "$design" || { echo "FAIL design.json does not name build/eco_rtl/unpacker.sv"; exit 1; }
+grep -q "rtl/unpacker.sv" <<< "$design" || { echo "FAIL design.json does not name rtl/unpacker.sv"; exit 1; }
+cp rtl/unpacker.sv $out/unpacker_rel20.sv
+patch -s --no-backup-if-mismatch -r - $out/unpacker_rel20.sv < tests/tx_margin/release_2_0_unpacker.patch \
+  || { echo "FAIL tests/tx_margin/release_2_0_unpacker.patch does not apply to rtl/unpacker.sv"; exit 1; }
 build() {
   local name=$1
   local unpacker=$2
-  local files=${design/build\/eco_rtl\/unpacker.sv/$unpacker}
+  local files=${design/rtl\/unpacker.sv/$unpacker}
   rm -rf $out/$name
   verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -36,11 +38,11 @@ build() {
   make -s -C $out/$name -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $out/$name.build.log 2>&1 \
     || { tail -n 20 $out/$name.build.log; echo "FAIL build $name"; exit 1; }
 }
-build rel20 rtl/unpacker.sv
-build eco build/eco_rtl/unpacker.sv
+build rel20 $out/unpacker_rel20.sv
+build present rtl/unpacker.sv
 
 # RUN
-for name in rel20 eco; do
+for name in rel20 present; do
   for run in $runs; do
     seed=${run%%:*}
     mask=${run##*:}
@@ -52,7 +54,7 @@ done
 # RESULTS
 failed=0
 printf "%-6s %-5s %-7s %-7s %-12s %-8s %-10s %s\n" rtl port frames dry "dry bytes" lowest head/body verdict
-for name in rel20 eco; do
+for name in rel20 present; do
   for run in $runs; do
     mask=${run##*:}
     log=$out/$name.hold$mask.log
@@ -76,7 +78,7 @@ for name in rel20 eco; do
       fi
     else
       if [ $verdict = fail ] || [ "$dry" != 0 ] || [ "$lowest" = "-" ] || [ "$lowest" = 0 ]; then
-        echo "FAIL the patched unpacker with reads held on port mask $mask did not pass; see $log"
+        echo "FAIL the present unpacker with reads held on port mask $mask did not pass; see $log"
         failed=1
       fi
     fi
@@ -87,6 +89,6 @@ for run in $runs; do
 done
 
 if [ $failed = 0 ]; then
-  echo "PASS release 2.0 runs dry with every read held 7 cycles, the patched unpacker does not"
+  echo "PASS release 2.0 runs dry with every read held 7 cycles, the present unpacker does not"
 fi
 exit $failed
