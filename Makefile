@@ -18,6 +18,7 @@ include flow/synth.mk
 -include model/model.mk
 -include scripts/checks/checks.mk
 -include scripts/power/power.mk
+include tests/directed/directed.mk
 
 SIGNOFF_CONFIG := signoff/madiun.toml
 
@@ -28,7 +29,7 @@ bench:
 early: build/madiun/5_1_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/madiun/5_1_gpl.odb --out build/signoff/ci-early
 
-ci: bench tx-margin ci-flow early check-floorplan check-pinout
+ci: bench tx-margin directed ci-flow early check-floorplan check-pinout
 
 # TRANSMIT MARGIN
 # The directed run at the arbiter's bound fails on release 2.0's unpacker
@@ -76,11 +77,10 @@ signoff: host-info gds
 	echo "make signoff passed"
 
 # The shift activity for the IR check comes from the scan simulation, so
-# that runs first. The utilization check reads the floorplan of the
-# synthesized netlist, which the ECO path does not otherwise build.
-signoff-checks: $(PNR_OUT)/2_floorplan.odb
+# that runs first. The utilization check reads the scanned netlist.
+signoff-checks: $(PNR_OUT)/4_scan.odb
 	@failed=""; \
-	for target in check-floorplan check-chains check-pinout scan-sim bist-sim tx-margin own-checks; do \
+	for target in check-floorplan check-chains check-pinout scan-sim bist-sim tx-margin directed own-checks; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DB=$(PNR_OUT)/6_final.odb SCAN_DB=$(PNR_OUT)/6_final.odb \
 	    PINOUT_DB=$(PNR_OUT)/6_final.odb \
 	    || failed="$$failed $$target"; \

@@ -706,8 +706,7 @@ budgets, because the ports are timed at the pins.
 Clock skew
 ^^^^^^^^^^
 
-Skew is limited to 0.6 ns on the core tree. The figure is the latest
-latency less the earliest over these sinks, as the own check
+Skew is limited to 0.6 ns on the core tree, with OCV. The own check
 ``clock_tree`` measures it on the final database:
 
 - Sinks are the clock pins of every flop on the core tree, the core
@@ -715,33 +714,32 @@ latency less the earliest over these sinks, as the own check
   pins of all ten SRAMs (``A_CLK`` and ``A_BIST_CLK``). Clock gates, both
   group and functional, and the tree's buffers are not sinks. The
   interface tree has no skew limit.
-- Latency is the arrival of the rising edge at a sink less its arrival at
-  the pin of the ``clk_core`` pad (``u_pad_clk_core/pad``), so the pad
-  counts and the board driver does not.
-- Both ends take the late derate (1.05 on cell and net delays).
+- Two sinks i and j share their clock path down to the output pin c of
+  their last common cell. Their skew is the late delay from c to i less the
+  early delay from c to j, on the rising edge at both sinks. Late and early
+  take the SDC's derates (1.05 and 0.95 on cell and net delays). The path
+  above c is common to both, so it drops out, as sign-off's removal of
+  common-path pessimism (CRPR) takes it out of every timing path.
+- The figure is the largest skew over all ordered pairs of sinks. The check
+  finds it exactly in one walk of the tree, which keeps at each node the
+  largest late delay and the smallest early delay below each of its
+  branches, and reports the pair, c and both branches.
 - The mode is ``func``.
 - The limit holds at every sign-off corner, each with its extracted
   parasitics. The slow corner gives the largest figure.
+
+Insertion is the latest sink's late latency, which is the arrival of the
+rising edge at the sink less its arrival at the pin of the ``clk_core`` pad
+(``u_pad_clk_core/pad``), so the pad counts and the board driver does not.
+The check also reports the spread of the late latencies (latest less
+earliest, both derated late), which shows the tree's own balance, and both
+figures in ``bist``, ``shift`` and ``capture`` for information.
 
 The plan clocked each SRAM 0.3 ns ahead of its bank slice and set that much
 of the limit aside. The tree as built hangs every SRAM at flop depth
 (Clocking, Balance), so the SRAM clock pins are ordinary sinks and the whole
 0.6 ns applies to every sink. The early-clock allowances in the timing
 budgets above are unused.
-
-The figure measures how evenly the tree is balanced, which is what the
-limit constrains. With the same derate at both ends it is the spread of the
-tree as built, scaled by 1.05. Whether a path between two registers meets
-timing across that spread is judged by sign-off's setup and hold, which
-derate the launch and capture clock paths apart and remove the pessimism
-of their common part. Taking the earliest sink at the early derate would
-add a tenth of its latency (about 0.25 ns at the slow corner) to the
-figure. About 40% of that lies in the pad, mux and trunk that every sink
-shares, where sign-off removes it from every path.
-``bist`` runs ``clk_core`` through the same cells as ``func``, and in
-``shift`` and ``capture`` ``test_clk`` enters at its own pad. The check
-reports the figure in those modes and the spread with the early derate for
-information (Clocking, Skew).
 
 Crossbar buses
 ^^^^^^^^^^^^^^
@@ -783,6 +781,29 @@ cell rails and macro pins. The same 19.2 mV applies at the power of the scan
 shift simulation. We expect 40 to 80 mW at full load, 33 to 67 mA over five
 pads of each rail (7 to 13 mA per pad). The first workload power run replaces
 this estimate.
+
+Starting utilization
+^^^^^^^^^^^^^^^^^^^^
+
+The limit is 52% of the core that the ring leaves, which is the core area
+inside the core ring, before the macro halos cut the rows. We count the
+netlist that placement starts from:
+
+- every standard cell of the scanned netlist (``4_scan.odb``), so each flop
+  counts as the scan flop ``sg13g2_sdfrbpq_1`` (63.50 um2, against 48.99 um2
+  for the ``sg13g2_dfrbpq_1`` that synthesis writes),
+- the tie cells, which placement gives every tied pin ahead of global
+  placement and then shares among up to 8 pins within 150 um
+  (``TIE_FANOUT``, ``TIE_REACH``),
+- the spare clusters, which placement adds before detailed placement,
+- the ten macros.
+
+Clock-tree buffers (the leaves that placement builds included), repair and
+hold buffers, antenna diodes and fill are left out. The own check
+``utilization`` measures the figure on the final layout. The floorplan check
+measures it on the globally placed database in CI, where it lays out the
+spare clusters from their grid because detailed placement has not yet added
+them.
 
 Power
 -----

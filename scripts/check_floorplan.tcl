@@ -138,27 +138,102 @@ result [expr {[$die dx] == [$die dy] && abs($die_um - $::env(DIE_SIZE)) < 0.001}
   "die is square at [format %.2f $die_um] um (DIE_SIZE $::env(DIE_SIZE))"
 
 # STARTING UTILIZATION
-# Measured on the floorplan database, whose netlist is synthesis's own:
-# scan flops, ties and repair buffers come later.
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $::env(PNR_OUT)/2_floorplan.odb
-set floorplan_block [[$floorplan_db getChip] getBlock]
+# Counted on the netlist that placement starts from: the scan stage's
+# netlist, one tie cell for each pin that a tie holds (placement splits the
+# ties before global placement), and the spare clusters that detailed
+# placement adds. Clock leaves, repair and fill do not count.
+set scan_db [odb::dbDatabase_create]
+odb::read_db $scan_db $::env(PNR_OUT)/4_scan.odb
+set scan_block [[$scan_db getChip] getBlock]
+set ties {sg13g2_tiehi sg13g2_tielo}
 set cell_area [expr {[info exists extra_area] ? $extra_area : 0.0}]
 set macro_area 0.0
-foreach inst [$floorplan_block getInsts] {
+set tie_pins {sg13g2_tiehi 0 sg13g2_tielo 0}
+foreach inst [$scan_block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isCore]} {
+  if {[$master getName] in $ties} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          dict incr tie_pins [$master getName] [$load isInputSignal]
+        }
+      }
+    }
+  } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   }
 }
-set floorplan_core [$floorplan_block getCoreArea]
-set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization <= $utilization_limit}] \
-  "starting utilization [format %.2f $utilization]% (limit $utilization_limit%)"
+
+# Ties and spares as placed, where placement has made them
+set placed_ties {sg13g2_tiehi 0 sg13g2_tielo 0}
+set placed_spares 0
+set spare_area 0.0
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr placed_spares
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  } elseif {[$master getName] in $ties} {
+    dict incr placed_ties [$master getName]
+  }
+  if {[$master isCore] && [$inst isPlaced]} {
+    incr placed_cells
+  }
+}
+set tie_count 0
+foreach name $ties {
+  set master [[ord::get_db] findMaster $name]
+  set count [dict get [expr {$placed_cells > 0 ? $placed_ties : $tie_pins}] $name]
+  set cell_area [expr {$cell_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr tie_count $count
+}
+
+# Before detailed placement the spare clusters are laid out here as the
+# placement stage lays them: one at each SPARE_PITCH grid point clear of the
+# macros and their SPARE_HALO, and one beside each of six units.
+set spare_masters {sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1
+  sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_sdfrbpq_1}
+set spare_halo [dbu $::env(SPARE_HALO)]
+set spare_pitch [dbu $::env(SPARE_PITCH)]
+set spare_margin [dbu [expr {$::env(SPARE_PITCH) / 2.0}]]
+set clusters 6
+for {set x [expr {[$core xMin] + $spare_margin}]} {$x < [$core xMax]} {incr x $spare_pitch} {
+  for {set y [expr {[$core yMin] + $spare_margin}]} {$y < [$core yMax]} {incr y $spare_pitch} {
+    set clear 1
+    foreach inst $macros {
+      lassign [box $inst] x0 y0 x1 y1
+      if {$x >= $x0 - $spare_halo && $x <= $x1 + $spare_halo && $y >= $y0 - $spare_halo && $y <= $y1 + $spare_halo} {
+        set clear 0
+      }
+    }
+    incr clusters $clear
+  }
+}
+set cluster_area 0.0
+foreach name $spare_masters {
+  set master [[ord::get_db] findMaster $name]
+  set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+if {$placed_spares > 0} {
+  result [expr {$placed_spares == $clusters * [llength $spare_masters]}] \
+    "$placed_spares spare cells placed, [expr {$clusters * [llength $spare_masters]}] expected in $clusters clusters"
+} else {
+  set spare_area [expr {$clusters * $cluster_area}]
+}
+
+set scan_core [$scan_block getCoreArea]
+set same_core [expr {[$scan_core xMin] == [$core xMin] && [$scan_core yMin] == [$core yMin]
+                     && [$scan_core xMax] == [$core xMax] && [$scan_core yMax] == [$core yMax]}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+result $same_core "4_scan.odb has the same core as the database checked"
+result [expr {$utilization <= $utilization_limit}] [format "starting utilization %.2f%% (limit %.0f%%):\
+  cells %.0f um2 with %d ties, spare cells %.0f um2, macros %.0f um2, core %.0f um2" $utilization \
+  $utilization_limit $cell_area $tie_count $spare_area $macro_area $core_area]
 set present 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -4,8 +4,8 @@ load_stage $out_dir/4_scan.odb
 check_constraints $report_dir/5_1_check_setup.rpt
 
 # TIE CELLS
-# One tie cell per pin, as synthesis shares one tie among every flop
-# without a reset.
+# Synthesis shares one tie among every flop without a reset. Each pin gets
+# a tie of its own here, so that global placement puts it beside the pin.
 foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */$tie] 0]
 }
@@ -183,6 +183,60 @@ foreach entry $group_gates {
 global_connect
 utl::info FLW 61 "[llength $gates] clock gates and $copies copies for $gated_flops flops on $gated_leaves leaves,\
  $stages stage buffers for $ungated_flops flops without a gate"
+
+# SHARED TIES
+# Global placement put each pin's own tie beside it. Ties of one kind are
+# now shared by up to TIE_FANOUT pins within TIE_REACH, at their pins'
+# centre: one tie per pin took 4,550 cells and 0.9% of the core, mostly on
+# the reset pins of scan flops without a reset.
+set tie_fanout $::env(TIE_FANOUT)
+set tie_reach [dbu $::env(TIE_REACH)]
+set ties_before 0
+set ties_after 0
+foreach {kind pin} {tiehi L_HI tielo L_LO} {
+  set master [[ord::get_db] findMaster sg13g2_$kind]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          if {!$found} {
+            lassign [inst_centre [$iterm getInst]] x y
+          }
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr ties_before
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set index 0
+  foreach part [split_by_place $loads $tie_fanout $tie_reach] {
+    set tie [odb::dbInst_create $block $master shared_${kind}_$index]
+    set net [odb::dbNet_create $block shared_${kind}_${index}_net]
+    [$tie findITerm $pin] connect $net
+    foreach load $part {
+      [lindex $load 0] connect $net
+    }
+    place_at_centre $tie $part
+    incr index
+    incr ties_after
+  }
+}
+global_connect
+utl::info FLW 62 "$ties_before tie cells shared as $ties_after"
 
 # SCAN CHAINS
 # Stitched by place before repair, so the chains' buffers come with it.

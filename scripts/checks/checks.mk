@@ -7,10 +7,9 @@ CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 # placement instead.
 CHECKS_OUT           ?= build/checks
 CHECKS_THREADS       ?= 4
-CHECK_FLOORPLAN_DB   ?= build/madiun/2_floorplan.odb
 CHECK_FINAL_DB       ?= build/madiun/6_final.odb
 CHECK_SYNTH_NETLIST  ?= build/madiun/1_synth.v
-CHECK_SPARE_REPORT   ?= $(if $(filter eco,$(LAYOUT_SOURCE)),build/madiun/reports/12_1_eco.rpt,$(if $(filter spare,$(LAYOUT_SOURCE)),build/base/build/madiun/reports/5_place.rpt,build/madiun/reports/5_place.rpt))
+CHECK_SCAN_DB        ?= $(dir $(CHECK_FINAL_DB))4_scan.odb
 CHECK_FINAL_NETLIST  ?= $(dir $(CHECK_FINAL_DB))6_final.v
 CHECK_GDS            ?= build/madiun/6_final.gds
 CHECK_GDS_TOP        ?= madiun
@@ -23,13 +22,12 @@ CHECK_PYTHON         ?= $(or $(PYTHON_EXE),python3)
 
 OWN_CHECKS := four_state clock_tree clock_slew hold_buffers utilization tm2_spacing shift_ir
 OWN_CHECK_VARS := CHECKS_OUT=$(CHECKS_OUT) CHECKS_THREADS=$(CHECKS_THREADS) \
-	CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_FINAL_DB=$(CHECK_FINAL_DB) CHECK_GDS=$(CHECK_GDS) CHECK_GDS_TOP=$(CHECK_GDS_TOP) \
+	CHECK_SCAN_DB=$(CHECK_SCAN_DB) CHECK_FINAL_DB=$(CHECK_FINAL_DB) CHECK_GDS=$(CHECK_GDS) CHECK_GDS_TOP=$(CHECK_GDS_TOP) \
 	CHECK_SYNTH_NETLIST=$(CHECK_SYNTH_NETLIST) CHECK_FINAL_NETLIST=$(CHECK_FINAL_NETLIST) \
 	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_SHIFT_ACTIVITY=$(CHECK_SHIFT_ACTIVITY) \
-	CHECK_SHIFT_SCOPE=$(CHECK_SHIFT_SCOPE) CHECK_HOLD_LOGS="$(CHECK_HOLD_LOGS)" CHECK_PYTHON=$(CHECK_PYTHON) \
-	CHECK_SPARE_REPORT=$(CHECK_SPARE_REPORT)
+	CHECK_SHIFT_SCOPE=$(CHECK_SHIFT_SCOPE) CHECK_HOLD_LOGS="$(CHECK_HOLD_LOGS)" CHECK_PYTHON=$(CHECK_PYTHON)
 
-CHECK_ENV := CHECK_OUT=$(CHECKS_OUT) CHECK_THREADS=$(CHECKS_THREADS) CHECK_SDC=$(CHECK_SDC) CHECK_SPARE_REPORT=$(CHECK_SPARE_REPORT) \
+CHECK_ENV := CHECK_OUT=$(CHECKS_OUT) CHECK_THREADS=$(CHECKS_THREADS) CHECK_SDC=$(CHECK_SDC) CHECK_SCAN_DB=$(CHECK_SCAN_DB) \
 	CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) CHECK_GDS=$(CHECK_GDS) CHECK_GDS_TOP=$(CHECK_GDS_TOP) CHECK_SHIFT_ACTIVITY=$(CHECK_SHIFT_ACTIVITY) \
 	CHECK_SHIFT_SCOPE=$(CHECK_SHIFT_SCOPE) QT_QPA_PLATFORM=offscreen
 OPENROAD_CHECK := openroad -no_init -no_splash -threads 1 -exit
@@ -62,7 +60,7 @@ check-hold-buffers:
 	$(call run_own_check,hold_buffers,$(CHECK_ENV) CHECK_DB=$(CHECK_FINAL_DB) CHECK_HOLD_LOGS="$(CHECK_HOLD_LOGS)" $(OPENROAD_CHECK) scripts/checks/hold_buffers.tcl)
 
 check-utilization:
-	$(call run_own_check,utilization,$(CHECK_ENV) CHECK_DB=$(CHECK_FLOORPLAN_DB) $(OPENROAD_CHECK) scripts/checks/utilization.tcl)
+	$(call run_own_check,utilization,$(CHECK_ENV) CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD_CHECK) scripts/checks/utilization.tcl)
 
 check-tm2-spacing:
 	$(call run_own_check,tm2_spacing,$(CHECK_PYTHON) scripts/checks/tm2_spacing.py --gds $(CHECK_GDS) --top $(CHECK_GDS_TOP) --report $(CHECKS_OUT)/tm2_spacing.rpt)
@@ -95,12 +93,8 @@ own-checks-faults:
 	    tm2_spacing) command="$(CHECK_PYTHON) tests/faults/$$check.py" ;; \
 	    *) command="$(OPENROAD_CHECK) tests/faults/$$check.tcl" ;; \
 	  esac; \
-	  case $$check in \
-	    utilization) database=$(CHECK_FLOORPLAN_DB) ;; \
-	    *) database=$(CHECK_FINAL_DB) ;; \
-	  esac; \
 	  log=$(CHECKS_OUT)/faults/$$check.log; \
-	  $(CHECK_ENV) CHECK_DB=$$database $$command > $$log 2>&1; status=$$?; \
+	  $(CHECK_ENV) CHECK_DB=$(CHECK_FINAL_DB) $$command > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E "^(PASS|FAIL) $$check fault: " $$log | tail -n 1); \
 	  [ -n "$$verdict" ] || verdict="FAIL $$check fault: no verdict (exit $$status), see $$log"; \
 	  echo "$$verdict"; \

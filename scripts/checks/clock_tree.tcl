@@ -79,31 +79,75 @@ proc tree_of_net {net} {
   return $tree
 }
 
-# Cells from the clock mux down to a sink, each with the late latency at
-# its output
-proc branch {pin root} {
-  set cells {}
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
-    lappend cells [list [string map {\\ ""} [$inst getName]] $master [format %.3f [expr {$arrival - $root}]]]
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs $iterm
-      }
+# Driver pin of the net on a pin, "" where a port drives the net
+proc net_driver {pin_name} {
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return ""
+  }
+  return [$driver getName]
+}
+
+# Clock input of the cell that drives a tree node, found as the one input
+# that the clock reaches, and whether the cell inverts. Memoized in node_up.
+proc node_input {node clock} {
+  global node_up
+  if {[dict exists $node_up $node]} {
+    return [dict get $node_up $node]
+  }
+  set inst [[sta::sta_to_db_pin [sta::find_pin $node]] getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    if {[string match sg13g2_*lgcp_* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
+    set pin [sta::find_pin [$iterm getName]]
+    if {[lsearch -exact [lmap one [get_property $pin clocks] {get_name $one}] $clock] >= 0} {
+      lappend inputs [$iterm getName]
+    }
+  }
+  if {[llength $inputs] > 1} {
+    verdict clock_tree 0 "$clock reaches [llength $inputs] inputs of [$inst getName]"
+  }
+  set port [[sta::find_pin $node] liberty_port]
+  set inverts [expr {$port ne "NULL" && [string index [$port function] 0] eq "!"}]
+  set result [list [lindex $inputs 0] $inverts]
+  dict set node_up $node $result
+  return $result
+}
+
+# Path from a sink up to the root as {node transition branch} entries: each
+# driver pin, the transition there that gives a rising edge at the sink,
+# and the load pin on its net through which the path passes
+proc path_up {sink clock} {
+  set path {}
+  set load $sink
+  set transition rise
+  while {[set node [net_driver $load]] ne ""} {
+    lappend path [list $node $transition $load]
+    lassign [node_input $node $clock] load inverts
+    if {$inverts} {
+      set transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+    }
+    if {$load eq "" || [llength $path] > 100} {
       break
     }
   }
-  return [lreverse $cells]
+  return $path
+}
+
+# Late or early arrival of a transition at a pin, memoized
+proc arrival {pin side transition} {
+  global arrivals_of
+  set key $pin,$side,$transition
+  if {![dict exists $arrivals_of $key]} {
+    set value [get_property [sta::find_pin $pin] arrival_${side}_$transition]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      verdict clock_tree 0 "no $side $transition arrival at $pin"
+    }
+    dict set arrivals_of $key $value
+  }
+  return [dict get $arrivals_of $key]
 }
 
 # Earliest, mean and latest of a list of latencies
@@ -229,25 +273,19 @@ if {[info exists ::env(CHECK_CORNER)]} {
   set root_arrival [get_property $root_pin arrival_max_rise]
   set root_early [get_property $root_pin arrival_min_rise]
   set tree_of {}
+  set node_up {}
+  set arrivals_of {}
   set latencies {}
   set arrivals {}
-  set early_latencies {}
   foreach pin [clock_sinks $clock] {
     set tree [tree_of_net [[sta::sta_to_db_pin $pin] getNet]]
     if {[string match if_* $tree]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    foreach value [list $arrival $early] {
-      if {![string is double -strict $value] || abs($value) > 1e6} {
-        verdict $check 0 "$mode/$corner: $clock reaches no rising edge at [get_full_name $pin]"
-      }
-    }
-    set latency [expr {$arrival - $root_arrival}]
+    set sink [[sta::sta_to_db_pin $pin] getName]
+    set latency [expr {[arrival $sink max rise] - $root_arrival}]
     dict lappend latencies $tree $latency
-    lappend arrivals [list $latency [get_full_name $pin] $tree]
-    lappend early_latencies [list [expr {$early - $root_early}] [get_full_name $pin] $tree]
+    lappend arrivals [list $latency $sink $tree]
   }
   if {[llength $arrivals] == 0} {
     verdict $check 0 "$mode/$corner: $clock has no sinks on the core tree"
@@ -262,11 +300,8 @@ if {[info exists ::env(CHECK_CORNER)]} {
     lappend all {*}[dict get $latencies $tree]
   }
   lassign [spread $all] - mean -
-  puts "RESULT [list core $corner [llength $arrivals] $earliest $mean $latest $earliest_pin $latest_pin $parasitics]"
-
-  # For information, the earliest sink with the early derate
-  lassign [lindex [lsort -real -index 0 $early_latencies] 0] early_earliest early_pin
-  puts "RESULT [list early $corner $clock $early_earliest $early_pin]"
+  puts "RESULT [list core $corner [llength $arrivals] $earliest $mean $latest \
+    [string map {\\ ""} $earliest_pin] [string map {\\ ""} $latest_pin] $parasitics]"
 
   puts "Latest $clock sinks at $corner in $mode:"
   foreach entry [lrange [lreverse $arrivals] 0 9] {
@@ -276,11 +311,83 @@ if {[info exists ::env(CHECK_CORNER)]} {
   foreach entry [lrange $arrivals 0 9] {
     puts [format "  %7.3f ns  %-8s %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
   }
-  foreach end {latest earliest} pin [list $latest_pin $earliest_pin] {
-    foreach cell [branch [sta::find_pin $pin] $root_arrival] {
-      puts "RESULT [list branch $corner $end {*}$cell]"
+
+  # OCV SKEW
+  # Every node of the tree (a driver pin) keeps, for each load on its net,
+  # the largest late delay from the node to a sink below that load and the
+  # smallest early delay. The two sinks of a pair part at the node where
+  # they fall under different loads, and the delays from there leave out
+  # their common path as sign-off's pessimism removal does.
+  set below {}
+  foreach entry $arrivals {
+    set sink [lindex $entry 1]
+    set late [arrival $sink max rise]
+    set early [arrival $sink min rise]
+    foreach step [path_up $sink $clock] {
+      lassign $step node transition load
+      set late_delay [expr {$late - [arrival $node max $transition]}]
+      set early_delay [expr {$early - [arrival $node min $transition]}]
+      if {[dict exists $below $node $load]} {
+        lassign [dict get $below $node $load] most most_sink least least_sink
+        if {$late_delay > $most} {
+          lassign [list $late_delay $sink] most most_sink
+        }
+        if {$early_delay < $least} {
+          lassign [list $early_delay $sink] least least_sink
+        }
+        dict set below $node $load [list $most $most_sink $least $least_sink]
+      } else {
+        dict set below $node $load [list $late_delay $sink $early_delay $sink]
+      }
     }
   }
+  set skew ""
+  dict for {node loads} $below {
+    if {[dict size $loads] < 2} {
+      continue
+    }
+    set by_late [lsort -real -decreasing -index 1 [lmap {load value} $loads {list $load {*}[lrange $value 0 1]}]]
+    set by_early [lsort -real -index 1 [lmap {load value} $loads {list $load {*}[lrange $value 2 3]}]]
+    foreach late_entry [lrange $by_late 0 1] {
+      foreach early_entry [lrange $by_early 0 1] {
+        lassign $late_entry late_load late_delay late_sink
+        lassign $early_entry early_load early_delay early_sink
+        if {$late_load ne $early_load && ($skew eq "" || $late_delay - $early_delay > $skew)} {
+          set skew [expr {$late_delay - $early_delay}]
+          set pair [list $late_sink $early_sink $node]
+        }
+      }
+    }
+  }
+  if {$skew eq ""} {
+    verdict $check 0 "$mode/$corner: the $clock tree has no node with two branches"
+  }
+
+  # Pair that sets the figure, each branch from the common node down
+  lassign $pair late_sink early_sink common
+  set common_inst [[sta::sta_to_db_pin [sta::find_pin $common]] getInst]
+  foreach side {max min} sink [list $late_sink $early_sink] end {late early} {
+    set path [path_up $sink $clock]
+    set index [lsearch -index 0 -exact $path $common]
+    set common_transition [lindex $path $index 1]
+    set origin [arrival $common $side $common_transition]
+    if {$side eq "max"} {
+      set common_late [expr {$origin - $root_arrival}]
+    } else {
+      set common_early [expr {$origin - $root_early}]
+    }
+    foreach step [lreverse [lrange $path 0 [expr {$index - 1}]]] {
+      lassign $step node transition
+      set inst [[sta::sta_to_db_pin [sta::find_pin $node]] getInst]
+      puts "RESULT [list branch $corner $end [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
+        [format %.3f [expr {[arrival $node $side $transition] - $origin}]]]"
+    }
+    puts "RESULT [list branch $corner $end [string map {\\ ""} $sink] sink \
+      [format %.3f [expr {[arrival $sink $side rise] - $origin}]]]"
+  }
+  puts "RESULT [list ocv $corner $skew [string map {\\ ""} $late_sink] [string map {\\ ""} $early_sink] \
+    [string map {\\ ""} [$common_inst getName]] [[$common_inst getMaster] getName] $common_late $common_early]"
+
   if {$mode ne "func"} {
     exit 0
   }
@@ -310,8 +417,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
 }
 
 # DRIVER
-# The limits bind in func. The other modes and the early derate on the
-# earliest sink are reported for information only.
+# The limits bind in func. The other modes are reported for information.
 set pairs {}
 foreach mode $modes {
   foreach corner [dict keys $corner_views] {
@@ -322,14 +428,15 @@ set results [run_sessions $check $pairs]
 
 set report [open $check_out/$check.rpt w]
 puts $report "clk_core latency from the pad pin of u_pad_clk_core, late rising edge, func mode"
-puts $report [format "%-16s %-8s %6s %10s %10s %10s %10s" corner tree sinks earliest mean latest skew]
-set worst_insertion 0.0
-set worst_skew 0.0
+puts $report [format "%-16s %-8s %6s %10s %10s %10s %10s" corner tree sinks earliest mean latest spread]
+set worst_insertion -1e9
+set worst_skew -1e9
 set over {}
 set regions {}
 set renamed {}
 set mode_rows {}
 set branches {}
+set ocv {}
 dict for {pair lines} $results {
   lassign $pair mode corner
   foreach line $lines {
@@ -337,8 +444,8 @@ dict for {pair lines} $results {
     if {$kind eq "core"} {
       lassign $line - - count earliest - latest
       dict set mode_rows $pair core [list $count $earliest $latest]
-    } elseif {$kind eq "early"} {
-      dict set mode_rows $pair early [lrange $line 2 3]
+    } elseif {$kind eq "ocv"} {
+      dict set mode_rows $pair ocv [lindex $line 2]
     }
     if {$mode ne "func"} {
       continue
@@ -351,20 +458,23 @@ dict for {pair lines} $results {
       }
       core {
         lassign $line - - count earliest mean latest earliest_pin latest_pin parasitics
-        set skew [expr {$latest - $earliest}]
         puts $report [format "%-16s %-8s %6d %7.3f ns %7.3f ns %7.3f ns %7.3f ns" $corner all $count \
-          $earliest $mean $latest $skew]
+          $earliest $mean $latest [expr {$latest - $earliest}]]
         puts $report "  earliest $earliest_pin\n  latest   $latest_pin"
+        dict set ocv $corner insertion $latest
+        dict set ocv $corner spread [expr {$latest - $earliest}]
         if {$latest > $worst_insertion} {
           set worst_insertion $latest
           set insertion_corner $corner
         }
+      }
+      ocv {
+        lassign $line - - skew late_sink early_sink common common_master common_late common_early
+        dict set ocv $corner skew $skew
+        dict set ocv $corner pair [list $late_sink $early_sink $common $common_master $common_late $common_early]
         if {$skew > $worst_skew} {
           set worst_skew $skew
           set skew_corner $corner
-        }
-        if {$latest > $insertion_limit || $skew > $skew_limit} {
-          lappend over $corner
         }
       }
       branch {
@@ -379,25 +489,40 @@ dict for {pair lines} $results {
     }
   }
 }
+dict for {corner figures} $ocv {
+  if {[dict get $figures insertion] > $insertion_limit || [dict get $figures skew] > $skew_limit} {
+    lappend over $corner
+  }
+}
 
-puts $report "\nCore tree in every mode (report only). Skew takes the late derate at both ends;"
-puts $report "the early spread takes the earliest sink at the early derate."
-puts $report [format "%-8s %-16s %-9s %6s %10s %10s %10s %10s %10s" mode corner clock sinks earliest latest skew \
-  "early" "early"]
-puts $report [format "%-8s %-16s %-9s %6s %10s %10s %10s %10s %10s" "" "" "" "" "" "" "" earliest spread]
+puts $report "\nSkew with OCV in func: late derate on the later sink, early derate on the earlier,"
+puts $report "common path removed"
+puts $report [format "%-16s %10s %10s %10s" corner skew spread insertion]
+dict for {corner figures} $ocv {
+  puts $report [format "%-16s %7.3f ns %7.3f ns %7.3f ns" $corner [dict get $figures skew] \
+    [dict get $figures spread] [dict get $figures insertion]]
+}
+
+puts $report "\nCore tree in every mode (report only). The spread takes the late derate at both ends."
+puts $report [format "%-8s %-16s %-9s %6s %10s %10s %10s %10s" mode corner clock sinks earliest latest spread skew]
 foreach pair $pairs {
   lassign $pair mode corner
   lassign [dict get $mode_rows $pair core] count earliest latest
-  lassign [dict get $mode_rows $pair early] clock early
-  puts $report [format "%-8s %-16s %-9s %6d %7.3f ns %7.3f ns %7.3f ns %7.3f ns %7.3f ns" $mode $corner $clock \
-    $count $earliest $latest [expr {$latest - $earliest}] $early [expr {$latest - $early}]]
+  puts $report [format "%-8s %-16s %-9s %6d %7.3f ns %7.3f ns %7.3f ns %7.3f ns" $mode $corner \
+    [expr {$mode in {shift capture} ? "test_clk" : "clk_core"}] $count $earliest $latest \
+    [expr {$latest - $earliest}] [dict get $mode_rows $pair ocv]]
 }
 
-foreach end {latest earliest} {
-  puts $report "\nBranch of the $end sink at $skew_corner in func, late latency at each output"
+lassign [dict get $ocv $skew_corner pair] late_sink early_sink common common_master common_late common_early
+puts $report "\nPair that sets the skew at $skew_corner in func"
+puts $report [format "  common node  %s (%s), latency %.3f ns late, %.3f ns early" $common $common_master \
+  $common_late $common_early]
+puts $report "  later sink   $late_sink\n  earlier sink $early_sink"
+foreach end {late early} sink [list $late_sink $early_sink] {
+  puts $report "\nBranch to the [expr {$end eq "late" ? "later" : "earlier"} ] sink, $end delay from the common node"
   foreach cell [dict get $branches [list $skew_corner $end]] {
-    lassign $cell name master latency
-    puts $report [format "  %7.3f ns  %-20s %s" $latency $master $name]
+    lassign $cell name master delay
+    puts $report [format "  %7.3f ns  %-20s %s" $delay $master $name]
   }
 }
 
@@ -419,8 +544,9 @@ if {[llength $renamed] > 0 && [lindex [lsort -integer $renamed] end] > 0} {
 close $report
 puts [exec cat $check_out/$check.rpt]
 
-set message [format "insertion %.3f ns at %s (limit %.1f), skew %.3f ns at %s (limit %.1f)" \
-  $worst_insertion $insertion_corner $insertion_limit $worst_skew $skew_corner $skew_limit]
+set message [format "insertion %.3f ns at %s (limit %.1f), skew %.3f ns with OCV at %s (limit %.1f),\
+  late-derated spread %.3f ns" $worst_insertion $insertion_corner $insertion_limit $worst_skew $skew_corner \
+  $skew_limit [dict get $ocv $skew_corner spread]]
 if {[llength $over] > 0} {
   append message ", over at [join $over {, }]"
 }

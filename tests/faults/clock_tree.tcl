@@ -1,7 +1,7 @@
 source scripts/checks/common.tcl
 
 set check clock_tree
-set out build/checks/faults/$check
+set out $check_out/faults/$check
 file delete -force $out
 file mkdir $out
 set delay_cells 4

@@ -1,30 +1,42 @@
 source scripts/checks/common.tcl
 
 set check utilization
-set out build/checks/faults/$check
+set out $check_out/faults/$check
 file delete -force $out
 file mkdir $out
+set added_pct 3.0
 
 # BAD INPUT
-# The die shrunk by 300 um each way with the same margins, so the same
-# cells and macros sit in a core about 30% smaller
-require_file $check $::env(CHECK_DB)
-read_db $::env(CHECK_DB)
+# Unplaced delay cells worth 3% of the core added to the scanned netlist,
+# as if synthesis had grown before placement
+set scan_db_file [expr {[info exists ::env(CHECK_SCAN_DB)] ? $::env(CHECK_SCAN_DB) :
+  [file join [file dirname $::env(CHECK_DB)] 4_scan.odb]}]
+require_file $check $scan_db_file
+read_db $scan_db_file
 set block [ord::get_db_block]
-set shrink [ord::microns_to_dbu 300.0]
-set die [$block getDieArea]
 set core [$block getCoreArea]
-set rect [odb::Rect]
-$rect init [$die xMin] [$die yMin] [expr {[$die xMax] - $shrink}] [expr {[$die yMax] - $shrink}]
-$block setDieArea $rect
-set rect [odb::Rect]
-$rect init [$core xMin] [$core yMin] [expr {[$core xMax] - $shrink}] [expr {[$core yMax] - $shrink}]
-$block setCoreArea $rect
-write_db $out/bad.odb
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+set count [expr {int(ceil($added_pct / 100.0 * $core_area / $cell_area))}]
+for {set i 0} {$i < $count} {incr i} {
+  odb::dbInst_create $block $master utilization_fault_$i
+}
+write_db $out/bad_scan.odb
+set added [expr {100.0 * $count * $cell_area / $core_area}]
+puts [format "%d delay cells added, %.3f%% of the core" $count $added]
 
 # GOOD AND BAD RUNS
+proc figure {line} {
+  if {![regexp {starting utilization ([\d.]+)%} $line -> value]} {
+    return ""
+  }
+  return $value
+}
 set good [run_check scripts/checks/$check.tcl [list CHECK_OUT $out/good]]
-set bad [run_check scripts/checks/$check.tcl [list CHECK_OUT $out/bad CHECK_DB $out/bad.odb]]
+set bad [run_check scripts/checks/$check.tcl [list CHECK_OUT $out/bad CHECK_SCAN_DB $out/bad_scan.odb]]
 puts "good: $good"
 puts "bad:  $bad"
-fault_verdict $check [string match "FAIL *starting utilization*" $bad] "die 300 um smaller, $bad"
+set ok [expr {[string match "FAIL *starting utilization*" $bad] && [figure $good] ne "" && [figure $bad] ne ""
+              && abs([figure $bad] - [figure $good] - $added) < 0.02}]
+fault_verdict $check $ok [format "%.2f%% of the core added before placement, %s" $added $bad]
