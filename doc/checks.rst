@@ -472,7 +472,10 @@ sets ``test_mode`` to 01 while they are low, holds them for ten ``clk_if``
 cycles and releases them together. Both clocks run during the reset, so the
 flops whose reset never falls in simulation (see above) are cleared by the
 clock edges. From then on the testbench reads the transmit pins at every
-falling edge of ``clk_core``.
+falling edge of ``clk_core`` and counts those edges. The count starts with
+the falling edge at which the resets are released, because the release and
+the counter wait on the same edge and Verilator runs the release first. Each
+count is therefore one above the rising edges since the release.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +483,7 @@ falling edge of ``clk_core``.
    * - check
      - passes when
    * - done
-     - ``p0_txv`` rises 5,130 or 5,131 rising ``clk_core`` edges after ``rst_core_n``
+     - ``p0_txv`` is first seen high at a count of 5,130 or 5,131
    * - result
      - ``p0_txd`` is 8'h8f at done (pass bit set, bits 6:4 low, index 15)
    * - quiet pins
@@ -488,13 +491,15 @@ falling edge of ``clk_core``.
    * - steady result
      - ``p0_txv`` and ``p0_txd`` keep their values for 256 cycles after done
 
-The count of the done check is the test's 10 n + 8 cycles (n = 512) behind
-the two cycles of the core reset synchronizer. The RTL gives the same 5,130.
-An earlier done means that March C- skipped words. The synchronizer can
-release one edge late on silicon, hence the second value. Without a done the
-run stops after twice the later count. The simulation has no delays, so it
-checks the BIST logic and its connections to every macro. Timing in ``bist``
-is judged by sign-off.
+A count of 5,130 is the 5,129th rising edge after the release, on which
+``p0_txv`` rises (Integration notes, BIST): two edges of the core reset
+synchronizer and the controller's 10 n + 7 for n = 512 words (SRAM BIST,
+Enable and idle cycles). The same testbench on the RTL counts 5,130 too. An
+earlier done means that March C- skipped words. The synchronizer can release
+one edge late on silicon, hence the second value. Without a done the run stops
+after twice the later count. The simulation has no delays, so it checks the
+BIST logic and its connections to every macro. Timing in ``bist`` is judged by
+sign-off.
 
 The verdict line is ``PASS bist_sim:`` or ``FAIL bist_sim:`` with the done
 cycle, the pass bit and the index. Failures of the netlist, build or run are
@@ -587,8 +592,8 @@ final netlist, and seeds 1 to 60 pass on the placed one.
      - all three fail as planted
      - 295 s, 97 s
 
-Every scan run covers 16 chains and 6,574 flops, and every BIST run sees
-done after 5,130 cycles. A run takes under 6 s once built. The trace of the
+Every scan run covers 16 chains and 6,574 flops, and every BIST run counts
+5,130 to done. A run takes under 6 s once built. The trace of the
 placed netlist gave ``shift_ir`` 163,837 annotated pins, with placement
 parasitics. The IR check has not been run on the final trace.
 

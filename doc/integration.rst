@@ -271,8 +271,9 @@ BIST
    ``clk_if`` cycles with both clocks running and the receive pins low, and
    release both.
 #. The test starts when ``rst_core_n`` is released and runs March C- on all
-   ten macros at once. ``p0_txv`` rises 5,130 ``clk_core`` edges after the
-   release (5,131 when the reset synchronizer resolves late), 44.6 us at
+   ten macros at once. ``p0_txv`` rises on the 5,129th rising ``clk_core``
+   edge after ``rst_core_n`` rises, counting the first edge after the release
+   as one (the 5,130th when the reset synchronizer resolves late), 44.6 us at
    115 MHz.
 #. Read ``p0_txd`` once ``p0_txv`` is high. A pass reads 8'h8F: bit 7 set,
    bits 6:4 low and the failing-macro index 15 in bits 3:0. On a fail bit 7 is
@@ -283,8 +284,8 @@ BIST
 
 The status pins are static once ``p0_txv`` rises, so the tester may read them
 without a clock. The other transmit pins stay low throughout ``bist``. The
-BIST simulation of the final netlist of run final-3 saw done after 5,130
-cycles and a pass.
+BIST simulation of release 2.1's final netlist (run rel-2.1) sees
+``p0_txv`` rise on the 5,129th edge, with a pass.
 
 Configuration
 -------------

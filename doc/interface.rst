@@ -103,8 +103,8 @@ after the mode changes:
    * - ``p0_txd[3:0]``
      - lowest failing macro (0 to 7 banks, 8 link RAM, 9 descriptor RAM), 15 when none failed
 
-The other transmit pins are low in ``bist``. The test takes about 10 n cycles
-of ``clk_core`` (n = 512) plus 8.
+The other transmit pins are low in ``bist``. The ``clk_core`` edge on which
+``p0_txv`` rises is given in the Integration notes (BIST).
 
 Frames on the pins
 ------------------
@@ -122,8 +122,9 @@ first 64 cycles from its first strobe, divided by four and rounded down (4, 8
 and 16 at 100, 200 and 400 Mb/s). A frame shorter than 64 bytes, or one
 refused at its first strobe (port disabled, switch not ready), is not measured
 and leaves the previous measurement in place. A measurement takes effect when
-its frame ends, so a frame that starts while another is being received uses
-the measurement of the frame before.
+its frame ends, or for a frame over the length limit when the byte past the
+limit arrives. Until then the measurement before it applies, also to a frame
+that starts meanwhile.
 
 On transmit, ``pN_txv`` is high for one cycle per byte, in the slots of the
 port's transmit rate. The rate is the smaller of the port's ``RATE`` register
@@ -176,12 +177,13 @@ The tag is four bytes after the source address: EtherType ``0x88B5`` and a
    * - 3:0
      - port field, bit N for port N
 
-Frames from one ingress to one egress leave in the order they arrived. A
-downstream frame for several rooms is stored once on the shared list. Each
-room sends the downstream frames that name it in the order they arrived from
-the uplink, its own and shared ones alike. To keep that order, a frame for one
-room goes onto the shared list (and counts against ``MCAST_LIMIT``) while that
-room still has shared frames waiting.
+Frames from one ingress to one egress leave in the order they arrived. The
+order at one egress of frames from different ingresses is free. A downstream
+frame for several rooms is stored once on the shared list. Each room sends the
+downstream frames that name it in the order they arrived from the uplink, its
+own and shared ones alike. To keep that order, a frame for one room goes onto
+the shared list (and counts against ``MCAST_LIMIT``) while that room still has
+shared frames waiting.
 
 Cut-through and latency
 -----------------------
@@ -195,18 +197,36 @@ cut-through frame without contention, a word leaves the packer and reaches the
 transmit queue within 9 core cycles. A stored frame starts within 12 core
 cycles of its end entry at the packer when its egress is idle.
 
+An egress passes each frame that was dropped at its end (Buffer and
+admission) when it reaches it, one frame at a time, and starts nothing
+meanwhile. Each such frame takes it at most 11 core cycles when the queue
+manager has no other work.
+
 Buffer and admission
 --------------------
 
-The buffer holds 512 cells of ``8 * NUM_BANKS`` bytes. A frame is admitted at
-its first word when its queue's cells plus ``RESERVE_CELLS`` stay within the
-queue's ``QLIMIT`` (``MCAST_LIMIT`` for a frame that joins the shared list)
-and at least ``RESERVE_CELLS`` free cells are unreserved. Otherwise the
-frame is dropped and counted at its ingress. The unused part of the reservation
-returns at the frame's end. A slow or disabled room holds shared frames, so the
-multicast limit caps what it can block. Unicast queues are not affected, but a
-frame for one room that joins the shared list behind that room's shared frames
-can be refused at the multicast limit.
+The buffer holds 512 cells of ``8 * NUM_BANKS`` bytes. A frame reserves
+``RESERVE_CELLS`` cells, enough for the longest frame as stored, which is 24
+at eight banks (Specification, Memories and cell format). A frame is admitted
+at its first word when its queue's cells plus ``RESERVE_CELLS`` stay within
+the queue's ``QLIMIT`` (``MCAST_LIMIT`` for a frame that joins the shared
+list) and at least ``RESERVE_CELLS`` free cells are unreserved, not counting
+the 8 spare cells of the packers, which ``STATUS`` includes. Otherwise the
+frame is dropped and counted at its ingress. With no frame in reception, a
+frame is therefore refused while ``STATUS`` shows fewer than
+``RESERVE_CELLS`` + 8 free cells (32 at eight banks).
+
+The unused part of the reservation returns at the frame's end. A frame
+dropped at its end keeps its cells, in its queue's count and in ``STATUS``,
+until its egress reaches it (on the shared list, until every room has passed
+it).
+
+A slow or disabled room holds shared frames, so the multicast limit caps what
+it can block. A room passes shared frames only when its own list is empty, so
+a room busy with its own frames holds the shared list like a slow one.
+Unicast queues are not affected, but a frame for one room that joins the
+shared list behind that room's shared frames can be refused at the multicast
+limit.
 
 Configuration
 -------------
@@ -244,8 +264,10 @@ padding to 60 bytes.
 Registers
 ---------
 
-Registers are 32 bits. Fields not listed read as 0 and ignore writes. Counters
-are 16 bits, wrap, and clear when written. A counter event in the cycle of a
+Registers are 32 bits. Fields not listed read as 0 and ignore writes. The
+access codes are RO (read only), RW (read and write) and WC (read, cleared by
+any write). The WC registers are the counters, which are 16 bits and wrap.
+Reading a counter leaves it unchanged. A counter event in the cycle of a
 clearing write counts after the clear, so the counter reads 1.
 
 .. list-table::
@@ -278,7 +300,7 @@ clearing write counts after the clear, so the counter reads 1.
      - 9:0 cell limit of the multicast list
    * - 0x04
      - ``CFG_DROPS``
-     - RC
+     - WC
      - 0
      - 15:0 requests dropped
    * - 0x10 + 0x10 N
@@ -290,7 +312,7 @@ clearing write counts after the clear, so the counter reads 1.
      - ``GAP``
      - RW
      - 20
-     - 7:0 minimum slots between transmitted frames
+     - 7:0 minimum slots between transmitted frames; values below 8 are not allowed (at 400 Mb/s they leave fewer than the eight idle cycles that end a frame)
    * - 0x12 + 0x10 N
      - ``THRESHOLD``
      - RW
@@ -308,42 +330,50 @@ clearing write counts after the clear, so the counter reads 1.
      - 4:0 rate of the last measured frame (Frames on the pins), 0 before any
    * - 0x15 + 0x10 N
      - ``RX_FRAMES``
-     - RC
+     - WC
      - 0
      - 15:0 frames received and stored
    * - 0x16 + 0x10 N
      - ``RX_DROPS``
-     - RC
+     - WC
      - 0
      - 15:0 frames received and dropped
    * - 0x17 + 0x10 N
      - ``TX_FRAMES``
-     - RC
+     - WC
      - 0
      - 15:0 frames sent with a good FCS
    * - 0x18 + 0x10 N
      - ``TX_ERRORS``
-     - RC
+     - WC
      - 0
      - 15:0 frames sent with an inverted FCS
 
-A write to ``RATE``, ``GAP`` or ``CONTROL`` reaches a port at its next frame
-boundary in each direction. Disabling a room stops it receiving at its next
-frame start. Frames already on its own list are still sent. Frames on the
-shared list that it has not started are skipped, including frames for it
-alone that joined that list to keep their order: its pointer in the multicast list follows
-the list's tail once it is between frames. While the uplink is disabled, room
-frames are dropped at admission and counted.
+A write to ``RATE`` or ``CONTROL`` reaches a port at its next frame boundary
+in each direction. A ``GAP`` written while a frame is sent applies to the gap
+after it or from the following one.
+
+Disabling a room stops it receiving at its next frame start. Frames already on
+its own list are still sent. Frames on the shared list that it has not started
+are skipped, including frames for it alone that joined that list to keep their
+order: its pointer in the multicast list follows the list's tail once it is
+between frames. While the uplink is disabled, room frames are dropped at
+admission and counted. A downstream frame counts a room as enabled when
+``CONTROL`` enables it at the frame's tag and the room has taken that setting
+at its last transmit frame boundary. After a room is enabled again while it
+still sends a frame, no downstream frame reaches it before it takes the
+setting at the end of that frame, although ``CONTROL`` already reads 1.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and must be held for at least 8
-cycles of ``clk_if`` (160 ns). While ``rst_core_n`` is low or the free list
-is being built, no port accepts a frame and every ``pN_txv`` stays low. The
-switch is ready at most 600 ``clk_core`` cycles plus 4 ``clk_if`` cycles after
-``rst_core_n`` rises. Registers keep their values over ``rst_if_n`` alone, and
-each port applies them again before it accepts a frame.
+Both resets are asserted asynchronously and must be held for at least 8 cycles
+of ``clk_if`` (160 ns). While ``rst_core_n`` is low or the free list is being
+built, no port accepts a frame, and every ``pN_txv`` stays low once a frame
+being sent has ended. The switch is ready at most 600 ``clk_core`` cycles plus
+4 ``clk_if`` cycles after ``rst_core_n`` rises. Registers keep their values
+over ``rst_if_n`` alone, and each port applies them again before it accepts a
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -353,13 +383,15 @@ each port applies them again before it accepts a frame.
    * - ``rst_if_n`` alone
      - every port idles, frames being received or sent at the pins are lost; frames stored in the buffer stay and are sent after release, except frames that were being received, which are dropped (end with error), and frames whose transmission was cut, which leave with their remaining bytes discarded
    * - ``rst_core_n`` alone
-     - the buffer, queues and registers return to reset values; a frame being sent is padded to 60 bytes if shorter and ended with an inverted FCS; a frame being received is ignored to its end
+     - the buffer, queues and registers return to reset values; a frame being sent is padded to 60 bytes if shorter and ended with an inverted FCS, unless the port had already taken its end (its padding or FCS is being sent), in which case it is completed as without the reset (a good frame with a good FCS); a frame being received is ignored to its end
    * - both
      - everything returns to reset values
 
 After a release a port accepts a frame whose first strobe comes in the first
 cycle after the port is ready (``STATUS`` bit 16 set for the core reset, and
-the tenth rising edge of ``clk_if`` after ``rst_if_n`` rises for the interface reset (the eleventh when the reset synchronizer resolves late), because the receive side first waits for an 8-cycle gap).
+the tenth rising edge of ``clk_if`` after ``rst_if_n`` rises for the interface
+reset (the eleventh when the reset synchronizer resolves late), because the
+receive side first waits for an 8-cycle gap).
 
 After ``rst_if_n`` alone each port resumes the frames stored for it without
 new input. It first discards the rest of a frame that the reset cut, or that
@@ -367,6 +399,8 @@ it had already begun to take from the buffer, at one byte per ``clk_if``
 cycle. Its next stored frame then starts on the transmit pins no later than 32
 ``clk_if`` cycles after ``rst_if_n`` rises, plus one cycle for each byte of
 every frame that the port lost to the reset (as it would have left, without
-the FCS) and one more for each such frame. The 32 cycles cover the reset synchronizer, the
-transmit queue's crossing, the eight queue entries that a frame start needs
-and one transmit slot at 100 Mb/s.
+the FCS) and one more for each such frame. A frame that the port was still
+discarding from an earlier reset counts as lost to this one, with the bytes it
+still had to discard. The 32 cycles cover the reset synchronizer, the transmit
+queue's crossing, the eight queue entries that a frame start needs and one
+transmit slot at 100 Mb/s.

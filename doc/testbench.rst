@@ -78,7 +78,7 @@ one is checked as follows.
      - a frame for several rooms leaves at all of them or at none
      - Buffer and admission
    * - resets
-     - no frame starts during a reset, and a frame that a core reset meets is padded to 60 bytes and closed with an inverted FCS, ending no later than 8 cycles plus its padding and ten more slots after the reset
+     - no frame starts during a reset, and a frame that a core reset meets is padded to 60 bytes and closed with an inverted FCS, or completed with a good FCS where the port had already taken its end, ending no later than 8 cycles plus its padding and ten more slots after the reset
      - Resets
    * - restart
      - after an interface reset in ``reset_if``, the first frame that each port sends of those it held starts within 32 cycles of the release, plus one cycle per byte and one per frame of the held frames that never left whole

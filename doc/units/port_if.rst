@@ -307,7 +307,7 @@ blocking terms are combinational on the clear for this reason.
      - cleared at once, waits for an 8-cycle gap before the next frame
      - closes an open receive frame with an end entry (``kind`` 3, ``0x80``), then idles until ``if_down_core`` falls. The unpacker's remaining entries of a cut frame go into the queue afterwards and are dropped at the interface side
    * - ``rst_core_n`` alone
-     - a frame being received is discarded to its end. A frame being sent runs dry at the next slot and leaves with padding and an inverted FCS. No new frame starts until ``core_ready`` is seen again
+     - a frame being received is discarded to its end. A frame being sent runs dry at the next slot and leaves with padding and an inverted FCS, unless it was already closed on its end entry, in which case its tail is sent as without the reset (a good FCS after a good end). ``txv`` keeps sending that frame during the reset. No new frame starts until ``core_ready`` is seen again
      - cleared at once
    * - both
      - cleared at once

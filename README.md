@@ -169,7 +169,7 @@ column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
 | line rate at least 99%, cut-through within 9 cycles | 100%, assertion holds | 100%, assertion holds |
 | bench, coverage, gate-level runs, mutants | 17 of 17, `gatesim` 24 of 24 with the gates; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 | 17 of 17, `gatesim` 24 of 24; lines 97.7%, branches 97.6%; mutants 28 of 30 and 18 of 20, survivors 16, 30, 98 and 102 |
 | equivalence, crossings, structure, faults | pass (the gates proved as enables); 4 of 4 faults | pass, `equiv` and `rtl` against the patched RTL; 6 of 6 faults |
-| scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done after 5,130 cycles); four-state passes |
+| scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes |
 | sign-off verdict | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` | SIGNOFF PASS, 32 checks with `lock` and `record`; `--release` bars pass; `make signoff passed` |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
