@@ -20,9 +20,9 @@ whose tool stops, fails as well.
      - none
      - Interface, Resets
    * - ``clock_tree``
-     - core clock insertion from the ``clk_core`` pad, and skew over all its sinks, at every corner
+     - core clock insertion from the ``clk_core`` pad, and skew with OCV over all its sinks (late derate on the later sink, early on the earlier, common path removed), at every corner
      - 3.5 ns and 0.6 ns
-     - Specification, Clock insertion
+     - Specification, Clock insertion and Clock skew
    * - ``clock_slew``
      - slew at every pin of the clock trees
      - the SDC's clock-path limit, where it sets one
@@ -32,9 +32,9 @@ whose tool stops, fails as well.
      - under 10%
      - Specification, Timing budgets
    * - ``utilization``
-     - cell and macro area over core area on the floorplan database
+     - area of the netlist that placement starts from (scanned netlist, tie cells, spare clusters, macros) over the core area
      - 52%
-     - Floorplan, Die and core
+     - Specification, Starting utilization
    * - ``tm2_spacing``
      - TopMetal2 gaps beside lines wider than 5 um on the final GDS
      - 5 um over runs of more than 50 um
@@ -61,15 +61,15 @@ and sign-off's extracted parasitics:
      - read by
    * - ``CHECK_FINAL_DB``
      - ``build/madiun/6_final.odb``
-     - ``clock_tree``, ``clock_slew``, ``hold_buffers``, ``shift_ir``
+     - ``clock_tree``, ``clock_slew``, ``hold_buffers``, ``utilization``, ``shift_ir``
    * - ``CHECK_SYNTH_NETLIST``
      - ``build/madiun/1_synth.v``
      - ``four_state``
    * - ``CHECK_FINAL_NETLIST``
      - ``6_final.v`` beside ``CHECK_FINAL_DB``
      - ``four_state`` and its bad-input test
-   * - ``CHECK_FLOORPLAN_DB``
-     - ``build/madiun/2_floorplan.odb``
+   * - ``CHECK_SCAN_DB``
+     - ``4_scan.odb`` beside ``CHECK_FINAL_DB``
      - ``utilization``
    * - ``CHECK_GDS``, ``CHECK_GDS_TOP``
      - ``build/madiun/6_final.gds``, ``madiun``
@@ -219,15 +219,28 @@ Each sink belongs to the group gate found by walking up its clock net through
 buffers, inverters and delay cells. Sinks that no group gate drives (the two
 phase counters on the trunk) form a tree of their own. The report gives, at
 each corner and for each tree and all sinks together, the count and the
-earliest, mean and latest latency and the spread between them. Every corner
-is judged on its own:
+earliest, mean and latest late latency and the spread between them. Every
+corner is judged on its own:
 
-- Insertion is the latest sink's latency, at most 3.5 ns.
-- Skew is the spread from the earliest to the latest sink, at most 0.6 ns.
-  Each sink carries the same late derate, so the figure is the tree's own
-  balance. OCV between launch and capture is left to sign-off's slack.
+- Insertion is the latest sink's late latency, at most 3.5 ns.
+- Skew is the largest difference over all ordered pairs of sinks of the
+  late delay from their last common node to the one sink less the early
+  delay from there to the other, at most 0.6 ns (Specification, Clock skew).
 
-Both limits are the specification's (Specification, Clock insertion). The
+For the skew the session walks every sink's clock path up to the pad. A node
+is the output pin of a tree cell, and its branches are the loads on its net.
+At each node it keeps, for each branch, the largest late delay from the node
+to a sink below it and the smallest early delay, and the best pair of
+different branches gives that node's figure. The largest over all nodes is
+the skew, found exactly. Delays are read from the timer (late and early
+arrivals at the SDC's 1.05 and 0.95 derates) and taken from the node down,
+so the common path drops out as sign-off's CRPR takes it out. The report
+names the pair that sets the figure, their common node with its late and
+early latency, and the cells on both branches with their delays from that
+node. It also lists the late-derated spread, and the skew and spread in
+``bist``, ``shift`` and ``capture``, for information.
+
+Both limits are the specification's (Clock insertion and Clock skew). The
 sign-off limits do not list them.
 
 Each session reads the SPEF and queries the timer with three precautions:
@@ -256,8 +269,14 @@ there. This table is for reading only.
 Bad input: four ``sg13g2_dlygate4sd3_1`` inserted in front of the latest sink.
 The skew must rise by more than 1 ns and the check fail. Both runs use
 placement parasitics, so that the new cells' wires are treated like the rest.
-On the run final-3 database the skew at the slow corner rose from 0.687 ns
-to 3.070 ns, and the test passed.
+On a trial's tree-stage database at the 2,660 um die the skew at the slow
+corner rose from 0.610 ns to 2.992 ns, and the test passed.
+
+Two cross-checks were run once on that database and are not part of the
+check. On four random sets of 238 to 279 sinks (the extremes included) the
+tree walk gave the same pair and figure as a search over every pair. On
+twelve setup paths between core sinks the pessimism removed at the common
+node equalled the timer's ``clock reconvergence pessimism`` to 1 fs.
 
 On the run final-3 database with sign-off's SPEF (slow with ``C_UNIT`` 1.12,
 fast with 0.88) the check reads 78 names with a slash, renames them, and
@@ -337,21 +356,30 @@ up, added to the database until they are 11% of the cell area.
 Starting utilization
 --------------------
 
-``utilization.tcl`` reads the floorplan database, whose netlist is
-synthesis's own. It divides the area of the standard cells (fillers aside)
-and the macros by the core area as the rows were first laid, before the
-macros' halos cut them. A database with placed standard cells is refused,
-because repair has run on it. The figure equals the floorplan stage's own
-report.
+``utilization.tcl`` counts the netlist that placement starts from, over
+the core area as the rows were first laid, before the macros' halos cut
+them (Specification, Starting utilization):
 
-After the release 1.1 ECO the check adds the spare clusters' area, which
-it reads from the ECO stage's report (``spare_area_um2`` in
-``reports/12_1_eco.rpt``), and fails when that report or the line is
-missing. The floorplan database holds the resynthesized RTL. Until commit
-90003d6, ``make own-checks`` did not hand that report to the check, which
-then counted 0 um2 of spares (run eco-4).
+- the standard cells of the scanned netlist (``CHECK_SCAN_DB``, the scan
+  stage's ``4_scan.odb``), ties aside, so every flop counts as
+  ``sg13g2_sdfrbpq_1``,
+- the tie cells of the layout (``CHECK_FINAL_DB``), which placement gives
+  every tied pin and then shares,
+- the spare clusters of the layout, found by name (``spare_<n>_``),
+- the macros.
 
-Bad input: the die and the core shrunk by 300 um in each direction.
+The scanned netlist must hold scan flops and no placed cell, the layout must
+hold spare cells, and both must have the same core. Otherwise the check
+fails. Clock-tree buffers, repair and hold buffers, antenna diodes and fill
+are left out. The floorplan check measures the same figure on the globally
+placed database in CI. There detailed placement has not yet added the spare
+clusters, so it lays them out from their grid, and once they are placed it
+holds their count to that grid.
+
+Bad input: unplaced ``sg13g2_dlygate4sd3_1`` worth 3% of the core added to
+a copy of the scanned netlist. The check must fail and its figure rise by
+those 3 points. On a trial at the 2,660 um die the figure rose from 52.65%
+(one tie per pin) to 55.65%, and the test passed.
 
 TopMetal2 wide-line spacing
 ---------------------------

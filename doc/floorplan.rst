@@ -18,11 +18,14 @@ pad and 70 um for the seal ring), and are 180 um tall, so the pads' inner edge
 is 320 um from the die edge. The smallest ring, 24 pads of 80 um per edge
 between 180 um corners, gives a 2,560 um die with a core of about 1,830 um.
 That core would start about 58% full, against the specification's 52%, so
-the die is set by utilization. The synthesized netlist has 0.584 mm2 of cells
-and the macros take 1.291 mm2, so a 52% start needs 3.607 mm2 of core, a
-1,899 um square core and a 2,630 um die. We round up to 2,640 um (make
-variable ``DIE_SIZE``), which starts at 51.56%. The first placements ran on a
-2,700 um trial die (48.45%).
+the die is set by utilization (Specification, Starting utilization). The
+netlist that placement starts from has 0.634 mm2 of standard cells (the
+scanned netlist with shared ties and the spare clusters) and the macros take
+1.291 mm2, so a 52% start needs 3.703 mm2 of core, a 1,924 um square core
+and a 2,655 um die. We take 2,660 um (make variable ``DIE_SIZE``), the
+largest die that the outline goal allows, which starts at 51.89% on a trial
+of release 2.1's RTL. Releases up to 2.1 had a 2,640 um die, sized on the
+synthesized netlist before scan.
 
 The core keeps 45 um (``CORE_MARGIN``) from the pads' inner edge for the core
 power ring. Rows are 3.78 um tall on whole row heights from the die origin and
@@ -34,29 +37,27 @@ sites are 0.48 um wide, so the core edges are rounded to them.
    * - item
      - figure
    * - die
-     - 2,640 x 2,640 um
+     - 2,660 x 2,660 um
    * - pads' inner edge
      - 320 um from each die edge
    * - core
-     - 1,909.44 x 1,905.12 um at (365.28, 366.66), 3.638 mm2, 504 rows
+     - 1,929.12 x 1,924.02 um at (365.28, 366.66), 3.712 mm2, 509 rows
    * - macros
      - 1.291 mm2 (eight 784.48 x 191.34 um, two 236.8 x 191.34 um)
    * - starting utilization
-     - 51.56% (0.584 mm2 of cells), limit 52%
+     - 51.89% on a trial of release 2.1's RTL, limit 52%
 
-Starting utilization is the area of the cells and macros over the core's row
-area, counted on the floorplan database, whose netlist is the one synthesis
-wrote: scan flops, tie cells and repair buffers come in later stages. The
-floorplan stage reports it (``reports/2_floorplan.rpt``) and the floorplan
-check holds it to 52% at every CI run.
+The floorplan check holds the starting utilization to 52% at every CI run,
+on the globally placed database, and the own check ``utilization`` on the
+final layout.
 
 Pad ring
 --------
 
-Each edge has 2,000 um between its corners. Pads sit at an equal pitch on
-whole microns, 83.33 um for the 24 pads of the bottom, left and top edges and
-86.96 um for the 23 of the right edge, so the gaps are 3 to 7 um and I/O
-fillers close every gap. No pad abuts another pad, because some of the kit's
+Each edge has 2,020 um between its corners. Pads sit at an equal pitch,
+84.17 um for the 24 pads of the bottom, left and top edges and 87.83 um for
+the 23 of the right edge, so the gaps are 4 to 8 um and I/O fillers close
+every gap. No pad abuts another pad, because some of the kit's
 supply pads break its rules where they do. Core supply pads sit near the middle
 of each edge, and an IO supply pad stands among each edge's outputs.
 
@@ -389,7 +390,7 @@ fails.
    * - die square at ``DIE_SIZE``
      -
    * - starting utilization at most 52%
-     - cells added to the floorplan netlist (``utilization``)
+     - cells added to the scanned netlist (``utilization``)
    * - pads per edge, their signals and supplies, I/O fill in every gap, 95 bond pads
      - ``clk_core`` and ``test_clk`` swapped (``pad_side``)
    * - ``clk_core`` leftmost on the bottom, ``test_clk`` and ``clk_if`` lowest on the left

@@ -240,9 +240,10 @@ if {[dict size $small_rams] == 2} {
 
 global_connect
 
-# UTILIZATION
-# Counted on the netlist as synthesis left it: scan flops, ties and repair
-# buffers come in later stages.
+# SYNTHESIZED AREA
+# The synthesized netlist's share of the core, before scan, ties and spare
+# cells. Starting utilization counts those too and is judged by the
+# floorplan check after global placement.
 set cell_area [core_cell_area]
 set macro_area 0
 foreach inst [macro_insts] {
@@ -258,6 +259,6 @@ puts $report "cell_area_um2   [format %.0f $cell_area]"
 puts $report "macro_area_um2  [format %.0f $macro_area]"
 puts $report "utilization_pct [format %.2f $utilization]"
 close $report
-utl::info FLW 30 "starting utilization [format %.2f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
+utl::info FLW 30 "synthesized netlist fills [format %.2f $utilization]% of the core (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
 
 write_db $out_dir/2_floorplan.odb

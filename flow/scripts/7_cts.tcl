@@ -879,6 +879,16 @@ set balance_step $::env(CTS_BALANCE_STEP)
 estimate_parasitics -placement
 set port_scene [expr {$capture_scene in [sta::scenes] ? $capture_scene : $main_scene}]
 lassign [balance_groups $gates $main_scene $port_scene] balance_buffers port_targets
+detailed_placement
+
+# Bottom stages of the core tree ahead of the core's latest register by
+# more than the window get delay cells in front of them.
+estimate_parasitics -placement
+set bottom_delays [balance_bottoms [dict get $gates core] $main_scene cts 4]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 136 "$bottom_delays delay cells ahead of early bottom stages"
 
 # The shift-phase counters sit on the ungated trunk end beside the gates,
 # about a nanosecond ahead of the leaves, which would count against the

@@ -158,8 +158,10 @@ set gates [group_gates]
 lassign [balance_groups $gates $main_scene $port_scene] balance_buffers -
 set delayed_leaves [delay_early_leaves $main_scene]
 set resized_leaves [size_leaves $main_scene]
+set bottom_delays [balance_bottoms [dict get $gates core] $main_scene [string map {_ ""} $stage] 3]
+global_connect
 utl::info FLW 132 "$balance_buffers group balance buffers, $resized_leaves leaf sizes changed,\
- $delayed_leaves leaves delayed, on the extracted wires"
+ $delayed_leaves leaves delayed, $bottom_delays delay cells ahead of early bottom stages, on the extracted wires"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(SETUP_TNS_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose

@@ -20,7 +20,7 @@ proc is_bottom_cell {inst} {
 }
 
 proc is_tree_buffer {inst} {
-  return [expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![is_bottom_cell $inst]}]
+  return [expr {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]] && ![is_bottom_cell $inst]}]
 }
 
 # Clock pins below a net, through the tree's buffers
@@ -258,4 +258,82 @@ proc balance_groups {gates main_scene port_scene} {
     incr added [delay_group $gate $target $port_scene]
   }
   return [list $added $port_targets]
+}
+
+# BOTTOM BALANCE
+# Sign-off derates the late and the early clock path apart below the point
+# where two sinks' branches part, which adds about a tenth of that part of
+# the latency to the skew. The late spread must therefore stay well under
+# the limit. Every gate and stage buffer of the core tree whose earliest
+# register comes more than CTS_BOTTOM_WINDOW ahead of the core's latest
+# gets a delay cell in front of its clock input, one a round, as long as
+# its own latest register stays within the core's latest. The cells are
+# made in the database directly, since insert_buffer took a second each.
+proc bottom_inputs {gates} {
+  set inputs {}
+  foreach gate $gates {
+    foreach iterm [tree_sinks [output_net $gate]] {
+      if {[is_bottom_cell [$iterm getInst]]} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  return $inputs
+}
+
+# Delay cell for a gap in ns, from the slow corner's delay at a light load
+proc delay_cell {gap} {
+  foreach {least cell} {0.62 sg13g2_dlygate4sd3_1 0.34 sg13g2_dlygate4sd2_1 0.24 sg13g2_dlygate4sd1_1
+                        0.08 sg13g2_buf_1} {
+    if {$gap >= $least} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+proc delay_early_bottoms {gates scene tag round} {
+  set window $::env(CTS_BOTTOM_WINDOW)
+  set figures {}
+  set latest 0.0
+  foreach input [bottom_inputs $gates] {
+    lassign [spread [latencies [clock_sinks [output_net [$input getInst]]] $scene]] low - high
+    lappend figures [list $input $low $high]
+    set latest [expr {max($latest, $high)}]
+  }
+  set added 0
+  foreach entry $figures {
+    lassign $entry input low high
+    set gap [expr {min($latest - $window - $low, $latest - $high)}]
+    set cell [delay_cell $gap]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [$input getInst]
+    set name clock_delay_${tag}_${round}_$added
+    set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  return [list $added $latest]
+}
+
+proc balance_bottoms {gates scene tag rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [delay_early_bottoms $gates $scene $tag $round] count latest
+    utl::info FLW 135 "bottom balance round $round: $count delay cells, core latest [format %.3f $latest] ns"
+    incr added $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $added
 }
