@@ -198,6 +198,21 @@ target.
   ``capture``, so they need few hold buffers (finding B3 of the design
   review).
 
+The group balance evens out the means, not the spread inside a group. The
+skew limit holds with OCV (Specification, Clock skew): below the trunk end,
+where sinks of different groups part, the late and early derates add about
+a tenth of each branch's latency to the late spread, about 0.15 ns at the
+slow corner. The stage therefore delays the early bottom stages after the
+group balance. Every gate and stage buffer of the core tree (SRAM stage
+buffers included) whose earliest register comes more than 0.15 ns
+(``CTS_BOTTOM_WINDOW``) ahead of the core's latest sink gets a delay cell in
+front of its clock input, sized to the gap (``sg13g2_dlygate4sd3_1``,
+``sd2``, ``sd1`` or ``sg13g2_buf_1``), as long as its own latest register
+stays within the core's latest. This repeats up to four times, and both ECO
+rounds repeat it three times on the extracted wires. The cells are named
+``clock_delay_<stage>_<round>_<n>``. Only the bottom stages that come early
+get one, so the latest sink and the insertion stay as they were.
+
 The SRAMs are not clocked ahead of their bank slice's flops. With their
 own leaf buffers they sit at leaf depth, around the core mean, and their
 inputs need few hold buffers; an early clock would only help the read
@@ -340,12 +355,15 @@ Skew
 ----
 
 The skew figure is defined in the specification (Sizes and margins, Clock
-skew): latest less earliest latency over the core tree's flop and SRAM clock
-pins, late derate at both ends, ``func``, at every corner. The own check
-``clock_tree`` judges that figure. For information only, its report also
-gives the core tree in ``bist``, ``shift`` and ``capture``, the spread with
-the earliest sink at the early derate, and the cells on the branches of the
-latest and the earliest sink.
+skew): over every pair of the core tree's flop and SRAM clock pins, the late
+delay from their last common pin to one less the early delay to the other,
+``func``, at every corner. The own check ``clock_tree`` judges that figure.
+For information only, its report also gives the late-derated spread, the
+core tree in ``bist``, ``shift`` and ``capture``, and the cells on the
+branches of the pair that sets the figure.
+
+Up to release 2.1 the figure was the late-derated spread, and the tables
+below give that and the early spread of release 2.0's tree.
 
 Release run rel-2.0 gave 0.584 ns at the slow corner with sign-off's SPEF.
 Its database was not at hand, so the figures below come from the check on the

@@ -129,7 +129,10 @@ that starts meanwhile.
 On transmit, ``pN_txv`` is high for one cycle per byte, in the slots of the
 port's transmit rate. The rate is the smaller of the port's ``RATE`` register
 and the rate measured on the port's last received frame (when one has been
-measured). Slots come from a phase accumulator: each cycle the rate code
+measured). A frame keeps the rate that held when its egress picked it, so a
+new ``RATE`` or measurement applies from the first frame picked after it.
+Only a lower measurement of the port's own received frame takes effect
+sooner, as soon as that frame ends. Slots come from a phase accumulator: each cycle the rate code
 (4 to 16) is added, and a slot falls in the cycle where the sum reaches 16,
 which then drops by 16. Between two frames at least ``GAP`` slots pass with
 ``pN_txv`` low. Every frame leaves with at least 60 bytes before its FCS
@@ -188,11 +191,16 @@ shared frames waiting.
 Cut-through and latency
 -----------------------
 
-An egress port starts a frame before it is completely stored when both hold at
-its start: the words stored reach the egress port's ``THRESHOLD``, and the
-egress transmit rate is not above the ingress rate. The ingress rate is its
-port's current measurement when the egress picks the frame, or its ``RATE``
-register before any frame was measured. Otherwise the frame starts once it is stored whole. For a
+An egress port starts a frame before it is completely stored when the words
+stored reach the egress port's ``THRESHOLD`` and the rate at which the port
+sends the frame is not above the ingress rate. Both rates are taken when the
+egress picks the frame. The egress rate is the one that the frame keeps to
+its end (Frames on the pins), and it counts only once the port holds it: for
+about 7 ``clk_if`` cycles after a change of ``RATE``, ``RX_RATE``, ``GAP`` or
+``CONTROL``, and after an interface reset until the port has its settings
+again, a picked frame is stored whole. The ingress rate is its port's
+current measurement, or its ``RATE`` register before any frame was
+measured. Otherwise the frame starts once it is stored whole. For a
 cut-through frame without contention, a word leaves the packer and reaches the
 transmit queue within 9 core cycles. A stored frame starts within 12 core
 cycles of its end entry at the packer when its egress is idle.
@@ -349,16 +357,20 @@ clearing write counts after the clear, so the counter reads 1.
      - 0
      - 15:0 frames sent with an inverted FCS
 
-A write to ``RATE`` or ``CONTROL`` reaches a port at its next frame boundary
-in each direction. A ``GAP`` written while a frame is sent applies to the gap
+A write to ``CONTROL`` reaches a port at its next frame boundary in each
+direction, and a write to ``RATE`` at the next frame that its egress picks
+(Frames on the pins). A ``GAP`` written while a frame is sent applies to the gap
 after it or from the following one.
 
 Disabling a room stops it receiving at its next frame start. Frames already on
 its own list are still sent. Frames on the shared list that it has not started
 are skipped, including frames for it alone that joined that list to keep their
 order: its pointer in the multicast list follows the list's tail once it is
-between frames. While the uplink is disabled, room frames are dropped at
-admission and counted. A downstream frame counts a room as enabled when
+between frames. Bit 0 stops the uplink's data frames in both directions and
+never its requests: while it is clear, requests on the uplink reach the
+configuration engine and are answered as usual, downstream data frames are
+dropped at admission and counted in port 0's ``RX_DROPS``, and room frames
+are dropped at admission and counted in their room's ``RX_DROPS``. A downstream frame counts a room as enabled when
 ``CONTROL`` enables it at the frame's tag and the room has taken that setting
 at its last transmit frame boundary. After a room is enabled again while it
 still sends a frame, no downstream frame reaches it before it takes the

@@ -6,6 +6,7 @@ module config_handshake #(
     input  logic             source_rst_n,
     input  logic             source_clear,   // target's reset seen in the source domain
     input  logic [WIDTH-1:0] source_data,
+    output logic             source_settled, // target holds source_data, one cycle late
     input  logic             target_clk,
     input  logic             target_rst_n,
     input  logic             target_clear,   // source's reset seen in the target domain
@@ -47,6 +48,18 @@ module config_handshake #(
     always_ff @(posedge source_clk) begin
         if (send) begin
             hold <= source_data;
+        end
+    end
+
+    // The target keeps the value that it acknowledged until the next request.
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+        if (!source_rst_n) begin
+            source_settled <= 1'b0;
+        end else begin
+            source_settled <= ~source_clear
+                            & loaded
+                            & (request == acknowledge_seen)
+                            & (source_data == hold);
         end
     end
 

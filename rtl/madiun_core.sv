@@ -83,7 +83,8 @@ module madiun_core #(
     logic [3:0][9:0] qlimit;
     logic [3:0]      enable;
     logic [3:0][4:0] rx_rate;
-    logic [3:0][4:0] tx_rate;          // RATE, or RX_RATE when measured and lower
+    logic [3:0][4:0] tx_rate;          // RATE or a lower RX_RATE, held while an egress is busy
+    logic [3:0]      rate_settled;
     logic [9:0]      mcast_limit;
     logic [9:0]      free_cells;
     logic            qm_ready;
@@ -100,18 +101,6 @@ module madiun_core #(
 
     // ports stay idle while the BIST owns the macros
     assign core_ready = qm_ready & ~bist_mode;
-
-    // Each port limits its rate by RX_RATE as well as by its own measurement.
-    // An interface reset clears the port's copy, while the register keeps its
-    // value and the settings handshake sends it again after the reset.
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            tx_rate[p] = cfg_rate[p];
-            if (rx_rate[p] != 5'd0 && rx_rate[p] < cfg_rate[p]) begin
-                tx_rate[p] = rx_rate[p];
-            end
-        end
-    end
 
     // RECEIVE AND TRANSMIT STREAMS
     logic [3:0]      rxq_valid;
@@ -180,6 +169,7 @@ module madiun_core #(
             .cfg_enable     (enable[p]),
             .cfg_rate       (tx_rate[p]),
             .cfg_gap        (cfg_gap[p]),
+            .cfg_settled    (rate_settled[p]),
             .rx_valid       (rxq_valid[p]),
             .rx_ready       (rxq_ready[p]),
             .rx_kind        (rxq_kind[p]),
@@ -360,6 +350,8 @@ module madiun_core #(
         .enable          (enable),
         .cfg_rate        (cfg_rate),
         .rx_rate         (rx_rate),
+        .tx_rate         (tx_rate),
+        .rate_settled    (rate_settled),
         .mcast_limit     (mcast_limit),
         .free_cells      (free_cells),
         .ready           (qm_ready),

@@ -16,6 +16,7 @@ module port_if #(
     input  logic       cfg_enable,
     input  logic [4:0] cfg_rate,
     input  logic [7:0] cfg_gap,
+    output logic       cfg_settled,      // the interface side holds these settings
     output logic       rx_valid,
     input  logic       rx_ready,
     output logic [1:0] rx_kind,
@@ -70,15 +71,16 @@ module port_if #(
     config_handshake #(
         .WIDTH (14)
     ) u_config (
-        .source_clk   (clk_core),
-        .source_rst_n (core_rst_n),
-        .source_clear (if_down_core),
-        .source_data  ({cfg_enable, cfg_rate, cfg_gap}),
-        .target_clk   (clk_if),
-        .target_rst_n (if_rst_n),
-        .target_clear (core_down_if),
-        .target_data  (config_if),
-        .target_valid (config_valid)
+        .source_clk     (clk_core),
+        .source_rst_n   (core_rst_n),
+        .source_clear   (if_down_core),
+        .source_data    ({cfg_enable, cfg_rate, cfg_gap}),
+        .source_settled (cfg_settled),
+        .target_clk     (clk_if),
+        .target_rst_n   (if_rst_n),
+        .target_clear   (core_down_if),
+        .target_data    (config_if),
+        .target_valid   (config_valid)
     );
 
     assign {if_enable, if_rate, if_gap} = config_if;
@@ -100,7 +102,9 @@ module port_if #(
         end
     end
 
-    assign rx_accept  = config_valid & if_enable & ready_seen;
+    // The uplink takes frames while it is disabled, because configuration
+    // requests come that way. Its data frames are dropped at admission.
+    assign rx_accept  = config_valid & (if_enable | UPLINK) & ready_seen;
     assign tx_allowed = config_valid & ready_seen & ~core_down_if;
 
     // RECEIVE

@@ -12,6 +12,8 @@ module queue_manager #(
     input  logic [3:0]      enable,
     input  logic [3:0][4:0] cfg_rate,
     input  logic [3:0][4:0] rx_rate,
+    output logic [3:0][4:0] tx_rate,       // to the ports, held while the egress is busy
+    input  logic [3:0]      rate_settled,  // the port holds its tx_rate
     input  logic [9:0]      mcast_limit,
     output logic [9:0]      free_cells,
     output logic            ready,
@@ -579,7 +581,8 @@ module queue_manager #(
                     end else begin
                         cmd_follow[op_port] = 1'b1;
                         follow_source = (op_port == 2'd0) ? room_index(desc_field) : 2'd0;
-                        follow_cut = tx_rate_of(op_port) <= in_rate_of(follow_source);
+                        follow_cut = rate_settled[op_port]
+                                   & (tx_rate[op_port] <= in_rate_of(follow_source));
                         op_done = 1'b1;
                     end
                 end else if (step == 3'd4) begin
@@ -1054,6 +1057,23 @@ module queue_manager #(
 
                 if (take_enable[r]) begin
                     r_active[r] <= enable[r];
+                end
+            end
+        end
+    end
+
+    // An egress takes its transmit rate only while its reader is idle. The
+    // port then sends the picked frame at this rate or lower, so the rate that
+    // the cut-through decision compares is never exceeded on the pins.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int e = 0; e < 4; e++) begin
+                tx_rate[e] <= (e == 0) ? 5'd16 : 5'd4;
+            end
+        end else begin
+            for (int e = 0; e < 4; e++) begin
+                if (r_state[e] == R_IDLE) begin
+                    tx_rate[e] <= tx_rate_of(2'(e));
                 end
             end
         end

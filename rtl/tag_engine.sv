@@ -88,6 +88,7 @@ module tag_engine (
     logic             register_write;
     logic [31:0]      register_read_data;
     logic             register_read_hit;
+    logic [3:1]       mask_enable;
 
     // RECEIVE TAG AND REQUESTS
     // The receive side has no latency bound, so it is registered in both
@@ -105,10 +106,14 @@ module tag_engine (
         .out_payload ({strip_kind, strip_data})
     );
 
+    // While the uplink is disabled its data frames get an empty mask, so
+    // admission drops and counts them. Requests still reach the engine.
+    assign mask_enable = enable[3:1] & {3{enable[0]}};
+
     tag_strip u_strip (
         .clk               (clk_strip),
         .rst_n             (rst_n),
-        .room_enable       (enable[3:1]),
+        .room_enable       (mask_enable),
         .in_valid          (strip_valid),
         .in_ready          (strip_ready),
         .in_kind           (strip_kind),

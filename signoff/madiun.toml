@@ -195,6 +195,20 @@ patch = "tests/faults/tx_margin_fix_undone.patch"
 command = "make tx-margin"
 says = "FAIL the present unpacker with reads held on port mask 1 did not pass"
 
+# The directed runs answer for the two mends of release 2.2, which no
+# mutant of the locked bench reaches: undone, each run fails again.
+[[fault]]
+name = "cut_through_rate_undone"
+patch = "tests/faults/cut_through_rate_undone.patch"
+command = "make directed"
+says = "FAIL cut-through rate rule: 13 of 31 retrain spacings"
+
+[[fault]]
+name = "uplink_enable_undone"
+patch = "tests/faults/uplink_enable_undone.patch"
+command = "make directed"
+says = "FAIL uplink enable: no answer to request 2"
+
 # The patched grid is rebuilt from the floorplan through global placement,
 # where CI runs the floorplan check.
 [[fault]]

@@ -174,9 +174,10 @@ count every cycle. It starts the frame when the end has come without an error,
 or by cut-through when the rate rule holds and the words written reach
 ``max(THRESHOLD, 8)``. An error end before the start drops the frame. An error
 end after a cut-through start reaches the unpacker, which ends the frame with
-an error. The rate rule compares the egress's transmit rate (``RATE``, or
-``RX_RATE`` when measured and lower) with the ingress's receive rate
-(``RX_RATE``, or ``RATE`` before any measurement), both taken at the pick.
+an error. The rate rule is decided at the pick. It holds when the egress's port
+has the egress's current transmit rate (``rate_settled``) and that rate is not
+above the ingress's receive rate (``RX_RATE``, or ``RATE`` before any
+measurement).
 
 An egress takes its enable bit only between frames, in an idle engine cycle that
 grants no admission and no pick for it. An egress whose enable bit differs from
@@ -184,6 +185,41 @@ the one it holds gets no pick, so a change is taken at its next frame boundary
 even while it has frames waiting. A room that turns disabled moves to the
 end of the shared list and its pending count is cleared. Frames on its own list
 are still sent; shared frames that it has not started are not.
+
+Transmit rates
+--------------
+
+Each egress keeps its transmit rate in ``tx_rate``: the lower of ``RATE`` and
+``RX_RATE``, or ``RATE`` alone before any measurement. The register follows
+the two while the egress's reader is idle and holds from the pick until the
+reader is idle again. It is the rate that the port's settings handshake
+carries, and the port sends at that rate, or lower when its own measurement of
+its last received frame is lower (Port interface). The cut-through decision
+compares ``tx_rate`` itself, so the rate on the pins never exceeds the rate
+that was compared, whatever happens to ``RATE`` or ``RX_RATE`` in between.
+
+The hold lasts long enough because the reader becomes idle only after the
+unpacker's end entry has gone into the transmit stream. Every frame has at
+least 57 entries (56 bytes, the first in the start entry, and an end), and at
+most 18 fit between the unpacker and the transmit pins (the transmit queue and
+the uplink's tag buffer), so the port has popped the start entry and fixed its
+slot rate before ``tx_rate`` can change again.
+
+The handshake needs a few cycles to bring a new value into the interface clock,
+and the port keeps the old one until then. Its source side raises
+``rate_settled`` once the interface side has acknowledged the current settings
+and they have not changed since. The flag comes from a flop and is one cycle
+late, which is harmless here: ``tx_rate`` last changes at the end of the grant
+cycle, and the pick decides two cycles after that. A pick that finds the flag
+low starts the frame stored. After a change of ``RATE``, ``RX_RATE``, ``GAP`` or
+the enable bit this lasts about 7 ``clk_if`` cycles (round trip through two
+synchronizers in each direction), and after an interface reset until the
+settings have been sent again.
+
+A change of ``RATE`` or ``RX_RATE`` therefore reaches the port from the first
+frame that its egress picks after the change, and a frame already picked,
+waiting or being read, leaves at the old rate. Only a lower measurement takes
+effect sooner, in the port itself, as soon as its received frame ends.
 
 Ports
 -----
@@ -206,6 +242,14 @@ from flops.
      - in
      - 4 x 8, 4 x 10, 4, 4 x 5, 4 x 5
      - per-port registers, quasi-static
+   * - ``tx_rate``
+     - out
+     - 4 x 5
+     - transmit rate of each egress, to its port's settings handshake (Transmit rates)
+   * - ``rate_settled``
+     - in
+     - 4
+     - the port's interface side holds its current settings, one cycle late
    * - ``mcast_limit``
      - in
      - 10

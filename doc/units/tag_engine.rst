@@ -145,9 +145,17 @@ them at one entry per cycle. Frames with a bad end are passed on with their
 error, and the unit that drops them counts them.
 
 The mask is also ANDed with the room enable bits (``CONTROL`` bits 3:1) when
-the tag is read. A frame that names no enabled room therefore reaches the packer
-with an empty mask, and admission drops it and counts it there. A change of
-``CONTROL`` does not affect a frame whose tag has already been read.
+the tag is read, and it is cleared while the uplink's bit 0 is clear. A data
+frame that names no enabled room, or that arrives on a disabled uplink,
+therefore reaches the packer with an empty mask, and admission drops it and
+counts it in ``RX_DROPS`` of port 0. A change of ``CONTROL`` does not affect a
+frame whose tag has already been read.
+
+Port 0 takes every frame whatever bit 0 holds, so requests reach this unit
+and are answered while the uplink is disabled, and a write to ``CONTROL`` never
+cuts off the configuration path. Bit 0 stops data frames in both directions
+without the port: downstream ones here and at admission, room frames at
+admission (Queue manager).
 
 The end status byte of every uplink frame, discarded frames included, updates
 ``RX_RATE`` of port 0. Rooms update their ``RX_RATE`` from
