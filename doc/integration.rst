@@ -416,10 +416,14 @@ board or tester should know of the limitations that remain:
   ``test_mode`` constant, so the change itself is not timed.
 - Frames are delimited by an 8-cycle gap in the strobe, because the ring has
   no pads left for frame enables (Interface, Frames on the pins).
-- After a PHY retrains to a higher rate, the port keeps the old ``RX_RATE``
-  as its limit until the register updates (the testbench allows 100 cycles).
-  A core reset alone leaves the port's own measured rate in place while
-  ``RX_RATE`` reads 0.
+- After a PHY retrains to a higher rate, the port keeps the old rate until
+  ``RX_RATE`` has updated and the settings handshake has brought the new
+  value, about 8 ``clk_if`` cycles after the register changes. A frame that
+  started by cut-through before that keeps the old rate to its end, so it
+  never leaves faster than the rate its cut-through decision compared. A
+  retrain to a lower rate takes effect in the port as soon as the lower-rate
+  frame ends. A core reset alone leaves the port's own measured rate in place
+  while ``RX_RATE`` reads 0.
 - Release 2.1's unpacker keeps every 400 Mb/s frame fed when every read
   waits the arbiter's bound of 7 cycles (lowest transmit queue fill 4
   entries in the directed run), with a margin of one cycle of wait: with

@@ -115,12 +115,13 @@ one strobe in every four cycles. A frame starts with the first strobe after an
 idle gap and ends when eight cycles pass with no strobe. A received frame is
 dropped and counted when it is shorter than 64 bytes, longer than 1522 bytes
 (1526 on the uplink, whose downstream frames carry the tag), has a bad FCS, or
-starts while its port is disabled or before the switch is ready.
+starts while its room port is disabled or before the switch is ready. The
+uplink takes frames whatever ``CONTROL`` bit 0 holds (Registers).
 
 Each port measures the rate of every frame it takes in: the strobes in the
 first 64 cycles from its first strobe, divided by four and rounded down (4, 8
 and 16 at 100, 200 and 400 Mb/s). A frame shorter than 64 bytes, or one
-refused at its first strobe (port disabled, switch not ready), is not measured
+refused at its first strobe (room port disabled, switch not ready), is not measured
 and leaves the previous measurement in place. A measurement takes effect when
 its frame ends, or for a frame over the length limit when the byte past the
 limit arrives. Until then the measurement before it applies, also to a frame
@@ -129,10 +130,12 @@ that starts meanwhile.
 On transmit, ``pN_txv`` is high for one cycle per byte, in the slots of the
 port's transmit rate. The rate is the smaller of the port's ``RATE`` register
 and the rate measured on the port's last received frame (when one has been
-measured). A frame keeps the rate that held when its egress picked it, so a
-new ``RATE`` or measurement applies from the first frame picked after it.
-Only a lower measurement of the port's own received frame takes effect
-sooner, as soon as that frame ends. Slots come from a phase accumulator: each cycle the rate code
+measured). The port takes its rate between frames, up to a frame's start, and
+a new ``RATE`` or measurement reaches it about 8 ``clk_if`` cycles after the
+register changes. A frame that starts by cut-through keeps the rate that its
+egress compared (Cut-through and latency), even when ``RATE`` or the
+measurement rises before it starts. Only a lower measurement of the port's
+own received frame takes effect in it. Slots come from a phase accumulator: each cycle the rate code
 (4 to 16) is added, and a slot falls in the cycle where the sum reaches 16,
 which then drops by 16. Between two frames at least ``GAP`` slots pass with
 ``pN_txv`` low. Every frame leaves with at least 60 bytes before its FCS
@@ -156,8 +159,8 @@ Forwarding
      - tag of type data, port field naming rooms
      - each room named (bits 3:1), with the tag removed; bit 0 is ignored
    * - uplink
-     - tag of type data, no enabled room named
-     - dropped and counted
+     - tag of type data, no enabled room named, or the uplink disabled
+     - dropped and counted in ``RX_DROPS`` of port 0
    * - uplink
      - tag of type request
      - the configuration engine
@@ -191,16 +194,19 @@ shared frames waiting.
 Cut-through and latency
 -----------------------
 
-An egress port starts a frame before it is completely stored when the words
-stored reach the egress port's ``THRESHOLD`` and the rate at which the port
-sends the frame is not above the ingress rate. Both rates are taken when the
-egress picks the frame. The egress rate is the one that the frame keeps to
-its end (Frames on the pins), and it counts only once the port holds it: for
-about 7 ``clk_if`` cycles after a change of ``RATE``, ``RX_RATE``, ``GAP`` or
-``CONTROL``, and after an interface reset until the port has its settings
-again, a picked frame is stored whole. The ingress rate is its port's
-current measurement, or its ``RATE`` register before any frame was
-measured. Otherwise the frame starts once it is stored whole. For a
+An egress port starts a frame before it is completely stored only by this
+rule. When the words stored first reach the egress port's ``THRESHOLD``, the
+egress holds its transmit rate (the smaller of its ``RATE`` and ``RX_RATE``)
+and compares it with the ingress rate, which is the ingress port's current
+measurement, or its ``RATE`` register before any frame was measured. When the
+transmit rate is not above the ingress rate and the egress port already holds
+that rate, the frame starts by cut-through and leaves at that rate or lower,
+whatever ``RATE`` or ``RX_RATE`` do before it starts. The port holds a change
+of its rate, ``GAP`` or enable bit about 8 ``clk_if`` cycles after the change,
+and after an interface reset once its settings have been sent again, so a
+frame that reaches its threshold within that time is stored whole. Otherwise
+the frame starts once it is stored whole, at the rate that the port has at
+that start. For a
 cut-through frame without contention, a word leaves the packer and reaches the
 transmit queue within 9 core cycles. A stored frame starts within 12 core
 cycles of its end entry at the packer when its egress is idle.
@@ -239,7 +245,9 @@ limit.
 Configuration
 -------------
 
-A request is a tagged frame of type request on the uplink. The bytes after
+A request is a tagged frame of type request on the uplink. Requests are taken
+whatever ``CONTROL`` bit 0 holds, so a write to ``CONTROL`` never cuts off the
+configuration path. The bytes after
 the tag are:
 
 .. list-table::
@@ -357,9 +365,9 @@ clearing write counts after the clear, so the counter reads 1.
      - 0
      - 15:0 frames sent with an inverted FCS
 
-A write to ``CONTROL`` reaches a port at its next frame boundary in each
-direction, and a write to ``RATE`` at the next frame that its egress picks
-(Frames on the pins). A ``GAP`` written while a frame is sent applies to the gap
+A write to ``RATE`` or ``CONTROL`` reaches a port at its next frame boundary
+in each direction, except that a frame that started by cut-through keeps the
+rate its egress compared (Cut-through and latency). A ``GAP`` written while a frame is sent applies to the gap
 after it or from the following one.
 
 Disabling a room stops it receiving at its next frame start. Frames already on

@@ -6,7 +6,7 @@ module config_handshake #(
     input  logic             source_rst_n,
     input  logic             source_clear,   // target's reset seen in the source domain
     input  logic [WIDTH-1:0] source_data,
-    output logic             source_settled, // target holds source_data, one cycle late
+    output logic             source_settled, // target holds source_data
     input  logic             target_clk,
     input  logic             target_rst_n,
     input  logic             target_clear,   // source's reset seen in the target domain
@@ -52,16 +52,10 @@ module config_handshake #(
     end
 
     // The target keeps the value that it acknowledged until the next request.
-    always_ff @(posedge source_clk or negedge source_rst_n) begin
-        if (!source_rst_n) begin
-            source_settled <= 1'b0;
-        end else begin
-            source_settled <= ~source_clear
-                            & loaded
-                            & (request == acknowledge_seen)
-                            & (source_data == hold);
-        end
-    end
+    assign source_settled = ~source_clear
+                          & loaded
+                          & (request == acknowledge_seen)
+                          & (source_data == hold);
 
     sync_2ff u_acknowledge_sync (
         .clk   (source_clk),

@@ -12,7 +12,7 @@ module queue_manager #(
     input  logic [3:0]      enable,
     input  logic [3:0][4:0] cfg_rate,
     input  logic [3:0][4:0] rx_rate,
-    output logic [3:0][4:0] tx_rate,       // to the ports, held while the egress is busy
+    output logic [3:0][4:0] tx_rate,       // to the ports, held through a cut-through frame
     input  logic [3:0]      rate_settled,  // the port holds its tx_rate
     input  logic [9:0]      mcast_limit,
     output logic [9:0]      free_cells,
@@ -133,7 +133,9 @@ module queue_manager #(
     logic [3:0][8:0] r_frame;
     logic [3:0]      r_shared;
     logic [3:0][1:0] r_source;
-    logic [3:0]      r_cut_ok;
+    logic [3:0]      r_cut_ok;      // rate rule, one cycle old
+    logic [3:0]      r_held;        // tx_rate held since the cycle before
+    logic [3:0]      r_refused;     // rate rule failed, the frame is stored whole
     logic [3:0]      r_following;
     logic [3:0]      r_active;
     logic [3:1][8:0] r_pointer;
@@ -303,7 +305,6 @@ module queue_manager #(
     logic [3:0]      cmd_follow;
     logic [3:0]      cmd_link_ack;
     logic [1:0]      follow_source;
-    logic            follow_cut;
 
     logic [2:0]      eff_rooms;
     logic [2:0]      eff_list;
@@ -482,7 +483,6 @@ module queue_manager #(
         cmd_follow        = 4'd0;
         cmd_link_ack      = 4'd0;
         follow_source     = 2'd0;
-        follow_cut        = 1'b0;
 
         unique case (op)
             OP_REFILL: begin
@@ -581,8 +581,6 @@ module queue_manager #(
                     end else begin
                         cmd_follow[op_port] = 1'b1;
                         follow_source = (op_port == 2'd0) ? room_index(desc_field) : 2'd0;
-                        follow_cut = rate_settled[op_port]
-                                   & (tx_rate[op_port] <= in_rate_of(follow_source));
                         op_done = 1'b1;
                     end
                 end else if (step == 3'd4) begin
@@ -968,13 +966,22 @@ module queue_manager #(
     end
     logic [3:0]      follow_start;
     logic [3:0]      follow_drop;
+    logic [3:0]      follow_hold;
+    logic [3:0]      follow_cut;
+    logic [3:0]      follow_refuse;
 
+    // At the threshold the egress holds tx_rate, and one cycle later it
+    // compares the held rate, which its port then sends the frame at.
     always_comb begin
         for (int r = 0; r < 4; r++) begin
             threshold_eff[r] = (threshold[r] < MIN_THRESHOLD) ? MIN_THRESHOLD : threshold[r];
             follow_drop[r]   = r_state[r] == R_WAIT & avail_final[r] & final_error[r];
+            follow_hold[r]   = r_state[r] == R_WAIT & ~avail_final[r] & ~r_refused[r]
+                             & (avail[r] >= threshold_eff[r]);
+            follow_cut[r]    = follow_hold[r] & r_held[r] & r_cut_ok[r];
+            follow_refuse[r] = follow_hold[r] & r_held[r] & ~r_cut_ok[r];
             follow_start[r]  = r_state[r] == R_WAIT & ~follow_drop[r]
-                             & (avail_final[r] | (r_cut_ok[r] & avail[r] >= threshold_eff[r]));
+                             & (avail_final[r] | follow_cut[r]);
         end
     end
 
@@ -985,6 +992,8 @@ module queue_manager #(
             r_shared        <= 4'd0;
             r_source        <= '0;
             r_cut_ok        <= 4'd0;
+            r_held          <= 4'd0;
+            r_refused       <= 4'd0;
             r_following     <= 4'd0;
             r_active        <= 4'd0;
             avail           <= '0;
@@ -1024,7 +1033,7 @@ module queue_manager #(
                     r_frame[r]         <= op_frame;
                     r_shared[r]        <= op_list == SHARED;
                     r_source[r]        <= follow_source;
-                    r_cut_ok[r]        <= follow_cut;
+                    r_refused[r]       <= 1'b0;
                     r_following[r]     <= 1'b1;
                     start_count_msb[r] <= 1'b0;
                     avail[r]           <= words_next[follow_source];
@@ -1039,6 +1048,13 @@ module queue_manager #(
                     avail_final[r] <= ended_next[r_source[r]];
                     final_error[r] <= error_next[r_source[r]];
                     final_bytes[r] <= bytes_next[r_source[r]];
+                end
+
+                // rate rule for a cut-through start
+                r_held[r]   <= follow_hold[r];
+                r_cut_ok[r] <= rate_settled[r] & (tx_rate[r] <= in_rate_of(r_source[r]));
+                if (follow_refuse[r]) begin
+                    r_refused[r] <= 1'b1;
                 end
 
                 // waiting frame starts, or is dropped after an error end
@@ -1062,9 +1078,10 @@ module queue_manager #(
         end
     end
 
-    // An egress takes its transmit rate only while its reader is idle. The
-    // port then sends the picked frame at this rate or lower, so the rate that
-    // the cut-through decision compares is never exceeded on the pins.
+    // TRANSMIT RATES
+    // The port sends at tx_rate or lower. The rate is held from the cut-through
+    // decision until the unpacker has sent the frame, by which time the port
+    // has started it, so the pins never see a rate above the one compared.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int e = 0; e < 4; e++) begin
@@ -1072,7 +1089,7 @@ module queue_manager #(
             end
         end else begin
             for (int e = 0; e < 4; e++) begin
-                if (r_state[e] == R_IDLE) begin
+                if (!follow_hold[e] && !(r_state[e] == R_SEND && start_cut[e])) begin
                     tx_rate[e] <= tx_rate_of(2'(e));
                 end
             end

@@ -201,7 +201,7 @@ says = "FAIL the present unpacker with reads held on port mask 1 did not pass"
 name = "cut_through_rate_undone"
 patch = "tests/faults/cut_through_rate_undone.patch"
 command = "make directed"
-says = "FAIL cut-through rate rule: 13 of 31 retrain spacings"
+says = "FAIL cut-through rate rule: 1 of 31 retrain spacings"
 
 [[fault]]
 name = "uplink_enable_undone"

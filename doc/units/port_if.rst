@@ -116,7 +116,12 @@ Ports
      - in
      - 1, 5, 8
      - core
-     - port enable, transmit rate limit (``RATE``, or ``RX_RATE`` when measured and lower) and ``GAP`` (quasi-static)
+     - port enable (not used on the uplink), transmit rate from the queue manager's ``tx_rate`` (``RATE``, or ``RX_RATE`` when measured and lower, held through a cut-through decision and frame) and ``GAP`` (quasi-static)
+   * - ``cfg_settled``
+     - out
+     - 1
+     - core
+     - the interface side holds the current ``cfg_enable``, ``cfg_rate`` and ``cfg_gap``
    * - ``rx_valid``, ``rx_ready``, ``rx_kind``, ``rx_data``
      - out, in, out, out
      - 1, 1, 2, 8
@@ -156,8 +161,10 @@ with the counter at 8 starts a frame, and the eighth cycle without a strobe
 ends it. The counter is reset to 0, so after an interface reset the port waits
 for a full gap and never takes the tail of a frame as a new one.
 
-At its first strobe a frame is taken into the queue when the port is enabled,
-``core_ready`` has been seen, the settings have arrived since the last reset
+At its first strobe a frame is taken into the queue when the port is enabled
+(the uplink takes frames whatever its enable, because configuration requests
+come that way; the tag engine and admission drop its data frames while it is
+disabled), ``core_ready`` has been seen, the settings have arrived since the last reset
 and no end entry is still waiting. Otherwise it is discarded to its end and
 ``rx_drop_event`` pulses once.
 
@@ -229,11 +236,14 @@ smaller of ``cfg_rate`` and the port's own last measured code (when one
 exists). It is taken over only between frames, so it holds for the whole
 frame. The gap is counted in slots, and its counter starts at 255 after reset.
 
-The core gives ``cfg_rate`` as the smaller of ``RATE`` and ``RX_RATE`` (when
-one is measured). An interface reset clears the port's own code, while
-``RX_RATE`` keeps its value and reaches the port again with the settings, so
-the port goes on sending at the measured rate. The port's own code still
-takes effect as soon as its frame ends, ahead of ``RX_RATE``.
+The queue manager gives ``cfg_rate`` as the smaller of ``RATE`` and
+``RX_RATE`` (when one is measured), and holds it from its cut-through
+decision until a cut-through frame has left the unpacker (Queue manager,
+Transmit rates), so such a frame leaves at most at the rate that was
+compared. An interface reset clears the port's own code, while ``RX_RATE``
+keeps its value and reaches the port again with the settings. The port's own
+code takes effect as soon as its frame ends, ahead of ``RX_RATE``, and can
+only lower the rate.
 
 Each slot in a frame sends the next data entry. When the slot finds an end
 entry, a start entry or an empty queue, the frame is closed and that slot
@@ -279,7 +289,11 @@ clears:
 
 The settings are sent again after either reset, and the interface side uses
 none of them until the first transfer after its own or the core's reset has
-arrived.
+arrived. The source side gives ``cfg_settled`` while the interface side has
+acknowledged the current settings and none has changed since. The interface
+side keeps an acknowledged value until the next request, so while the flag is
+high it holds exactly the core's values. The flag is low for about 8
+``clk_if`` cycles after a change and after either reset.
 
 Resets
 ------

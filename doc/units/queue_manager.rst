@@ -171,13 +171,16 @@ A pick reads the candidate's descriptor and then:
 
 A waiting egress copies its writer's word count, end flag, error and last byte
 count every cycle. It starts the frame when the end has come without an error,
-or by cut-through when the rate rule holds and the words written reach
-``max(THRESHOLD, 8)``. An error end before the start drops the frame. An error
-end after a cut-through start reaches the unpacker, which ends the frame with
-an error. The rate rule is decided at the pick. It holds when the egress's port
-has the egress's current transmit rate (``rate_settled``) and that rate is not
-above the ingress's receive rate (``RX_RATE``, or ``RATE`` before any
-measurement).
+or by cut-through when the words written reach ``max(THRESHOLD, 8)`` and the
+rate rule holds. An error end before the start drops the frame. An error end
+after a cut-through start reaches the unpacker, which ends the frame with an
+error.
+
+The rate rule is checked once per frame, when the words written first reach
+the threshold (Transmit rates). It holds when the egress's port has the
+egress's current transmit rate (``rate_settled``) and that rate is not above
+the ingress's receive rate (``RX_RATE``, or ``RATE`` before any measurement).
+When it fails, the frame waits for its end and starts stored.
 
 An egress takes its enable bit only between frames, in an idle engine cycle that
 grants no admission and no pick for it. An egress whose enable bit differs from
@@ -190,15 +193,25 @@ Transmit rates
 --------------
 
 Each egress keeps its transmit rate in ``tx_rate``: the lower of ``RATE`` and
-``RX_RATE``, or ``RATE`` alone before any measurement. The register follows
-the two while the egress's reader is idle and holds from the pick until the
-reader is idle again. It is the rate that the port's settings handshake
-carries, and the port sends at that rate, or lower when its own measurement of
-its last received frame is lower (Port interface). The cut-through decision
-compares ``tx_rate`` itself, so the rate on the pins never exceeds the rate
-that was compared, whatever happens to ``RATE`` or ``RX_RATE`` in between.
+``RX_RATE``, or ``RATE`` alone before any measurement. This register is what
+the port's settings handshake carries, and the port sends at that rate, or
+lower when its own measurement of its last received frame is lower (Port
+interface). ``tx_rate`` follows the two registers in every cycle except while
+the egress decides on a cut-through start and while it sends a cut-through
+frame, so a stored frame leaves at the rate that the port has at its start.
 
-The hold lasts long enough because the reader becomes idle only after the
+The decision takes two cycles. In the first cycle in which the words written
+reach the threshold, ``tx_rate`` stops following (``follow_hold``). In the next
+cycle the egress starts the frame by cut-through if the rate rule, registered
+from the cycle before (``r_cut_ok``), holds, and otherwise marks the frame to
+be stored (``r_refused``) and lets ``tx_rate`` follow again. The registered rule
+therefore compares exactly the held value. After a cut-through start the rate
+stays held until the reader leaves ``R_SEND``, so the rate on the pins never
+exceeds the rate that was compared, whatever ``RATE`` or ``RX_RATE`` do in
+between. The extra cycle delays the cut-through start by one core cycle, and
+not the words after it.
+
+The hold lasts long enough because the reader leaves ``R_SEND`` only after the
 unpacker's end entry has gone into the transmit stream. Every frame has at
 least 57 entries (56 bytes, the first in the start entry, and an end), and at
 most 18 fit between the unpacker and the transmit pins (the transmit queue and
@@ -206,20 +219,14 @@ the uplink's tag buffer), so the port has popped the start entry and fixed its
 slot rate before ``tx_rate`` can change again.
 
 The handshake needs a few cycles to bring a new value into the interface clock,
-and the port keeps the old one until then. Its source side raises
-``rate_settled`` once the interface side has acknowledged the current settings
-and they have not changed since. The flag comes from a flop and is one cycle
-late, which is harmless here: ``tx_rate`` last changes at the end of the grant
-cycle, and the pick decides two cycles after that. A pick that finds the flag
-low starts the frame stored. After a change of ``RATE``, ``RX_RATE``, ``GAP`` or
-the enable bit this lasts about 7 ``clk_if`` cycles (round trip through two
-synchronizers in each direction), and after an interface reset until the
-settings have been sent again.
-
-A change of ``RATE`` or ``RX_RATE`` therefore reaches the port from the first
-frame that its egress picks after the change, and a frame already picked,
-waiting or being read, leaves at the old rate. Only a lower measurement takes
-effect sooner, in the port itself, as soon as its received frame ends.
+and the port keeps the old one until then. Its source side gives
+``rate_settled`` while the interface side has acknowledged the current
+settings and they have not changed since. The interface side keeps an
+acknowledged value until the next request, so the port then holds ``tx_rate``
+exactly. After a change of ``RATE``, ``RX_RATE``, ``GAP`` or the enable bit the
+flag is low for about 8 ``clk_if`` cycles (a round trip through two
+synchronizers each way), and after an interface reset until the settings have
+been sent again. A frame that reaches its threshold in that time is stored.
 
 Ports
 -----
@@ -249,7 +256,7 @@ from flops.
    * - ``rate_settled``
      - in
      - 4
-     - the port's interface side holds its current settings, one cycle late
+     - the port's interface side holds its current settings
    * - ``mcast_limit``
      - in
      - 10
@@ -347,6 +354,10 @@ placement of the unit alone (ideal clock, 1 ns port budgets, slow corner, no
 OCV) the worst path has 0.5 ns of slack. It runs from the operation registers
 through the wide selects of the list tables. This margin is thin, and the
 first full placement must be checked for it.
+
+``rate_settled`` comes from a 14-bit compare in each port's handshake, at the
+die's edge, and goes through one gate into ``r_cut_ok``. That register exists
+so that the path crosses the die in a cycle of its own.
 
 Model checking
 --------------
