@@ -549,6 +549,33 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - 0
      - SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels; base MD5 ``202ce0a2...`` and ECO MD5 ``7211a7d2...`` as before; core power 34.5 mW
      - 8.8304e5
+   * - t1
+     - 03ad042 with ``LAYOUT_SOURCE=flow DIE_SIZE=2660``, release 2.1's RTL
+     - GDS; ``signoff run --only parasitics``; ``clock_tree``
+     - +0.139 (flow extraction)
+     - --
+     - +0.031 (flow extraction)
+     - --
+     - 0 router markers; skew with OCV 0.666 ns (fails), spread 0.503 ns; utilization 52.65% by the new count
+     - --
+   * - c1
+     - t1's placed database, clock stage of 232c104 with ``insert_buffer``
+     - ``7_cts``
+     - --
+     - --
+     - --
+     - --
+     - 515 bottom delay cells; skew with OCV 0.528 ns on placement parasitics (t1's tree stage 0.610)
+     - --
+   * - t2
+     - 047654a with a7e59a3's RTL, ``build/`` empty
+     - under way at 9_route when this row was written
+     - --
+     - --
+     - --
+     - --
+     - utilization 51.94%; 485 bottom delay cells; skew with OCV 0.547 ns at the tree stage on placement parasitics
+     - --
 
 Records of the runs that decided something:
 
@@ -575,6 +602,9 @@ Records of the runs that decided something:
   second form of the fix, its ECO trials eco21-2 to eco21-5, the
   sign-off trial eco21-signoff, the probes on the rerouted nets and clock
   arrivals, and the release run rel-2.1.
+- ``release_2_2.rst``: the directed runs of C1 and C2 on release 2.1 and the
+  present RTL, trial t1 (release 2.1 at the 2,660 um die), the tree-stage
+  trial c1 and trial t2 of the present flow.
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
   and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on

@@ -1,0 +1,148 @@
+Release 2.2
+===========
+
+Release 2.2 is a new all-layer layout with two RTL mends (C1, C2 in the
+design review), starting utilization counted on the netlist that placement
+starts from (C3) and core skew with OCV (C4). It is not signed off yet. The
+runs below are trials on the way. All ran on the host of
+``runs/release_2_1.rst``, with the back end on 8 threads (4 for c1).
+
+Directed runs
+-------------
+
+``tests/directed/run.sh`` on release 2.1's RTL, then on the present RTL
+(commit 34c3cda), each with the models of a sign-off bench build:
+
+.. code-block:: text
+
+   release 2.1:
+   FAIL cut-through rate rule: 13 of 31 retrain spacings, 0 of 31 room and 16 of 27 uplink rate-write offsets failed
+   FAIL uplink enable: no answer to request 2 (write of 0000000f to register 01) within 3000 cycles of its end
+   present:
+   PASS cut-through rate rule: 31 retrain spacings, 31 room and 27 uplink rate-write offsets
+   PASS uplink enable: requests answered with bit 0 clear and set, data stopped and counted while clear
+
+On release 2.1 the failing spacings leave by cut-through at rate 16 and end
+after 84 of 1,396 bytes with an inverted FCS (``TX_ERRORS(2)`` = 1). With the
+mend the frame is stored at 16 for spacings up to 264 and goes by cut-through
+at 4 from 280 on, every FCS good. The room case (a ``RATE(2)`` write that
+reaches the room at its frame boundary) passes on both and guards against a
+regression only. Each run takes about a minute (build 45 to 56 s).
+
+The first form of the mend (a7e59a3) held the egress rate from the pick. It
+passed the main bench and the directed runs, but the 6-bank ``banks`` run of
+the locked bench failed on it (``port 0 frame of 1411 bytes ... follows rate
+4, expected one of 16``): a stored frame picked long before a rate change left
+at the old rate. The second form (34c3cda) holds the rate only from the
+threshold through a cut-through frame. With the hold taken out (fault
+``cut_through_rate_undone``) one spacing of 31 fails, at 280; the window in
+which the defect shows is narrow at the pins, which is a weakness of that
+fault's test.
+
+Synthesis of the present RTL: 28,548 cells (+201 on release 2.1), 6,623 flops
+(+31), 590 clock gates (+8).
+
+Trial t1: release 2.1 at the 2,660 um die
+-----------------------------------------
+
+Release 2.1's RTL and flow (commit 03ad042) with ``LAYOUT_SOURCE=flow
+DIE_SIZE=2660``, to GDS, as the baseline of the new checks. One tie per tied
+pin (4,562 ties). Figures from the flow's reports and, for the tree, the new
+``clock_tree`` check with sign-off's parasitics (``signoff run --only
+parasitics`` on its final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t1
+   * - starting utilization, new count (ties one per pin)
+     - 52.65%
+   * - hold buffers at the tree stage
+     - 98
+   * - detailed route
+     - 2,774 s, 0 markers, 147 diodes
+   * - ECO rounds
+     - 3,981 s and 3,194 s; 1,462 and 446 cells changed
+   * - worst setup and hold after the ECO rounds (flow extraction)
+     - +0.139 ns (``func`` slow), +0.031 ns (``func`` fast)
+   * - core insertion, slow
+     - 3.365 ns
+   * - late-derated spread, slow
+     - 0.503 ns
+   * - skew with OCV, slow / typical / fast
+     - **0.666** / 0.459 / 0.324 ns
+
+The pair at the slow corner is ``u_core.u_tag.u_regs.rx_rate[7]_reg``
+(group 0, late) and ``u_core.g_path[1].u_pack.wr_addr[6]_reg`` (early),
+parting at the trunk's last buffer ``clk_core_trunk_4`` (1.150 ns late,
+1.038 ns early). Release 2.1's tree misses the limit with OCV by 66 ps on
+this layout, as expected from release 2.0's 0.820 ns without the common path
+removed.
+
+Tree-stage trial c1: delay cells ahead of early bottom stages
+-------------------------------------------------------------
+
+The clock stage of the present flow on t1's placed database. The bottom
+balance (``CTS_BOTTOM_WINDOW`` 0.15 ns) put 465, 50 and 0 delay cells in
+three rounds. From the stage's own report and the ``clock_tree`` check with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t1 tree stage
+     - c1
+   * - core spread, stage report (from the port)
+     - 0.405 ns
+     - 0.245 ns
+   * - latest sink, stage report
+     - 3.480 ns
+     - 3.486 ns
+   * - skew with OCV, ``clock_tree``, slow, placement parasitics
+     - 0.610 ns
+     - 0.528 ns
+   * - late-derated spread, same
+     - 0.464 ns
+     - 0.374 ns
+
+c1 made its cells with ``insert_buffer``, about a second each. The flow now
+makes them in the database directly, which took seconds for 1,685 cells in
+a test on c1's database.
+
+Trial t2: the present flow
+--------------------------
+
+The flow of commit 047654a (ties shared, die 2,660 um, bottom balance) with
+the first form of the rate mend (a7e59a3's RTL), from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t2
+   * - tie cells after sharing (8 pins within 150 um)
+     - 680 of 4,562
+   * - starting utilization (floorplan check on ``5_1_gpl.odb``)
+     - 51.94% (cells 628,314 um2 with 670 ties, spares 8,230 um2, macros 1,291,438 um2, core 3,711,665 um2)
+   * - bottom balance at the tree stage
+     - 340, 133, 12 and 0 cells, 485 in all
+   * - hold buffers at the tree stage
+     - 202 (0.40% of cell area)
+   * - clock stage
+     - 4,020 s, of which about 18 min are the 1,080 early-leaf buffers placed with ``insert_buffer``
+   * - skew with OCV at the tree stage, ``clock_tree``, placement parasitics
+     - 0.547 ns (spread 0.400 ns, insertion 3.245 ns)
+
+The utilization margin is 0.06% (about 2,200 um2), and the present RTL adds
+0.5% of cell area over release 2.1's; the second form of the mend was not
+placed.
+
+Not run
+-------
+
+- The present RTL (34c3cda) through layout, sign-off, the own checks on a
+  final database, the hand-off views and the reports.
+- Sign-off of t1 or t2 beyond the parasitics of t1.
+- The idle power run on any release 2.2 database.

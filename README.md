@@ -27,26 +27,57 @@ budgets in `doc/spec.rst`, everything at the pins and registers in
 
 ## Release
 
+Release 2.2 is under way and **not signed off**. Release 2.1 (commit
+347c0c7, tag `v2.1`) stays the signed-off release, and the figures in the
+Status table below are its release run's unless a row says otherwise.
+
+Release 2.2 is a new all-layer layout from the flow, with:
+
+- **Two RTL mends** (C1 and C2 in `doc/design_review.rst`). An egress now
+  decides cut-through when the words stored first reach `THRESHOLD`, holds
+  its transmit rate through that decision and a cut-through frame, and
+  starts by cut-through only once its port holds that rate, so a frame never
+  leaves faster than its ingress. The uplink takes configuration requests
+  whatever `CONTROL` bit 0 holds, while bit 0 still stops its data frames in
+  both directions. `make directed` runs the directed cases at the pins:
+  release 2.1's RTL fails the retrain sweep at 13 of 31 spacings and never
+  answers the second `CONTROL` write; the present RTL passes both.
+- **Starting utilization as the requirement counts it**: the netlist that
+  placement starts from, scan flops, tie cells and spare clusters included.
+  Release 2.1's die of 2,640 um starts at about 52.8% by that count (53.7%
+  with one tie cell per tied pin, as release 2.1's flow placed them). The die
+  grows to 2,660 um, the largest that the outline goal allows, and
+  placement shares each tie among up to 8 pins.
+- **Core skew with OCV**: the own check `clock_tree` now takes the later sink
+  at the late derate and the earlier at the early derate, with the common
+  path removed as sign-off removes it. The clock stage and both ECO rounds
+  put delay cells ahead of early bottom stages of the core tree to meet it.
+- The unpacker change of release 2.1 is part of `rtl/` now. The ECO stages
+  of releases 1.1 and 2.1 (`flow/eco.mk`, `flow/eco_rtl.mk`,
+  `flow/scripts/12_*.tcl`, `13_spare_eco.tcl`, `eco/`) stay in the tree
+  outside the build and CI; they run at tag `v2.1` (347c0c7).
+
+What has been run for release 2.2 is in `runs/release_2_2.rst`: the trial
+t1 (release 2.1's RTL and flow at the 2,660 um die, to GDS), the tree-stage
+trial c1, and the trial t2 (the new flow with the first form of the rate
+mend). No run of release 2.2's present RTL through layout or sign-off has
+been made yet; `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+is the next step.
+
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
 commit with `build/` empty, went in one start from the empty folder to the
 sign-off verdict in 276 minutes on this host (CPU line in
 `runs/release_2_1.rst`), and to the end in 314; it ended with
 `SIGNOFF PASS madiun: 32 passed; not applicable: rebuilt, levels` and
-`make signoff passed`. The run rebuilt
-release 2.0 in `build/base` to its release run's final database byte for
-byte (MD5 `202ce0a2...`), mapped the 2.1 fix onto release 1.1's spare cells
-with a metal-only ECO, and signed the result off with `frozen` holding
-release 2.0's base layers, placement, pins, pin order, outline and clock
-tree. Every target of release 2.0 holds on it, core power 34.5 mW among
-them (at most 45 mW). To build release 2.1 again, clone the repository,
-check out `v2.1`, link `build/` to an empty folder and run `make signoff`
-(about five and a quarter hours on 15 cores, over three of them the base).
-Commits after the tag add records, documents and probes under
-`tests/probes`; the flow, the RTL patch and the sign-off configuration are
-the tag's.
+`make signoff passed`. It is release 2.0's layout with a metal-only ECO on
+release 1.1's spare cells for the unpacker's transmit margin, and it was
+judged with the definitions of starting utilization and skew of its time
+(on the synthesized netlist, and late derate at both ends). To build it
+again, clone the repository, check out `v2.1`, link `build/` to an empty
+folder and run `make signoff` (about five and a quarter hours on 15 cores).
 
-What changes from release 2.0:
+What release 2.1 changed from release 2.0:
 
 - **The fix** for the unpacker's transmit margin (T1 in
   `doc/design_review.rst`). `eco/unpacker_tx_margin.patch` is applied by
@@ -161,9 +192,9 @@ column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
 | hold at the fast corner, every mode | +0.092 ns worst (`shift`), met in every mode at every corner | +0.092 ns worst (`shift`), met in every mode at every corner |
 | interface budgets, slew, capacitance, fanout | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps | met; `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 95 ps |
 | shift clock 50 MHz, four staggered groups | met; the same groups as release 1.1, chains of 395 to 417 flops on the core tree and 423 to 427 on the interface tree | met; the same chains (the ECO uses no flop) |
-| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check) | 3.097 ns, 0.584 ns | 3.097 ns, 0.584 ns (skew moved by -0.18 ps, run arrivals-1) |
+| core clock insertion at most 3.5 ns, skew at most 0.6 ns (own check; up to 2.1 the late-derated spread, from 2.2 with OCV, see below) | 3.097 ns, 0.584 ns | 3.097 ns, 0.584 ns (skew moved by -0.18 ps, run arrivals-1) |
 | static IR drop at most 2% at 1.25 x power (functional; shift) | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.104% (own check) | VDD 0.21%, VSS 0.25% (sign-off `ir`); shift 0.111 / 0.105% (own check) |
-| starting utilization at most 52% with spare cells | 50.17% | 50.18% (the base's placement) |
+| starting utilization at most 52% with spare cells (up to 2.1 on the synthesized netlist; from 2.2 on the netlist that placement starts from, see below) | 50.17% | 50.18% (the base's placement) |
 | hold buffers under 10% of cell area | 0.89% | 0.89% |
 | GDS with seal ring and fill, DRC and LVS | clean with the main rules and density (591 rules, 1,535 s); the kit's extra rules too (863 rules, 3,414 s, `--only drc` on rel-2.0's GDS); LVS passes (1,449 s) | clean with the main rules and density (591 rules, 2,250 s); the kit's extra rules on the same database in the trial eco21-signoff, clean; LVS passes (1,862 s) |
 | line rate at least 99%, cut-through within 9 cycles | 100%, assertion holds | 100%, assertion holds |
@@ -171,6 +202,18 @@ column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
 | equivalence, crossings, structure, faults | pass (the gates proved as enables); 4 of 4 faults | pass, `equiv` and `rtl` against the patched RTL; 6 of 6 faults |
 | scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes |
 | sign-off verdict | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` | SIGNOFF PASS, 32 checks with `lock` and `record`; `--release` bars pass; `make signoff passed` |
+
+Release 2.2's trials so far (`runs/release_2_2.rst`). None of them is the
+present RTL, and none went through sign-off. t1 is release 2.1's RTL and
+flow at the 2,660 um die, to GDS; t2 is the present flow with the first form
+of the rate mend (a7e59a3), under way when this was written.
+
+| target | t1 (03ad042, die 2,660 um) | t2 (047654a flow, a7e59a3 RTL) |
+| --- | --- | --- |
+| starting utilization at most 52%, netlist that placement starts from | 52.65%, one tie per pin (fails) | 51.94% (floorplan check on the placed database) |
+| core skew with OCV at most 0.6 ns, slow corner | 0.666 ns with sign-off's parasitics of the final database (fails); late-derated spread 0.503 ns | 0.547 ns at the tree stage with placement parasitics; not yet routed |
+| core clock insertion at most 3.5 ns | 3.365 ns | 3.245 ns at the tree stage |
+| setup and hold after the ECO rounds (flow extraction) | +0.139 ns, +0.031 ns | not reached |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
 idle row comes from `make power-idle`, an own testbench that holds the chip
@@ -198,7 +241,9 @@ stay open while idle.
 
 Open items and known weaknesses:
 
-- The clock tree meets its skew limit by 16 ps (0.584 ns against 0.6 ns).
+- Release 2.1's clock tree meets its skew limit by 16 ps under release 2.1's
+  definition (0.584 ns late-derated spread against 0.6 ns); with OCV its tree
+  misses the limit (0.666 ns on trial t1's routed layout at the 2,660 um die).
   The trials of release 2.0 before its rehearsal missed it after routing
   (0.945 ns in flow-1); the groups' branches still spread by up to 0.6 ns
   once routed (`runs/release_2_0.rst`). The 2.1 ECO moved the skew by
@@ -250,10 +295,32 @@ Open items and known weaknesses:
   an add of zero to `RX_DROPS`, is equivalent: reh-1's sign-off proved it,
   rel-2.0's left it undecided and counted it as a survivor, and the probe
   `tests/probes/rx_drops_add_zero.sh` proves it on the register file.
-- After a PHY retrains to a higher rate, the old `RX_RATE` caps the port's
-  rate until the register updates (the bench allows 100 cycles). A core
-  reset alone leaves the port's own measured rate while `RX_RATE` reads 0,
-  as in release 1.0.
+- After a PHY retrains to a higher rate, the port keeps the old rate until
+  `RX_RATE` has updated and the settings handshake has brought the new
+  value, about 8 `clk_if` cycles after the register changes. A frame that
+  started by cut-through before that keeps the old rate to its end, so it
+  never leaves faster than the rate its cut-through decision compared. A
+  retrain to a lower rate takes effect as soon as the lower-rate frame ends.
+  A core reset alone leaves the port's own measured rate while `RX_RATE`
+  reads 0, as in release 1.0.
+
+Open for release 2.2:
+
+- Release 2.2 is not laid out with its present RTL (34c3cda), and no
+  release 2.2 layout has been through sign-off or the own checks on a final
+  database. The next step is `make signoff SIGNOFF_ARGS=--release` from a
+  clean checkout.
+- Core skew with OCV is measured only at the tree stage of trial t2 (0.547 ns
+  on placement parasitics). Release 2.1's tree gives 0.666 ns on trial t1's
+  routed layout, so routing can spend the margin; the ECO rounds balance the
+  bottom stages again on the extracted wires.
+- Starting utilization has a margin of 0.06% on t2 (51.94%), and the second
+  form of the rate mend was not placed.
+- The fault test of the rate mend fails at one spacing of 31: the window in
+  which the defect shows at the pins is narrow.
+- The clock stage spends about 18 minutes placing 1,080 early-leaf buffers
+  with `insert_buffer`; the bottom balance already makes its cells directly
+  in the database.
 
 ## Tools
 
@@ -281,17 +348,15 @@ No kit file is copied into the repository.
 | `make place`, `make grt` | floorplan, grid, scan, placement with the clock leaves and spare cells, global route |
 | `make cts`, `make route`, `make eco` | clock trees through the gates, detailed route, and the two ECO rounds on the routed database (repair, clock balance on the extracted wires, design rules) |
 | `make finish`, `make gds` | fill cells and final views, the GDS with seal ring and fill |
-| `make eco-rtl`, `make tx-margin` | the patched copy of the unpacker, and the directed run at the arbiter's bound on release 2.0's and the patched unpacker (in CI and in `make signoff`) |
-| `make base`, `make base-check`, `make spare-count` | release 2.0 rebuilt from 3a09aab in `build/base`, with `optimize_mirroring` in a session of its own (`eco/base_mirroring.patch`); its MD5 against the release run's and, where it differs, release 2.0's sign-off on it; and the count of spare cells that the 2.1 change needs |
-| `make gds` (`LAYOUT_SOURCE=spare`, the default) | the spare-cell ECO on the rebuilt base (`flow/scripts/13_spare_eco.tcl`), fill kept, GDS |
-| `make gds LAYOUT_SOURCE=eco` | release 1.1's all-layer ECO stages (`make eco-patch`, `flow/scripts/12_*`) on the base layout |
+| `make tx-margin` | the directed run at the arbiter's bound on release 2.0's unpacker (rebuilt by a reverse patch) and the present one (in CI and in `make signoff`) |
+| `make directed` | the directed runs of the cut-through rate rule and the uplink enable at the pins (in CI and in `make signoff`); `DIRECTED_RTL=folder` runs them on another RTL |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist with and without supplies, SPEF at maximum and minimum RC and the SDC of each mode in `build/madiun/handoff`, each read back as written |
 | `make reports` | timing by mode at both corners, static IR in func and shift, clock insertion and skew by group, from the final database |
 | `make pinout-doc`, `make check-pinout` | write `doc/pinout.rst` from the placed database, and compare it (in CI) |
 | `make scan-sim`, `make bist-sim`, `make own-checks` | the project's own checks on the final layout, each with a `-faults` target that must see it fail |
 | `make model` | the Murphi models of the queue manager (rumur) |
 | `make power-estimate POWER_DB=...`, `make power-idle POWER_DB=...` | workload and idle power of a database or netlist, by group, from a gate-level run with a SAIF (`scripts/power`) |
-| `make signoff` | every stage from a clean checkout to GDS (on the 2.1 path: the base, its check, the spare ECO, fill and GDS), then `signoff run signoff/madiun.toml`, the project's own checks, the hand-off views and the reports |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/madiun.toml`, the project's own checks, the hand-off views and the reports |
 | `make signoff SIGNOFF_ARGS=--record`, `SIGNOFF_ARGS=--release` | the same, recording the main figures in `runs/signoff.csv`, or judging the release bars |
 
 `build/` holds every generated file. Keep it as a link to a folder outside
