@@ -917,7 +917,7 @@ covered by BIST, not by scan.
 
 The BIST controller runs March C- (10 operations per word) on all ten macros in
 parallel at 115 MHz through their BIST ports. It starts when ``rst_core_n``
-is released in ``bist`` mode and takes about 5,128 core cycles (44.6 us). Each RAM
+is released in ``bist`` mode and raises ``p0_txv`` on the 5,129th core cycle (44.6 us, Integration, BIST). Each RAM
 wrapper compares its own read data and keeps a sticky fail flag, so only one
 fail bit per macro travels back. The controller leaves one idle cycle before
 and after ``A_BIST_EN`` changes, as the macro datasheet asks. The result

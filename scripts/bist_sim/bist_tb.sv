@@ -6,7 +6,7 @@ module bist_tb;
   localparam real IF_HALF   = 10.0;            // 50 MHz
   localparam int  WORDS     = 512;
   localparam int  MACROS    = 10;
-  localparam int  EARLIEST  = 10 * WORDS + 10; // two synchronizer cycles, March C- and its flush
+  localparam int  EARLIEST  = 10 * WORDS + 10; // March C- and the cycles around it, as counted here
   localparam int  LATEST    = EARLIEST + 1;   // the synchronizer can resolve one edge late
   localparam int  HOLD      = 256;             // core cycles the result is watched after done
 
@@ -60,7 +60,7 @@ module bist_tb;
   // Pins are read at the falling edge of clk_core, half a cycle after the
   // registers behind them change.
   bit  released = 1'b0;
-  int  cycle = 0;                              // rising clk_core edges since rst_core_n rose
+  int  cycle = 0;                              // falling clk_core edges from the release edge on
   int  done_cycle = -1;
   int  stray = 0;                              // cycles with a pin high that should be low
   int  changed = 0;                            // cycles after done with another result
