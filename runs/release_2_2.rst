@@ -135,6 +135,17 @@ the first form of the rate mend (a7e59a3's RTL), from an empty build folder.
    * - skew with OCV at the tree stage, ``clock_tree``, placement parasitics
      - 0.547 ns (spread 0.400 ns, insertion 3.245 ns)
 
+After detailed routing (3,318 s, 0 markers) and before the ECO rounds,
+``clock_tree`` with sign-off's parasitics of ``9_route.odb`` gives 0.648 ns
+of skew with OCV at the slow corner (late-derated spread 0.490 ns, insertion
+3.206 ns), which fails. The earliest sink,
+``u_core.g_port[2].u_port.u_rx_drop_sync.u_toggle_sync.meta_reg``, sits below
+``clk_core_group2_stage28``, whose other leaves are late, so the bottom
+balance cannot delay that stage; a balance of the leaf buffers below the
+stages is needed. A first form of it ended its test session without a
+message and is not in the flow. The ECO rounds of t2 were still running
+when this was written, and their figure is not known.
+
 The utilization margin is 0.06% (about 2,200 um2), and the present RTL adds
 0.5% of cell area over release 2.1's; the second form of the mend was not
 placed.

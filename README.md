@@ -211,7 +211,7 @@ of the rate mend (a7e59a3), under way when this was written.
 | target | t1 (03ad042, die 2,660 um) | t2 (047654a flow, a7e59a3 RTL) |
 | --- | --- | --- |
 | starting utilization at most 52%, netlist that placement starts from | 52.65%, one tie per pin (fails) | 51.94% (floorplan check on the placed database) |
-| core skew with OCV at most 0.6 ns, slow corner | 0.666 ns with sign-off's parasitics of the final database (fails); late-derated spread 0.503 ns | 0.547 ns at the tree stage with placement parasitics; not yet routed |
+| core skew with OCV at most 0.6 ns, slow corner | 0.666 ns with sign-off's parasitics of the final database (fails); late-derated spread 0.503 ns | 0.547 ns at the tree stage with placement parasitics; 0.648 ns after detailed routing, before the ECO rounds (fails); ECO rounds not finished |
 | core clock insertion at most 3.5 ns | 3.365 ns | 3.245 ns at the tree stage |
 | setup and hold after the ECO rounds (flow extraction) | +0.139 ns, +0.031 ns | not reached |
 
@@ -310,10 +310,11 @@ Open for release 2.2:
   release 2.2 layout has been through sign-off or the own checks on a final
   database. The next step is `make signoff SIGNOFF_ARGS=--release` from a
   clean checkout.
-- Core skew with OCV is measured only at the tree stage of trial t2 (0.547 ns
-  on placement parasitics). Release 2.1's tree gives 0.666 ns on trial t1's
-  routed layout, so routing can spend the margin; the ECO rounds balance the
-  bottom stages again on the extracted wires.
+- Core skew with OCV misses 0.6 ns on trial t2 after detailed routing
+  (0.648 ns, before the ECO rounds; 0.547 ns at the tree stage). The earliest
+  sinks sit below stage buffers whose other leaves are late, which the bottom
+  balance cannot delay; the leaf buffers below the stages need the same
+  balance. Release 2.1's tree gives 0.666 ns on trial t1's routed layout.
 - Starting utilization has a margin of 0.06% on t2 (51.94%), and the second
   form of the rate mend was not placed.
 - The fault test of the rate mend fails at one spacing of 31: the window in
