@@ -181,7 +181,9 @@ byte for byte the one of the sign-off trial eco21-signoff, and `record`
 passed on 21 of 21 figures against `runs/signoff.csv` (release 2.0's
 rehearsal figures, within 2%). The release 2.0
 column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
-`runs/release_1_1.rst`. `signoff/pending` lists the skew with OCV that trial t2 of release 2.2 misses.
+`runs/release_1_1.rst`. `signoff/pending` is empty: it may hold only rows of the locked list, and the
+lock has none. Release 2.2's skew with OCV is an own check, so its miss is
+listed under the open items below.
 
 | target (specification) | release 2.0 (release run rel-2.0, 3a09aab) | release 2.1 (release run rel-2.1, 347c0c7) |
 | --- | --- | --- |
