@@ -141,10 +141,29 @@ of skew with OCV at the slow corner (late-derated spread 0.490 ns, insertion
 3.206 ns), which fails. The earliest sink,
 ``u_core.g_port[2].u_port.u_rx_drop_sync.u_toggle_sync.meta_reg``, sits below
 ``clk_core_group2_stage28``, whose other leaves are late, so the bottom
-balance cannot delay that stage; a balance of the leaf buffers below the
-stages is needed. A first form of it ended its test session without a
-message and is not in the flow. The ECO rounds of t2 were still running
-when this was written, and their figure is not known.
+balance cannot delay that stage at the tree stage.
+
+The first ECO round balances again on the extracted wires: 8 group balance
+buffers, 430 leaf sizes changed, 49 leaves delayed and 601, 139 and 3 delay
+cells ahead of early bottom stages in three rounds (743 in all). On
+``9_1_eco.odb`` with sign-off's parasitics (run m91: ``signoff run --only
+parasitics`` on that database, then ``make check-clock-tree``),
+``clock_tree`` passes:
+
+.. code-block:: text
+
+   corner                 skew     spread  insertion
+   slow_1p08V_125C    0.539 ns   0.364 ns   3.267 ns
+   typ_1p20V_25C      0.332 ns   0.221 ns   2.079 ns
+   fast_1p32V_m40C    0.241 ns   0.166 ns   1.427 ns
+
+The earliest sink is then ``u_core.g_port[1].u_port.u_tx_queue.entry[8][4]_reg``
+(2.903 ns late) and the latest ``u_core.g_port[2].u_port.u_tx_queue.entry[5][3]_reg``
+(3.267 ns). The second ECO round of t2 did not finish (the session that ran
+it ended), so t2 has no final database, timing or sign-off. A balance of
+the leaf buffers below the stages was tried on t2's tree-stage database in
+a test session and is not in the flow: the ECO round reaches the limit
+without it.
 
 The utilization margin is 0.06% (about 2,200 um2), and the present RTL adds
 0.5% of cell area over release 2.1's; the second form of the mend was not

@@ -104,10 +104,41 @@ set spare_area 0.0
 set spare_cells 0
 set kept {}
 set cluster 0
+# A cluster's width, and its placed boxes: a cluster beside a block whose
+# cells centre on a grid site moves to the nearest free row above or below.
+set cluster_width 0
+foreach {kind master} [list tie sg13g2_tielo {*}$spare_kinds] {
+  incr cluster_width [[$db findMaster $master] getWidth]
+}
+set placed_boxes {}
+proc spare_clear {x y width boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1
+    if {$y == $y0 && $x < $x1 && $x + $width > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach site $sites {
   lassign $site label x y
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  foreach shift {0 1 -1 2 -2 3 -3} {
+    set y_shifted [expr {$y + $shift * $row_height}]
+    if {$y_shifted >= [$core yMin] && $y_shifted + $row_height <= [$core yMax]
+        && [spare_clear $x $y_shifted $cluster_width $placed_boxes]} {
+      break
+    }
+  }
+  if {![spare_clear $x $y_shifted $cluster_width $placed_boxes]} {
+    utl::error FLW 197 "no free row for the spare cluster $label at ([um $x], [um $y])"
+  }
+  if {$shift != 0} {
+    utl::info FLW 198 "spare cluster $label moved by $shift rows, clear of another cluster"
+  }
+  set y $y_shifted
+  lappend placed_boxes [list $x $y [expr {$x + $cluster_width}]]
   set prefix spare_${cluster}_$label
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_net]

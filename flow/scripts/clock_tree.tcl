@@ -141,7 +141,8 @@ proc size_leaves {scene} {
 }
 
 # A buffer between each leaf still two steps early at the smallest size and
-# its flops
+# its flops, made in the database directly (insert_buffer took about a
+# second each)
 proc delay_early_leaves {scene} {
   set sizes $::env(CTS_LEAF_SIZES)
   set step $::env(CTS_BALANCE_STEP)
@@ -152,15 +153,23 @@ proc delay_early_leaves {scene} {
       continue
     }
     set net [output_net $leaf]
-    set names {}
+    set name [$leaf getName]_delay
+    for {set n 1} {[[ord::get_db_block] findInst $name] ne "NULL"} {incr n} {
+      set name [$leaf getName]_delay$n
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $sizes 0]] $name]
+    set delay_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $delay_net setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend names [$iterm getName]
+        $iterm disconnect
+        $iterm connect $delay_net
       }
     }
-    lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell [lindex $sizes 0] -net [$net getName] -load_pins $names \
-      -location [list [um $x] [um $y]] -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delay_net
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
     incr delayed
   }
   return $delayed
