@@ -161,13 +161,39 @@ The earliest sink is then ``u_core.g_port[1].u_port.u_tx_queue.entry[8][4]_reg``
 (2.903 ns late) and the latest ``u_core.g_port[2].u_port.u_tx_queue.entry[5][3]_reg``
 (3.267 ns). The second ECO round of t2 did not finish (the session that ran
 it ended), so t2 has no final database, timing or sign-off. A balance of
-the leaf buffers below the stages was tried on t2's tree-stage database in
-a test session and is not in the flow: the ECO round reaches the limit
-without it.
+the leaf buffers below the stages (test c6 on t2's tree-stage database,
+placement parasitics) found no leaf to delay once three rounds of the
+bottom balance had run, and is not in the flow.
 
 The utilization margin is 0.06% (about 2,200 um2), and the present RTL adds
 0.5% of cell area over release 2.1's; the second form of the mend was not
 placed.
+
+Recorded figures (runs rec-m91 and rec-m91b)
+--------------------------------------------
+
+Sign-off's ``record`` compares a run's main figures with
+``runs/signoff.csv`` within 2%. The file held release 2.0's rehearsal, and
+the 2,660 um die alone moves the core area by 2.0%, so the figures that the
+new layout moves were renewed before the release run, with ``signoff run
+--record`` on t2's database after its first ECO round (the folder of run
+m91, with ``9_1_eco.odb`` as its final database and t2's synthesized
+netlist):
+
+- rec-m91, ``--only size,placement,routing,power,record --record``: synth
+  cells 28,552, die 7.0756e6 um2, core 3.7117e6 um2, cells 875,629 um2,
+  wire length 4.193e6 um, power 85.05 mW;
+- rec-m91b, ``--only power,goals,record --record``: core power 38.15 mW
+  (the goals that need other checks' figures could not be judged in that
+  run and reported errors; only its recorded figures are used).
+
+Against release 2.0's rehearsal these are +1.5% die, +2.0% core area,
+-0.8% cell area, -2.9% wire length, +4.6% power and +10.8% core power
+(clock network 22.82 mW against 19.22 with the tree's 1,300 or so delay
+cells). The bench figures, the slack figures (setup +0.198 ns, hold
++0.092 ns) and the endpoint and exception counts stay release 2.0's: t2 has
+no final database to time, so ``record`` judges the release run's slack
+against release 2.0's within 0.174 ns (2% of the period).
 
 Not run
 -------
