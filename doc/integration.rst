@@ -305,13 +305,15 @@ Registers).
 Spare cells
 -----------
 
-Release 2.0 carries spare gates for fixes that change metal only. Placement
+The layout carries spare gates for fixes that change metal only. Placement
 (``flow/scripts/5_2_place.tcl``) puts in release 1.1's clusters by query,
 with the same names and contents: 48 clusters at a 220 um pitch over the
 standard-cell rows (clear of the SRAMs by 20 um) and one more beside each
-port, the crossbar and the queue manager, 54 in all. Each cluster is laid
-out in one row and fixed before the other cells are legalized around it,
-and holds:
+port, the crossbar and the queue manager, at the mean place of that block's
+cells, 54 in all. A block's cluster that would overlap another cluster
+moves to the nearest free row above or below. Each cluster is laid out in
+one row and fixed before the other cells are legalized around it, and
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +345,7 @@ run rel-2.0), and count in the starting utilization.
 A fix that the spares can carry is made as a metal-only ECO on the final
 database:
 
-1. Rebuild release 2.0 (``make finish`` at ``v2.0``) and pick the spares
+1. Rebuild the release (``make finish`` at its tag) and pick the spares
    nearest to the logic to change, by name (``get_cells spare_*``).
 2. In a stage of its own, read ``6_final.odb`` and start an incremental
    global route (``global_route -start_incremental``).
@@ -357,45 +359,11 @@ database:
    ``placement`` and ``base_layers``, so that only metal and via layers may
    differ.
 
-Spares used by release 2.1
-^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 2.1's ECO (``flow/scripts/13_spare_eco.tcl``; its release run
-rel-2.1 gave the database of trial eco21-5 byte for byte,
-``runs/release_2_1.rst``) takes 116 spare cells from 18
-clusters. Each unpacker uses four clusters for its eight byte lanes, two
-lanes to a cluster (the ``_mux2``, and a select built from both
-``_nand2``, one ``_nor2`` and both ``_inv``), each cluster's ``_buf`` to
-repeat ``b_full``, and one more ``_nor2`` for ``out_valid``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - unpacker
-     - clusters, 7 cells each
-     - ``out_valid``
-   * - 0
-     - ``spare_22_grid``, ``spare_15_grid``, ``spare_16_grid``, ``spare_17_grid``
-     - ``spare_22_grid_nor2_1``
-   * - 1
-     - ``spare_21_grid``, ``spare_52_xbar``, ``spare_34_grid``, ``spare_23_grid``
-     - ``spare_29_grid_nor2_1``
-   * - 2
-     - ``spare_27_grid``, ``spare_48_port0``, ``spare_28_grid``, ``spare_29_grid``
-     - ``spare_30_grid_nor2_1``
-   * - 3
-     - ``spare_33_grid``, ``spare_35_grid``, ``spare_41_grid``, ``spare_51_port3``
-     - ``spare_36_grid_nor2_0``
-
-Free after it: 36 clusters untouched, and of the used ones every flop, the
-rest of ``spare_30_grid`` and ``spare_36_grid``, and one NOR2 in each lane
-cluster but ``spare_22_grid`` and ``spare_29_grid``; in all 38 MUX2, 76
-NAND2, 88 NOR2, 76 INV, 38 BUF8 and all 54 flops. The 16 clusters that the
-unpackers use cover the middle of the core around the crossbar, where the
-remaining clusters are now at least 220 um from the unpackers' logic; a
-further fix there would reach further out. The inverters that fed
-``out_valid`` (``_23816_``, ``_27052_``, ``_27580_``, ``_28276_``) keep
-their input and have an open output.
+Release 2.2's layout uses none of them: its mends are in the RTL. The
+clusters, their cells and their places by query are those above, and every
+spare input is tied low. Release 2.1's ECO used 116 spare cells from 18
+clusters of release 2.0's layout (``runs/release_2_1.rst``); that ECO runs
+at tag ``v2.1``.
 
 Open items
 ----------

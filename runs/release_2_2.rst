@@ -169,6 +169,17 @@ The utilization margin is 0.06% (about 2,200 um2), and the present RTL adds
 0.5% of cell area over release 2.1's; the second form of the mend was not
 placed.
 
+The fault entries of the two mends (run flt)
+--------------------------------------------
+
+Before the release run, sign-off's ``faults`` check was run with only the
+two new entries (``cut_through_rate_undone`` and ``uplink_enable_undone``,
+each with ``make directed`` as its command), in a scratch clone whose
+configuration held just those two, on trial t1's final database: 2 of 2
+passed in 742 s. Each patched copy built its own sign-off bench for the
+pad, clock and SRAM models first, as ``make directed`` does in an empty
+build.
+
 Recorded figures (runs rec-m91 and rec-m91b)
 --------------------------------------------
 
