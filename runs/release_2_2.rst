@@ -206,6 +206,63 @@ cells). The bench figures, the slack figures (setup +0.198 ns, hold
 no final database to time, so ``record`` judges the release run's slack
 against release 2.0's within 0.174 ns (2% of the period).
 
+Release run (run rel-2.2)
+-------------------------
+
+Run rel-2.2 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+e2325e6, with ``build/`` an empty folder, in one start and at the default
+thread counts (8 for placement and routing), on the host of
+``runs/release_2_1.rst``. The clone's parent folder held a link to the
+customer's locked files for sign-off's ``lock`` check. It started at 04:41
+UTC. Two earlier starts were stopped: the first (46a2836) failed in detailed
+placement (DPL-0033, port 1's spare cluster on grid cluster 3, mended in
+cbf2d5b), and the second (cbf2d5b) was stopped in its clock stage once it
+was clear that ``record`` would compare it with release 2.0's areas (mended
+in e2325e6, section above).
+
+Stages, from the run's log and stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis to placement
+     - about 10 minutes; port 1's spare cluster moved up one row (FLW-0198); 54 clusters, 486 spare cells and their ties, 8,230 um2
+   * - clock stage
+     - 3,065 s (t2: 4,020 s); 1,332 leaf sizes changed, 1,027 early leaves delayed, 365 bottom delay cells (253, 108, 4, 0), 36 balance buffers, 158 hold buffers (0.31% of cell area)
+   * - global route
+     - 488 s, 0 congested cells, 101 diodes
+   * - detailed route
+     - 2,199 s, 0 markers, 0 nets over the antenna ratio
+   * - first ECO round
+     - 6,346 s; 9 group balance buffers, 476 leaf sizes changed, 77 leaves delayed, 1,483 bottom delay cells (1,128, 353, 2), 237 hold buffers, 75 design-rule drivers; 2,885 cells changed, 4,568 nets rerouted, 0 markers; flow extraction: setup +0.078 ns (``func`` slow), hold +0.025 ns (``func`` and ``capture`` fast)
+
+Skew with OCV by the ``clock_tree`` check with sign-off's parasitics of the
+intermediate databases (``signoff run --only parasitics`` on a folder that
+names the database as its final one, runs r9 and e1, outside the release
+run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - skew with OCV, slow
+     - late-derated spread
+     - insertion
+   * - ``9_route.odb`` (run r9)
+     - 0.634 ns (fails)
+     - 0.474 ns
+     - 3.230 ns
+   * - ``9_1_eco.odb`` (run e1)
+     - 0.505 ns
+     - 0.327 ns
+     - 3.284 ns
+
+After the first round the earliest sink is ``u_core.u_qm.r_frame[23]_reg``
+(2.957 ns) and the latest
+``u_core.g_port[3].u_port.u_tx_queue.write_bin[2]_reg`` (3.284 ns).
+
 Not run
 -------
 

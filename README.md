@@ -57,12 +57,11 @@ Release 2.2 is a new all-layer layout from the flow, with:
   `flow/scripts/12_*.tcl`, `13_spare_eco.tcl`, `eco/`) stay in the tree
   outside the build and CI; they run at tag `v2.1` (347c0c7).
 
-What has been run for release 2.2 is in `runs/release_2_2.rst`: the trial
-t1 (release 2.1's RTL and flow at the 2,660 um die, to GDS), the tree-stage
-trial c1, and the trial t2 (the new flow with the first form of the rate
-mend). No run of release 2.2's present RTL through layout or sign-off has
-been made yet; `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-is the next step.
+What has been run for release 2.2 is in `runs/release_2_2.rst`: the trials
+t1, c1 and t2, and the release run rel-2.2 of e2325e6 (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone), which was still running when
+this was written: through its first ECO round it has 0 router markers and
+0.505 ns of skew with OCV (sign-off's parasitics of that database).
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -308,22 +307,15 @@ Open items and known weaknesses:
 
 Open for release 2.2:
 
-- Release 2.2 is not laid out with its present RTL (34c3cda), and no
-  release 2.2 layout has been through sign-off or the own checks on a final
-  database. The next step is `make signoff SIGNOFF_ARGS=--release` from a
-  clean checkout.
-- Core skew with OCV misses 0.6 ns on trial t2 after detailed routing
-  (0.648 ns, before the ECO rounds; 0.547 ns at the tree stage). The earliest
-  sinks sit below stage buffers whose other leaves are late, which the bottom
-  balance cannot delay; the leaf buffers below the stages need the same
-  balance. Release 2.1's tree gives 0.666 ns on trial t1's routed layout.
-- Starting utilization has a margin of 0.06% on t2 (51.94%), and the second
-  form of the rate mend was not placed.
+- The release run rel-2.2 has not reached its verdict, so release 2.2 is
+  not signed off and no own check has run on its final database.
+- Starting utilization has a margin of 0.03%: 51.97% on the present RTL's
+  globally placed database (floorplan check on the first start of the
+  release run, whose stages up to global placement equal rel-2.2's inputs).
 - The fault test of the rate mend fails at one spacing of 31: the window in
   which the defect shows at the pins is narrow.
-- The clock stage spends about 18 minutes placing 1,080 early-leaf buffers
-  with `insert_buffer`; the bottom balance already makes its cells directly
-  in the database.
+- The first ECO round takes 106 minutes on rel-2.2 (1,483 bottom delay
+  cells to place and route).
 
 ## Tools
 
