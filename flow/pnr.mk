@@ -80,7 +80,7 @@ pnr-force:
 # CHECK_DB names the database to judge, the globally placed one by default.
 CHECK_DB ?= $(PNR_OUT)/5_1_gpl.odb
 CHECK_FAULTS := utilization macro_orientation macro_grid macro_overlap pad_side keepout \
-	sram_supply supply_open tm2_spacing routing_layer
+	sram_supply supply_open tm2_spacing supply_space routing_layer
 
 check-floorplan: $(CHECK_DB)
 	@status=0; $(PNR_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \

@@ -106,6 +106,26 @@ switch $fault {
     odb::dbSBox_create $swire [$tech findLayer TopMetal2] [expr {[$core xMin] + [dbu 100.0]}] [expr {$y + [dbu 11.0]}] \
       [expr {[$core xMin] + [dbu 300.0]}] [expr {$y + [dbu 19.0]}] STRIPE
   }
+  supply_space {
+    # A VDD strip 1 um beside a horizontal VDD grid strap on TopMetal2
+    set strap {}
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getWireShapeType] eq "STRIPE" && [[$sbox getTechLayer] getName] eq "TopMetal2"
+            && [$sbox getDX] > [dbu 1000.0]} {
+          set strap $sbox
+          break
+        }
+      }
+      if {$strap ne ""} {
+        break
+      }
+    }
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    set x0 [expr {[$strap xMin] + [dbu 100.0]}]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [expr {[$strap yMax] + [dbu 1.0]}] \
+      [expr {$x0 + [dbu 15.0]}] [expr {[$strap yMax] + [dbu 16.0]}] STRIPE
+  }
   sram_supply {
     set inst [find_macro {g_bank\\?\[2\\?\]}]
     set bbox [$inst getBBox]
@@ -697,6 +717,47 @@ if {$has_grid} {
     }
   }
   result [expr {$violations == 0}] "TopMetal2 supply lines keep the wide-line spacing ($count shapes, $violations too close)"
+
+  # Any two supply shapes on a top metal, of one net or two, keep the
+  # layer's minimum space (TM1.b 1.64 um, TM2.b 2.0 um), measured edge to
+  # edge and corner to corner. Shapes that overlap or touch are one piece of
+  # metal and are not measured against each other, so a notch inside one
+  # piece is left to the layout rule check of the final layout.
+  set space_violations 0
+  set space_count 0
+  foreach {layer_name min_space} [list TopMetal1 [dbu 1.64] TopMetal2 [dbu 2.0]] {
+    set shapes {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name} {
+            lappend shapes [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+    }
+    set count [llength $shapes]
+    incr space_count $count
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $shapes $i] net_a ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $shapes $j] net_b bx0 by0 bx1 by1
+        set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+        set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+        if {$dx == 0 && $dy == 0} {
+          continue
+        }
+        if {$dx * $dx + $dy * $dy < $min_space * $min_space} {
+          incr space_violations
+          puts "      $layer_name $net_a and $net_b [format %.2f [um [expr {int(round(sqrt($dx * $dx + $dy * $dy)))}]]] um apart at ([um $ax0], [um $ay0]) and ([um $bx0], [um $by0])"
+        }
+      }
+    }
+  }
+  result [expr {$space_violations == 0}] "top-metal supply shapes keep the minimum space ($space_count shapes, $space_violations too close)"
 } else {
   puts "info  no power grid yet"
 }

@@ -243,27 +243,92 @@ foreach inst [$block getInsts] {
 
   # The link is drawn as strips of at most 25 um with 5 um between them,
   # because a TopMetal line over 30 um wide needs slits (Slt.c) and wide
-  # parallel lines keep 5 um (TM2.bR). Strip widths are whole multiples of
-  # twice the manufacturing grid, so every strip edge and via centre stays
-  # on it (off-grid TopVia2 in run final-2).
+  # parallel lines keep 5 um (TM2.bR). A grid strap of the link's own net on
+  # the link's layer that crosses the link's span may join one strip, as one
+  # piece of metal with it, and keeps 5 um from every other strip. A strap
+  # that would stand closer to a strip than that, or join two, is kept out:
+  # the stretch is cut into parts 5 um clear of it, each at least 10 um
+  # wide, and the strips are laid again. A strip that ends short of such a
+  # strap leaves a space under the minimum (TM1.b 1.64 um, TM2.b 2 um; 0.76
+  # and 0.1 um in run rel-2.2). Strip widths are whole multiples of twice
+  # the manufacturing grid, so every strip edge and via centre stays on it
+  # (off-grid TopVia2 in run final-2).
   set swire [odb::dbSWire_create $net ROUTED]
   set taken [top_vias $net]
   set gap [dbu 5.0]
-  set strips [expr {int(ceil(double($a1 - $a0 + $gap) / ([dbu 25.0] + $gap)))}]
   set grid [[[ord::get_db] getTech] getManufacturingGrid]
-  set strip_width [expr {(($a1 - $a0) - ($strips - 1) * $gap) / $strips / (2 * $grid) * (2 * $grid)}]
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set s0 [expr {$a0 + $strip * ($strip_width + $gap)}]
-    set s1 [expr {$s0 + $strip_width}]
+  set own {}
+  foreach shape [net_shapes $net] {
+    lassign $shape shape_layer x0 y0 x1 y1 type
+    if {$shape_layer ne $layer || $type eq "RING"} {
+      continue
+    }
+    lassign [to_axes $side $x0 $y0 $x1 $y1] sa0 sa1 sc0 sc1
+    if {$sc1 + $gap > $c0 && $sc0 - $gap < $c1 && $sa1 + $gap > $a0 && $sa0 - $gap < $a1} {
+      lappend own [list $sa0 $sa1]
+    }
+  }
+  set kept_out {}
+  while 1 {
+    set parts {}
+    set start $a0
+    foreach span [concat [lsort -integer -index 0 $kept_out] [list [list $a1 $a1]]] {
+      lassign $span b0 b1
+      set end [expr {min($b0, $a1)}]
+      if {$end - $start >= [dbu 10.0]} {
+        lappend parts [list $start $end]
+      }
+      set start [expr {max($start, $b1)}]
+    }
+    if {$parts eq ""} {
+      utl::error FLW 199 "[$inst getName]: its own net's straps leave no stretch of 10 um to link [$net getName] to its ring"
+    }
+    set strip_spans {}
+    foreach part $parts {
+      lassign $part p0 p1
+      set strips [expr {int(ceil(double($p1 - $p0 + $gap) / ([dbu 25.0] + $gap)))}]
+      set strip_width [expr {(($p1 - $p0) - ($strips - 1) * $gap) / $strips / (2 * $grid) * (2 * $grid)}]
+      for {set strip 0} {$strip < $strips} {incr strip} {
+        set s0 [expr {$p0 + $strip * ($strip_width + $gap)}]
+        lappend strip_spans [list $s0 [expr {$s0 + $strip_width}]]
+      }
+    }
+    set clash {}
+    foreach strap $own {
+      lassign $strap sa0 sa1
+      set joined 0
+      set near 0
+      foreach span $strip_spans {
+        lassign $span s0 s1
+        set distance [expr {max($s0 - $sa1, $sa0 - $s1)}]
+        if {$distance <= 0} {
+          incr joined
+        } elseif {$distance < $gap} {
+          incr near
+        }
+      }
+      if {$near > 0 || $joined > 1} {
+        lappend clash [list [expr {$sa0 - $gap}] [expr {$sa1 + $gap}]]
+      }
+    }
+    if {$clash eq ""} {
+      break
+    }
+    lappend kept_out {*}$clash
+  }
+  set width 0
+  foreach span $strip_spans {
+    lassign $span s0 s1
     odb::dbSBox_create $swire [$tech findLayer $layer] {*}[from_axes $side $s0 $s1 $c0 $c1] STRIPE
     foreach {end_layer e0 e1} [list $source_layer $source_c0 $source_c1 $ring_layer $ring_c0 $ring_c1] {
       if {$end_layer ne $layer} {
         add_via_array $swire {*}[from_axes $side $s0 $s1 $e0 $e1]
       }
     }
+    incr width [expr {$s1 - $s0}]
   }
   incr links
-  utl::info FLW 52 "[$inst getName]: [$net getName] linked to its ring on $layer, [format %.1f [um [expr {$a1 - $a0}]]] um wide in $strips strips"
+  utl::info FLW 52 "[$inst getName]: [$net getName] linked to its ring on $layer, [format %.1f [um $width]] um of metal in [llength $strip_spans] strips, [llength $kept_out] own straps kept out"
 }
 if {$links != 10} {
   utl::error FLW 53 "linked $links core supply pads, expected 10"
