@@ -224,7 +224,7 @@ feed the rows.
      - on the turned banks (2, 3, 6 and 7) the Metal4 pins run across the TopMetal1 straps, which take them by stacked vias
    * - pad links
      - TopMetal2 or TopMetal1
-     - strips of 12 to 25, 5 apart
+     - strips of 10 to 25, 5 apart
      - one link of 28 to 65 um from each core supply pad to its ring, split into strips because a TopMetal line over 30 um wide needs slits (Slt.c)
 
 The kit's supply pads show no pin that faces the core: their ``vdd`` and
@@ -235,7 +235,13 @@ TopMetal2 pin runs straight into the outer ring on the bottom and top edges,
 and reaches the TopMetal1 ring of the sides through a via array. A VSS pad's
 TopMetal1 bus goes under the VDD ring on TopMetal1 on the bottom and top edges,
 and over it on TopMetal2 on the sides. Each link takes the widest stretch of
-its pad that no strap of the other net crosses within 5 um.
+its pad that no strap of the other net crosses within 5 um. A grid strap of
+the link's own net on the link's layer may join one strip, as one piece of
+metal, and is otherwise kept 5 um from every strip, so that no strip ends
+just short of it (TM1.b, TM2.b). The stretch is then cut into parts around
+the strap, each at least 10 um wide. On the present die this cuts the links
+of ``u_pad_vdd_right0``, ``u_pad_vdd_right1``, ``u_pad_vss_left0`` and
+``u_pad_vss_top1``, and the narrowest link keeps 20.4 um of metal.
 
 Where a link lands on a core strap of its own net, the grid already has a
 TopVia2 array there from the strap to the ring. The link's own vias keep
@@ -261,11 +267,13 @@ meets it by these widths and distances:
 - A vertical pad link (bottom and top edges) is about 60 um long, and the
   TopMetal2 shapes of the next pads run beside it for 15 um at most.
   Horizontal links (sides) keep 5 um from the other net's straps, and run
-  beside them for under 40 um.
+  beside them for under 40 um. A strap of the link's own net either joins a
+  strip or keeps 5 um from it.
 
 Signal wires near a wide ring line or pad link are held to the rule by the
 kit's LEF. The floorplan check measures every pair of TopMetal2 supply shapes
-on the database.
+on the database against this rule, and every pair of top-metal supply shapes
+against the layer's minimum space.
 
 IR drop estimate
 ^^^^^^^^^^^^^^^^
@@ -409,6 +417,8 @@ fails.
      - the VDD vias over bank 2 removed (``sram_supply``)
    * - TopMetal2 wide-line spacing
      - two wide lines 3 um apart (``tm2_spacing``)
+   * - minimum space between top-metal supply shapes that do not touch (TM1.b 1.64 um, TM2.b 2 um)
+     - a strip 1 um beside a VDD strap (``supply_space``)
    * - routing up to the limits' top layer, Metal1 to Metal5 tracks at 0.48 x 0.42 um, no signal wire above it
      - ``MAX_ROUTING_LAYER`` set to Metal5 (``routing_layer``)
    * - every flop a scan flop, 16 chains once stitched

@@ -4,8 +4,11 @@ Release 2.2
 Release 2.2 is a new all-layer layout with two RTL mends (C1, C2 in the
 design review), starting utilization counted on the netlist that placement
 starts from (C3) and core skew with OCV (C4). It is not signed off yet. The
-runs below are trials on the way. All ran on the host of
-``runs/release_2_1.rst``, with the back end on 8 threads (4 for c1).
+first release run (rel-2.2) failed sign-off on five TopMetal2 spacing markers
+at the pad links and on two recorded figures; both are mended, and the
+second release run (rel-2.2b) had not finished when this record was written.
+All runs ran on the host of ``runs/release_2_1.rst``, with the back end on 8
+threads (4 for c1).
 
 Directed runs
 -------------
@@ -263,10 +266,143 @@ After the first round the earliest sink is ``u_core.u_qm.r_frame[23]_reg``
 (2.957 ns) and the latest
 ``u_core.g_port[3].u_port.u_tx_queue.write_bin[2]_reg`` (3.284 ns).
 
+The rest of the run, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - second ECO round
+     - 5,279 s; 4 group balance buffers, 195 leaf sizes changed, 9 leaves delayed, 86 bottom delay cells, 3 design-rule drivers; 479 cells changed, 837 nets rerouted, 0 markers
+   * - finish and GDS
+     - 103 s and 1,179 s; 126,902 fill cells
+   * - sign-off
+     - 63 minutes (DRC 3,006 s and LVS 2,364 s the longest)
+   * - own checks, hand-off views and reports
+     - 33 minutes
+
+The run took 6 h 54 min (04:41 to 11:35 UTC) and ended with
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3006 s
+           fail rule/TM2.b: 5 of '5.25. TM2.b: Min. TopMetal2 space or notch: 2.0 μm.' at (353.78, 1488.88) in madiun, (2326.90, 1339.21) in madiun, (2326.90, 1344.11) in madiun and 2 more
+   FAIL  record       19 of 21 items passed, 0 s
+           fail core_power_mw: 39.655, recorded as 38.151 (within 0.763)
+           fail excepted_endpoints: 25252, recorded as 24580 (within 0.02)
+   SIGNOFF FAIL madiun (not signed off): 29 passed; failed: drc, record; not applicable: frozen, rebuilt, levels
+   make signoff failed: signoff
+
+Every other check passed, LVS 22 of 22, timing 75 of 75 and faults 8 of 8
+among them. The own checks, the hand-off views and the reports ran after
+the verdict and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run rel-2.2)
+     - value
+   * - setup, ``func`` and ``bist`` slow / ``shift`` and ``capture`` slow
+     - +0.136 ns / +0.505 ns
+   * - hold, ``func`` fast
+     - +0.037 ns
+   * - skew with OCV, slow (``clock_tree``)
+     - 0.511 ns (limit 0.6), insertion 3.330 ns, late-derated spread 0.330 ns
+   * - starting utilization (``utilization``)
+     - 51.97% (limit 52%)
+   * - hold buffers
+     - 558 cells, 1.04% of cell area
+   * - power, sign-off
+     - 86.55 mW; core 39.66 mW (clock 24.24, flops 9.71, logic 3.21, SRAMs 2.50), pads 46.89 mW
+   * - IR drop, sign-off
+     - 0.33%
+   * - directed runs
+     - cut-through rate rule and uplink enable pass
+   * - mutants
+     - survivors 16, 31, 98 and 102
+
+DRC markers at the pad links
+----------------------------
+
+The five markers lie where a horizontal grid strap on TopMetal2 reaches the
+ring beside a pad link of its own net, at the left VSS pad and a right VDD
+pad. The link's strips were laid across the pad's free stretch with only the
+other net's straps kept out, so a strap of the same net could end up just
+beside a strip:
+
+.. code-block:: text
+
+   left VSS pad:  strip 1471.28 to 1488.50, strap 1489.26 to 1494.06 (y, um), 0.76 um apart
+   right VDD pad: strips end at 1339.16 and start at 1344.16, strap 1339.26 to 1344.06, 0.1 um each side
+
+The 2,660 um die moved the pads against the 100 um strap pitch, which is why
+release 2.1's layout had no such pair. The floorplan check measured only the
+wide-line rule (TM2.bR) between supply shapes, and the GDS check
+``tm2_spacing`` does the same, so neither saw a 0.76 um gap beside a 4.8 um
+strap.
+
+The mend (e0d6b15) lets such a strap join one strip as one piece of metal
+and keeps it 5 um from every other strip, cutting the stretch into parts and
+laying the strips again where it would not. The floorplan check gained an
+item for the minimum space between top-metal supply shapes (TM1.b 1.64 um,
+TM2.b 2 um), with a fault (``supply_space``) that places a strip 1 um from a
+strap. On rel-2.2's placed database the new item fails:
+
+.. code-block:: text
+
+   TopMetal2 VDD and VDD 0.10 um apart at (2319.4, 1344.16) and (325.28, 1339.26)
+   TopMetal2 VDD and VDD 0.10 um apart at (2319.4, 1320.83) and (325.28, 1339.26)
+   TopMetal2 VSS and VSS 0.76 um apart at (300.0, 1471.28) and (346.28, 1489.26)
+   FAIL  top-metal supply shapes keep the minimum space (112 shapes, 3 too close)
+
+and on the new grid (run t24: the flow through global placement from
+rel-2.2's floorplan) the floorplan check passes 45 of 45 and
+``make check-floorplan-faults`` catches every fault. Four links changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - rel-2.2 metal
+     - new metal
+   * - ``u_pad_vdd_right0``
+     - 55.0 um in 3 strips
+     - 53.8 um in 3 strips
+   * - ``u_pad_vdd_right1``
+     - 55.0 um in 3 strips
+     - 45.2 um in 3 strips
+   * - ``u_pad_vss_left0``
+     - 34.4 um in 2 strips
+     - 30.2 um in 2 strips
+   * - ``u_pad_vss_top1``
+     - 46.2 um in 3 strips
+     - 29.0 um in 2 strips
+
+The check measures shapes that do not touch. A notch inside one piece of
+metal is left to sign-off's DRC of the final layout.
+
+The two ``record`` misses came from figures renewed on trial t2's first ECO
+database, which had fewer delay cells in the tree than the release run's
+final one. ``runs/signoff.csv`` was renewed with ``signoff run --record``
+on rel-2.2's final database (run rec-rel22c, ``--only
+size,placement,routing,power,slack,exceptions,constrained,goals,record``;
+``goals`` could not judge the bench figures in that run and reported an
+error, and only its recorded figures are used): core power 39.66 mW,
+excepted endpoints 25,252, setup +0.136 ns, hold +0.037 ns, cells 884,810
+um2, wire length 4.174e6 um, power 86.55 mW.
+
+Second release run (run rel-2.2b)
+---------------------------------
+
+Run rel-2.2b is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+e0d6b15, ``build/`` empty, one start, default threads, started at 17:29 UTC
+on the same host. It had not finished when this record was written.
+
 Not run
 -------
 
-- The present RTL (34c3cda) through layout, sign-off, the own checks on a
-  final database, the hand-off views and the reports.
+- A release run that ends in SIGNOFF PASS (rel-2.2b is under way).
 - Sign-off of t1 or t2 beyond the parasitics of t1.
 - The idle power run on any release 2.2 database.
+- The kit's extra DRC rules on a release 2.2 GDS.

@@ -604,7 +604,10 @@ Records of the runs that decided something:
   arrivals, and the release run rel-2.1.
 - ``release_2_2.rst``: the directed runs of C1 and C2 on release 2.1 and the
   present RTL, trial t1 (release 2.1 at the 2,660 um die), the tree-stage
-  trial c1 and trial t2 of the present flow.
+  trial c1, trial t2 of the present flow, the fault run flt, the recorded
+  figures (rec-m91, rec-m91b, rec-rel22c), the release run rel-2.2 and its
+  DRC markers, the floorplan run t24 of the mended grid, and the second
+  release run rel-2.2b.
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
   and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on

@@ -58,10 +58,24 @@ Release 2.2 is a new all-layer layout from the flow, with:
   outside the build and CI; they run at tag `v2.1` (347c0c7).
 
 What has been run for release 2.2 is in `runs/release_2_2.rst`: the trials
-t1, c1 and t2, and the release run rel-2.2 of e2325e6 (`make signoff
-SIGNOFF_ARGS=--release` from a fresh clone), which was still running when
-this was written: through its first ECO round it has 0 router markers and
-0.505 ns of skew with OCV (sign-off's parasitics of that database).
+t1, c1 and t2, and two release runs (`make signoff SIGNOFF_ARGS=--release`
+from a fresh clone, `build/` empty, one start).
+
+- **rel-2.2**, of e2325e6, ended in `SIGNOFF FAIL madiun (not signed off):
+  29 passed; failed: drc, record`. DRC found 5 TopMetal2 space markers
+  (TM2.b) where a grid strap ended 0.76 um and 0.1 um beside a pad link of
+  its own net, and `record` found core power and the excepted endpoints
+  more than 2% from the figures renewed on a trial. Every other check of
+  sign-off passed, LVS and timing among them, and every own check passed,
+  with 0.511 ns of skew with OCV and 51.97% starting utilization.
+- The mend (e0d6b15) keeps a pad link's strips 5 um from a strap of their
+  own net unless the strap joins one strip, adds the minimum space of
+  top-metal supply shapes to the floorplan check, which fails on
+  rel-2.2's database, and renews `runs/signoff.csv` from rel-2.2's final
+  database.
+- **rel-2.2b**, of e0d6b15, started at 17:29 UTC on 2026-12-29 and had not
+  reached its verdict when this was written. Its result decides release
+  2.2.
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -181,8 +195,7 @@ passed on 21 of 21 figures against `runs/signoff.csv` (release 2.0's
 rehearsal figures, within 2%). The release 2.0
 column is its release run rel-2.0 at 3a09aab; release 1.1's figures are in
 `runs/release_1_1.rst`. `signoff/pending` is empty: it may hold only rows of the locked list, and the
-lock has none. Release 2.2's skew with OCV is an own check, so its miss is
-listed under the open items below.
+lock has none.
 
 | target (specification) | release 2.0 (release run rel-2.0, 3a09aab) | release 2.1 (release run rel-2.1, 347c0c7) |
 | --- | --- | --- |
@@ -204,17 +217,24 @@ listed under the open items below.
 | scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes |
 | sign-off verdict | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` | SIGNOFF PASS, 32 checks with `lock` and `record`; `--release` bars pass; `make signoff passed` |
 
-Release 2.2's trials so far (`runs/release_2_2.rst`). None of them is the
-present RTL, and none went through sign-off. t1 is release 2.1's RTL and
-flow at the 2,660 um die, to GDS; t2 is the present flow with the first form
-of the rate mend (a7e59a3), under way when this was written.
+Release 2.2's first release run, rel-2.2 of e2325e6 (`runs/release_2_2.rst`),
+against the targets as release 2.2 counts them. It failed sign-off, so
+these figures describe a layout that is not signed off; the layout of
+rel-2.2b differs from it in the links of four supply pads.
 
-| target | t1 (03ad042, die 2,660 um) | t2 (047654a flow, a7e59a3 RTL) |
-| --- | --- | --- |
-| starting utilization at most 52%, netlist that placement starts from | 52.65%, one tie per pin (fails) | 51.94% (floorplan check on the placed database) |
-| core skew with OCV at most 0.6 ns, slow corner | 0.666 ns with sign-off's parasitics of the final database (fails); late-derated spread 0.503 ns | 0.547 ns at the tree stage with placement parasitics; 0.648 ns after detailed routing, before the ECO rounds (fails); ECO rounds not finished |
-| core clock insertion at most 3.5 ns | 3.365 ns | 3.245 ns at the tree stage |
-| setup and hold after the ECO rounds (flow extraction) | +0.139 ns, +0.031 ns | not reached |
+| target | rel-2.2 (e2325e6) |
+| --- | --- |
+| starting utilization at most 52%, netlist that placement starts from | 51.97% (`utilization` own check) |
+| core skew with OCV at most 0.6 ns, slow corner | 0.511 ns (`clock_tree`, sign-off's parasitics); late-derated spread 0.330 ns |
+| core clock insertion at most 3.5 ns | 3.330 ns |
+| setup at the slow corner, every mode | +0.136 ns in `func` and `bist`, +0.505 ns in `shift` and `capture` |
+| hold at the fast corner, every mode | +0.037 ns (`func`) |
+| core power at the workload at most 45 mW | 39.7 mW |
+| hold buffers under 10% of cell area | 1.04% (558 cells) |
+| DRC and LVS | DRC fails: 5 TM2.b markers at the pad links; LVS 22 of 22 |
+| directed runs (cut-through rate rule, uplink enable) | pass |
+| bench, gate-level runs, mutants, faults | 17 of 17, `gatesim` 24 of 24; survivors 16, 31, 98 and 102; faults 8 of 8 |
+| sign-off verdict | SIGNOFF FAIL: `drc` and `record` failed, 29 passed |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
 idle row comes from `make power-idle`, an own testbench that holds the chip
@@ -223,16 +243,21 @@ typical SPEF (`make power-estimate` on reh-1's identical database gives
 81.53 mW at the workload against sign-off's 81.33 mW). It was not run on
 release 2.1's database.
 
-| group | release 1.1 | release 2.0 (rel-2.0) | release 2.1 (rel-2.1) |
-| --- | --- | --- | --- |
-| whole chip (`power_mw`) | 114.4 | 81.3 | 81.4 |
-| pads (`pad_power_mw`) | 46.9 | 46.9 | 46.9 |
-| core, the difference | 67.5 | 34.4 | 34.5 |
-| clock network (`clock_power_mw`) | 35.6 | 19.2 | 19.2 |
-| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 |
-| combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 |
-| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 |
-| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run |
+| group | release 1.1 | release 2.0 (rel-2.0) | release 2.1 (rel-2.1) | rel-2.2 (failed sign-off) |
+| --- | --- | --- | --- | --- |
+| whole chip (`power_mw`) | 114.4 | 81.3 | 81.4 | 86.5 |
+| pads (`pad_power_mw`) | 46.9 | 46.9 | 46.9 | 46.9 |
+| core, the difference | 67.5 | 34.4 | 34.5 | 39.7 |
+| clock network (`clock_power_mw`) | 35.6 | 19.2 | 19.2 | 24.2 |
+| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 | 9.7 |
+| combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 | 3.2 |
+| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 | 2.5 |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run | not run |
+
+The clock network of rel-2.2 draws 5 mW more than release 2.1's. To meet
+the skew with OCV, the clock stage and the ECO rounds put 1,934 delay cells
+ahead of early bottom stages and 1,027 buffers ahead of early leaves. How
+much of the 5 mW those cells take was not broken down.
 
 Release 2.0 has 582 functional gates (1,301 gate cells with their copies)
 over 5,329 of the 6,592 flops, on 2,122 leaf buffers, and 322 stage buffers
@@ -307,15 +332,20 @@ Open items and known weaknesses:
 
 Open for release 2.2:
 
-- The release run rel-2.2 has not reached its verdict, so release 2.2 is
-  not signed off and no own check has run on its final database.
-- Starting utilization has a margin of 0.03%: 51.97% on the present RTL's
-  globally placed database (floorplan check on the first start of the
-  release run, whose stages up to global placement equal rel-2.2's inputs).
+- Release 2.2 is not signed off: rel-2.2 failed DRC and `record`, and
+  rel-2.2b, with both mended, had not reached its verdict when this was
+  written.
+- Starting utilization has a margin of 0.03%: 51.97% in rel-2.2.
+- Skew with OCV has a margin of 89 ps (0.511 ns in rel-2.2), and the
+  clock network draws 24.2 mW against release 2.1's 19.2 mW for it.
 - The fault test of the rate mend fails at one spacing of 31: the window in
   which the defect shows at the pins is narrow.
-- The first ECO round takes 106 minutes on rel-2.2 (1,483 bottom delay
-  cells to place and route).
+- The ECO rounds take 106 and 88 minutes on rel-2.2 (1,483 and 86 bottom
+  delay cells to place and route), and a release run takes about 7 hours
+  on this host.
+- The floorplan check measures the minimum space between top-metal supply
+  shapes that do not touch; a notch inside one piece of metal is found
+  only by sign-off's DRC of the final layout.
 
 ## Tools
 
