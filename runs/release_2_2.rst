@@ -295,7 +295,8 @@ The run took 6 h 54 min (04:41 to 11:35 UTC) and ended with
    make signoff failed: signoff
 
 Every other check passed, LVS 22 of 22, timing 75 of 75 and faults 8 of 8
-among them. The own checks, the hand-off views and the reports ran after
+among them. The picture of its final database is ``runs/layout_rel_2_2.png``
+(``scripts/reports/layout_picture.tcl``). The own checks, the hand-off views and the reports ran after
 the verdict and passed:
 
 .. list-table::
