@@ -207,9 +207,13 @@ and after an interface reset once its settings have been sent again, so a
 frame that reaches its threshold within that time is stored whole. Otherwise
 the frame starts once it is stored whole, at the rate that the port has at
 that start. For a
-cut-through frame without contention, a word leaves the packer and reaches the
-transmit queue within 9 core cycles. A stored frame starts within 12 core
-cycles of its end entry at the packer when its egress is idle.
+cut-through frame without contention, a word that its egress waits for leaves
+the packer and reaches the transmit queue within 9 core cycles. The frame's
+first byte reaches a room's transmit queue in the ninth core cycle counted
+from the one in which the packer holds the word that brings the stored words
+up to ``THRESHOLD``, and the uplink's in the tenth (Specification, Data path
+and latency). A stored frame starts within 12 core cycles of its end entry at
+the packer when its egress is idle.
 
 An egress passes each frame that was dropped at its end (Buffer and
 admission) when it reaches it, one frame at a time, and starts nothing
@@ -374,15 +378,24 @@ Disabling a room stops it receiving at its next frame start. Frames already on
 its own list are still sent. Frames on the shared list that it has not started
 are skipped, including frames for it alone that joined that list to keep their
 order: its pointer in the multicast list follows the list's tail once it is
-between frames. Bit 0 stops the uplink's data frames in both directions and
-never its requests: while it is clear, requests on the uplink reach the
-configuration engine and are answered as usual, downstream data frames are
-dropped at admission and counted in port 0's ``RX_DROPS``, and room frames
-are dropped at admission and counted in their room's ``RX_DROPS``. A downstream frame counts a room as enabled when
+between frames. A downstream frame counts a room as enabled when
 ``CONTROL`` enables it at the frame's tag and the room has taken that setting
 at its last transmit frame boundary. After a room is enabled again while it
 still sends a frame, no downstream frame reaches it before it takes the
 setting at the end of that frame, although ``CONTROL`` already reads 1.
+
+Bit 0 stops the uplink's data frames in both directions and never its
+requests. While it is clear, requests on the uplink reach the configuration
+engine and are answered as usual, and downstream data frames are dropped at
+admission and counted in port 0's ``RX_DROPS`` (bit 0 is read at the frame's
+tag). A room frame counts the uplink as enabled when the uplink had bit 0 set
+at its last transmit frame boundary, and is otherwise dropped at admission and
+counted in its room's ``RX_DROPS``. The uplink takes the bit only between
+frames. A frame occupies it from the moment the uplink takes the frame from its
+list, also while the frame is still arriving from its room, until the frame's end
+has entered the uplink's transmit queue. After bit 0 is cleared while the
+uplink sends a frame, room frames are therefore admitted until that frame ends
+and are sent after it, although ``CONTROL`` already reads 0 in bit 0.
 
 Resets
 ------

@@ -218,32 +218,81 @@ register holds the word:
    * - 1
      - write reported to the queue manager
    * - 2
-     - queue manager marks the word readable and hands it to the waiting reader
+     - queue manager marks the word readable, and the waiting unpacker registers its read request
    * - 3
      - reader request, bank arbitration and SRAM read
    * - 4
      - SRAM access, read data registered in the RAM wrapper
    * - 5
-     - read-return bus to the unpacker's register
-   * - 6
-     - unpacker writes the first byte into the TX elastic queue
+     - read-return bus to the unpacker, which writes the word into its buffer and its first byte into the TX elastic queue
 
-The bound is 9 cycles (cycles 0 to 8), so two cycles are spare for the queue
-manager. It applies to a word that a cut-through reader is waiting for. That is
-the word that brings the stored words up to ``THRESHOLD``, in which case the
-reader's first byte is the frame's first byte, or any later word once the
-reader has sent everything before it. It holds when the word wins its bank at
-the first request in cycles 0 and 3 and the TX queue has room. A lost
-arbitration or a full TX queue is contention and delays the word beyond the
-bound. Merged reads are not contention. An assertion in the RTL checks the
-bound for every such word in every bench run.
+The bound is 9 cycles (cycles 0 to 8). This table is for a word that the
+unpacker is already waiting for, which is any word of a cut-through frame that
+is written after the unpacker has sent everything before it. On the uplink the
+tag engine registers the transmit stream once more (Tag engine note), so every
+byte enters port 0's TX queue one cycle later.
+
+The frame's first byte takes longer, because the egress decides on the
+cut-through start only when the stored words reach ``THRESHOLD``, and the
+unpacker then begins with the frame's first word. Counted in the same way from
+the word that brings the stored words up to ``THRESHOLD``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - writer request, bank arbitration, select and SRAM write
+   * - 1
+     - write reported to the queue manager
+   * - 2
+     - stored words reach ``THRESHOLD``, the egress holds its transmit rate and registers its comparison with the ingress rate
+   * - 3
+     - egress starts the frame by cut-through on that comparison (Interface, Cut-through and latency)
+   * - 4
+     - unpacker takes the start and the frame's first cell
+   * - 5
+     - unpacker registers the read request for the frame's first word
+   * - 6
+     - reader request, bank arbitration and SRAM read
+   * - 7
+     - SRAM access, read data registered in the RAM wrapper
+   * - 8
+     - read-return bus to the unpacker, the frame's first byte into the TX elastic queue
+
+On a room port the first byte enters the TX queue in cycle 8, the last cycle
+of the bound, so no cycle is spare. On the uplink the tag engine's register
+puts it into port 0's TX queue in cycle 9, one cycle past the bound, which is
+an open miss of this release. The probe ``tests/probes/cut_through_start.sh``
+measured 133 such starts in six bench runs (run ct-start-1): every one on a
+room reached the TX queue in cycle 8 and every one on the uplink in cycle 9.
+
+Both tables hold when every write and read wins its bank at the first request,
+the TX queue has room and the egress is already following the frame when the
+word is reported. A lost arbitration or a full TX queue is contention and
+delays the word beyond the bound. Merged reads are not contention. An egress
+that is still sending an earlier frame, or that the queue manager lets pick
+the frame only after the report, starts later (49 of the 185 starts in run
+ct-start-1).
+
+An assertion in the unpacker checks the bound in every bench run. It times
+every word of a cut-through frame that becomes readable after the frame's
+start, from the word's write to the cycle in which its first byte leaves the
+unpacker, and leaves out the cycles in which the word waits for contention or
+for older words of the frame. The words that were readable when the unpacker
+took the start are not timed (``timed_from`` holds their count). The
+assertion therefore never times the word that brings the frame to
+``THRESHOLD``, and the start rests on the steps above and on the simulation
+figure.
 
 Frames stored whole are outside the bound. A 1,522-byte frame from a room at
 100 Mb/s waits about 14,000 core cycles for its end before the 400 Mb/s uplink
 may start it. Once the end is in, a stored frame starts within 12 core cycles
 of its end entry at the packer when its egress is idle (Interface, Cut-through
-and latency). We budget that path as follows. The queue manager's steps are
-detailed in its note.
+and latency). An idle egress takes the frame from its list soon after its
+admission and waits for its end, so the path runs as follows. The queue
+manager's steps are detailed in its note.
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +306,16 @@ detailed in its note.
    * - 2
      - write and frame end reported to the queue manager
    * - 3
-     - frame marked complete, link and descriptor written
-   * - 4
-     - egress picks the frame from the head of its list
-   * - 5 to 8
-     - cycles 3 to 6 of the table above for the frame's first word
+     - egress sees the frame's end and starts the frame
+   * - 4 to 8
+     - cycles 4 to 8 of the cut-through start above
 
-That is 9 of the 12 cycles. At the pins the core path adds to the receive and
-transmit crossings, the first transmit slot and the pad registers, which we
-estimate at about 0.3 us together. A stored frame also waits 8 ``clk_if``
-cycles (160 ns) for its end to be detected. These are estimates from the steps
-above, and the workload run is to measure them (planned).
+That is 9 of the 12 cycles, and 10 on the uplink. At the pins the core path
+adds to the receive and transmit crossings, the first transmit slot and the
+pad registers, which we estimate at about 0.3 us together. A stored frame
+also waits 8 ``clk_if`` cycles (160 ns) for its end to be detected. These are
+estimates from the steps above, and the workload run is to measure them
+(planned).
 
 .. list-table::
    :header-rows: 1

@@ -400,6 +400,47 @@ Run rel-2.2b is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
 e0d6b15, ``build/`` empty, one start, default threads, started at 17:29 UTC
 on the same host. It had not finished when this record was written.
 
+Cut-through start cycles (run ct-start-1)
+-----------------------------------------
+
+The Specification (Data path and latency) counts a cut-through start from the
+cycle in which the packer holds the word that brings the stored words up to
+``THRESHOLD``. Counting the registers put the frame's first byte into a
+room's TX queue in cycle 8 and into the uplink's in cycle 9, since the tag
+engine's skid buffer registers port 0's transmit stream once more. The probe
+``tests/probes/cut_through_start.sh`` binds a monitor into the design from a
+build of the locked bench and times every cut-through start. Run ct-start-1
+is the RTL of e0d6b15 with rel-2.2's sign-off models, in the bench runs
+``basic:2 workload:1 multicast:10 errors:5 rates:9 counters:12`` (every one
+``BENCH PASS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - starts
+     - uplink
+     - rooms
+   * - egress following the frame, every bank won at once
+     - 42: first byte out of the unpacker in cycle 8, into port 0's TX queue in cycle 9
+     - 91: cycle 8 and cycle 8
+   * - a write or the first read waited a cycle
+     - 2: cycle 10 at the TX queue
+     - 1: cycle 9
+   * - egress picked the frame after the report of the word
+     - 9: 21 to 3,267 cycles
+     - 40: 10 to 671 cycles
+
+Every uncontended start took the steps of the Specification's table in the
+same cycles (rate held in 2, decision in 3, unpacker start in 4, read request
+in 5, grant in 6, return in 8). With the limit at cycle 8 the probe fails
+(``FAIL 42 uncontended starts wrote the first byte into the transmit queue
+after cycle 8``), which is the uplink's miss. With the limit at 7 it fails on
+133 starts, which shows that it judges the rooms too. The late starts are
+mostly an egress still sending its previous frame; in the multicast run the
+queue manager's pick came 1 to 5 cycles after the report. Which of the two
+delayed writes were lost arbitrations and which were the packer holding its
+word was not worked out.
+
 Not run
 -------
 

@@ -173,20 +173,12 @@ the packer waits for its cell:
    * - 3
      - read request, grant and SRAM read
    * - 5
-     - ``rd_rvalid``, the word enters the unpacker's buffer
-   * - 6
-     - first byte on the transmit stream
-
-That is release 2.0's unpacker, which ``rtl/unpacker.sv`` holds. Release
-2.1's patch (``eco/unpacker_tx_margin.patch``, Rates and cut-through in the
-specification) offers the word's first byte in cycle 5, from the read bus,
-beside its write into the buffer, so a word is one cycle earlier on the
-transmit stream, and its age counts 2 for the return path.
+     - ``rd_rvalid``, the word enters the unpacker's buffer and its first byte goes onto the transmit stream from the read bus
 
 An immediate assertion in ``unpacker`` checks the bound of 9 cycles (cycles 0
 to 8) for every word of a cut-through frame that becomes readable after the
 frame's start. It keeps an age for each word: 2 when the word is first seen
-readable, one more for each cycle after that, 3 for the return path after the
+readable, one more for each cycle after that, 2 for the return path after the
 grant. The age stands still while the word waits for contention, which is:
 
 - a lost crossbar arbitration (``rd_req`` without ``rd_gnt``);
@@ -196,8 +188,8 @@ grant. The age stands still while the word waits for contention, which is:
 
 The queue manager's two cycles are fixed by its structure, since ``avail`` is
 loaded from the packer's report register. The assertion fails when a word's
-age exceeds 8 as its first byte is taken. In the unit bench every checked word
-was sent at age 6.
+age exceeds 8 as its first byte is taken. By the table above a word that the
+unpacker waits for is sent at age 5.
 
 The ``wr_gnt`` and ``rd_gnt`` inputs arrive late in the cycle. In both units
 they pass at most three gates before a flop (under 0.8 ns at the slow corner).

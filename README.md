@@ -343,6 +343,15 @@ Open for release 2.2:
 - The ECO rounds take 106 and 88 minutes on rel-2.2 (1,483 and 86 bottom
   delay cells to place and route), and a release run takes about 7 hours
   on this host.
+- A cut-through frame toward the uplink misses the 9-cycle data path bound
+  by one cycle: its first byte enters port 0's transmit queue in cycle 9,
+  since the tag engine's skid buffer adds a register (42 of 42 uncontended
+  uplink starts in run ct-start-1, `tests/probes/cut_through_start.sh`).
+  The rooms reach cycle 8 with no cycle spare, and words that a reader
+  waits for arrive in cycle 5 (6 on the uplink). Mending it is an RTL
+  change to the tag engine, not made in release 2.2. Releases 2.0 and 2.1
+  have the same register; the "assertion holds" in their rows above is
+  true of the words that the assertion times, which leave out the start.
 - The floorplan check measures the minimum space between top-metal supply
   shapes that do not touch; a notch inside one piece of metal is found
   only by sign-off's DRC of the final layout.
