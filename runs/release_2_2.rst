@@ -383,6 +383,11 @@ rel-2.2's floorplan) the floorplan check passes 45 of 45 and
 The check measures shapes that do not touch. A notch inside one piece of
 metal is left to sign-off's DRC of the final layout.
 
+The kit's extra rules, which a release of over 10,000 cells leaves out, ran
+on rel-2.2's GDS in a run of their own (run drc-extra-rel22c, ``signoff run
+--only drc`` without ``--release``, 5,089 s). They found the same five TM2.b
+markers and nothing else.
+
 The two ``record`` misses came from figures renewed on trial t2's first ECO
 database, which had fewer delay cells in the tree than the release run's
 final one. ``runs/signoff.csv`` was renewed with ``signoff run --record``
@@ -447,4 +452,5 @@ Not run
 - A release run that ends in SIGNOFF PASS (rel-2.2b is under way).
 - Sign-off of t1 or t2 beyond the parasitics of t1.
 - The idle power run on any release 2.2 database.
-- The kit's extra DRC rules on a release 2.2 GDS.
+- The kit's extra DRC rules on a GDS of the mended grid (they ran on
+  rel-2.2's GDS, run drc-extra-rel22c).
