@@ -405,6 +405,27 @@ Run rel-2.2b is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
 e0d6b15, ``build/`` empty, one start, default threads, started at 17:29 UTC
 on the same host. It had not finished when this record was written.
 
+Idle power of rel-2.2 (run idle-rel22)
+--------------------------------------
+
+``make power-idle`` on rel-2.2's final database with sign-off's typical
+SPEF of that run (``POWER_THREADS=4``, 362 s):
+
+.. code-block:: text
+
+   core                                    29.16 mW
+   clock network                           23.19 mW
+   sequential                               5.54 mW
+   combinational                            0.02 mW
+   macro                                    0.40 mW
+
+The idle core is 74% of the workload's 39.66 mW, against 70% in release 2.0
+(24.0 of 34.4 mW). Nearly all of the rise is in the clock network, 23.19
+against release 2.0's 18.14 mW with sign-off's extraction
+(``runs/idle_power.rst``); the flops draw 5.54 against 5.40 mW. The tree now
+holds the delay cells added for the skew with OCV. How much of the rise they
+take was not broken down.
+
 Cut-through start cycles (run ct-start-1)
 -----------------------------------------
 
@@ -451,6 +472,6 @@ Not run
 
 - A release run that ends in SIGNOFF PASS (rel-2.2b is under way).
 - Sign-off of t1 or t2 beyond the parasitics of t1.
-- The idle power run on any release 2.2 database.
+- The idle power run on rel-2.2b's database (idle-rel22 ran on rel-2.2's).
 - The kit's extra DRC rules on a GDS of the mended grid (they ran on
   rel-2.2's GDS, run drc-extra-rel22c).

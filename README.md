@@ -252,7 +252,7 @@ release 2.1's database.
 | flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 | 9.7 |
 | combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 | 3.2 |
 | ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 | 2.5 |
-| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run | not run |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run | 29.2, clock network 23.2 (run idle-rel22) |
 
 The clock network of rel-2.2 draws 5 mW more than release 2.1's. To meet
 the skew with OCV, the clock stage and the ECO rounds put 1,934 delay cells
