@@ -403,7 +403,40 @@ Second release run (run rel-2.2b)
 
 Run rel-2.2b is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
 e0d6b15, ``build/`` empty, one start, default threads, started at 17:29 UTC
-on the same host. It had not finished when this record was written.
+on the same host. It had not finished when this record was written. Its
+stages so far, from its log and stage reports (other runs shared the host
+during the clock stage and the detailed route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rel-2.2b
+     - rel-2.2
+   * - power grid
+     - four links cut around a strap of their own net (run t24's figures)
+     - links as laid before the mend
+   * - placement
+     - 54 spare clusters, 486 spare cells, 8,230 um2; 678 shared ties
+     - the same
+   * - clock stage
+     - 3,526 s; 1,332 leaf sizes, 1,027 early leaves, 365 bottom delay cells, 158 hold buffers
+     - 3,065 s; the same counts
+   * - global route
+     - 576 s, 101 diodes
+     - 488 s, 101 diodes
+   * - detailed route
+     - 2,721 s, 0 markers
+     - 2,199 s, 0 markers
+   * - first ECO round
+     - 7,300 s; 1,548 bottom delay cells, 271 hold buffers; 2,999 cells changed, 4,736 nets rerouted, 0 markers; flow extraction: setup +0.086 ns, hold -0.013 ns (``func`` and ``capture`` fast)
+     - 6,509 s; 1,483 bottom delay cells, 237 hold buffers; 2,885 cells changed, 0 markers; setup +0.078 ns, hold +0.025 ns
+
+The two runs agree up to the global route and part after it, where the
+changed links move the routes of nearby pad nets. In the first ECO round the
+bottom balance and the repairs took about 85 of the 120 minutes, and the
+detailed route the rest. The second round repairs hold again; its result
+and the verdict were not in when this record was written.
 
 Idle power of rel-2.2 (run idle-rel22)
 --------------------------------------
