@@ -432,10 +432,10 @@ during the clock stage and the detailed route):
      - 7,300 s; 1,548 bottom delay cells, 271 hold buffers; 2,999 cells changed, 4,736 nets rerouted, 0 markers; flow extraction: setup +0.086 ns, hold -0.013 ns (``func`` and ``capture`` fast)
      - 6,509 s; 1,483 bottom delay cells, 237 hold buffers; 2,885 cells changed, 0 markers; setup +0.078 ns, hold +0.025 ns
 
-The two runs agree up to the global route and part after it, where the
+The two runs agree up to the global route and part ways after it, where the
 changed links move the routes of nearby pad nets. In the first ECO round the
 bottom balance and the repairs took about 85 of the 120 minutes, and the
-detailed route the rest. The second round repairs hold again; its result
+detailed route the rest. The second round repairs hold again; its outcome
 and the verdict were not in when this record was written.
 
 Idle power of rel-2.2 (run idle-rel22)

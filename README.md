@@ -76,8 +76,8 @@ from a fresh clone, `build/` empty, one start).
 - **rel-2.2b**, of e0d6b15, started at 17:29 UTC on 2026-12-29 and had not
   reached its verdict when this was written. It had routed with 0 markers
   and finished its first ECO round with 0 markers (flow extraction: setup
-  +0.086 ns, hold -0.013 ns at the fast corner, which the second round
-  repairs). Its result decides release 2.2.
+  +0.086 ns, hold -0.013 ns at the fast corner, which the second round is
+  to repair). Its result decides release 2.2.
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
