@@ -519,6 +519,10 @@ Flow
      - ``9_eco.tcl``
      - ``9_1_eco.odb``, ``9_2_eco.odb``
      - two rounds on the routed database: long clock nets split, setup and hold repair on extracted parasitics, design rules, incremental route
+   * - ``eco``
+     - ``9_rules.tcl``
+     - ``9_3_rules.odb``
+     - design rules on the second round's extracted wires: drivers strengthened where a net breaks a limit less 15%, touched nets rerouted, every limit checked on the new extraction
    * - ``finish``
      - ``10_finish.tcl``
      - ``6_final.odb``

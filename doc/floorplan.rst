@@ -358,6 +358,10 @@ when its inputs change.
      - ``9_eco.tcl``
      - ``9_1_eco.odb``, ``9_2_eco.odb``
      - two rounds on extracted parasitics at sign-off's scale: design rules with 15% margin, SRAM output buffers, long clock nets split, setup with 0.15 ns and hold with 0.1 ns margin, a last design-rule sweep, incremental reroute of the touched nets
+   * - ``eco``
+     - ``9_rules.tcl``
+     - ``9_3_rules.odb``
+     - design rules on the second round's extracted wires, where every net is routed: a driver whose net breaks a limit (the SDC's slew bound, capacitance, an SRAM input's Liberty slew limit less 15%) takes a stronger cell, the touched nets are rerouted, and the stage stops if a pin is over a limit on the new extraction
    * - ``finish``
      - ``10_finish.tcl``
      - ``6_final.odb``

@@ -382,7 +382,7 @@ No kit file is copied into the repository.
 | `make ci` | the test command, run by `.ci/run` on every landing: sign-off lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the pinout comparison |
 | `make synth`, `make synth-size` | synthesis with the functional clock gates (`CLOCK_GATE_MIN`), and the cell count at 6, 8 and 10 banks |
 | `make place`, `make grt` | floorplan, grid, scan, placement with the clock leaves and spare cells, global route |
-| `make cts`, `make route`, `make eco` | clock trees through the gates, detailed route, and the two ECO rounds on the routed database (repair, clock balance on the extracted wires, design rules) |
+| `make cts`, `make route`, `make eco` | clock trees through the gates, detailed route, the two ECO rounds on the routed database (repair, clock balance on the extracted wires, design rules) and the design-rule stage on the second round's extracted wires |
 | `make finish`, `make gds` | fill cells and final views, the GDS with seal ring and fill |
 | `make tx-margin` | the directed run at the arbiter's bound on release 2.0's unpacker (rebuilt by a reverse patch) and the present one (in CI and in `make signoff`) |
 | `make directed` | the directed runs of the cut-through rate rule and the uplink enable at the pins (in CI and in `make signoff`); `DIRECTED_RTL=folder` runs them on another RTL |
