@@ -5,8 +5,10 @@ Release 2.2 is a new all-layer layout with two RTL mends (C1, C2 in the
 design review), starting utilization counted on the netlist that placement
 starts from (C3) and core skew with OCV (C4). It is not signed off yet. The
 first release run (rel-2.2) failed sign-off on five TopMetal2 spacing markers
-at the pad links and on two recorded figures; both are mended, and the
-second release run (rel-2.2b) had not finished when this record was written.
+at the pad links and on two recorded figures; both are mended. The second
+(rel-2.2b, in two starts) passed DRC and failed ``electrical`` at one SRAM
+input, mended by a design-rule stage on the extracted wires. The third
+(rel-2.2c) had not finished when this record was written.
 All runs ran on the host of ``runs/release_2_1.rst``, with the back end on 8
 threads (4 for c1).
 
@@ -402,10 +404,15 @@ Second release run (run rel-2.2b)
 ---------------------------------
 
 Run rel-2.2b is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
-e0d6b15, ``build/`` empty, one start, default threads, started at 17:29 UTC
-on the same host. It had not finished when this record was written. Its
-stages so far, from its log and stage reports (other runs shared the host
-during the clock stage and the detailed route):
+e0d6b15, ``build/`` empty, default threads, started at 17:29 UTC on
+2026-12-29 on the same host. Its first start ended at 21:33 UTC with the
+session that had started it, three minutes into the second ECO round (the
+round's log stops there and no process was left). It was started again in
+the same clone and ``build/`` at 21:55 UTC with the same command; the stamps
+of every earlier stage were unchanged, so it went on from the first round's
+database. So rel-2.2b is two starts, not the one start that a release run
+asks for. Its stages, from its two logs and stage reports (other runs shared
+the host during the clock stage, the detailed route and the second round):
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +438,175 @@ during the clock stage and the detailed route):
    * - first ECO round
      - 7,300 s; 1,548 bottom delay cells, 271 hold buffers; 2,999 cells changed, 4,736 nets rerouted, 0 markers; flow extraction: setup +0.086 ns, hold -0.013 ns (``func`` and ``capture`` fast)
      - 6,509 s; 1,483 bottom delay cells, 237 hold buffers; 2,885 cells changed, 0 markers; setup +0.078 ns, hold +0.025 ns
+   * - second ECO round (second start)
+     - 4,172 s; 74 bottom delay cells, 64 hold buffers; 491 cells changed, 857 nets rerouted, 0 markers; flow extraction: setup +0.139 ns, hold +0.072 ns
+     - 5,279 s; 86 bottom delay cells; 479 cells changed, 0 markers
+   * - finish, GDS
+     - 72 s, 717 s
+     - 103 s, 1,179 s
 
 The two runs agree up to the global route and part ways after it, where the
 changed links move the routes of nearby pad nets. In the first ECO round the
 bottom balance and the repairs took about 85 of the 120 minutes, and the
-detailed route the rest. The second round repairs hold again; its outcome
-and the verdict were not in when this record was written.
+detailed route the rest. The second round repaired the first round's hold
+miss.
+
+Sign-off of rel-2.2b, from its log (``signoff 1.6d``):
+
+- ``drc`` 3 of 3 (2,252 s): the mended pad links give no marker, where
+  rel-2.2 had five TM2.b markers. ``lvs`` 22 of 22, ``slack`` 75 of 75,
+  ``grid`` 11 of 11, ``ir`` 2 of 2, ``power`` 5 of 5, ``bench`` 17 of 17,
+  ``gatesim`` 24 of 24, ``goals`` 3 of 3, and every other check up to
+  ``goals`` passed.
+- ``electrical`` failed, 33 of 37, the same pin in all four modes:
+
+  .. code-block:: text
+
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_qm.u_desc_ram.u_macro/A_BIST_ADDR[1] 0.7626 ns (at most 0.5952)
+
+- After ``goals`` the run was ended by a kill of its process group, which
+  was aimed at another release run (of ff06e25, which would have repeated
+  rel-2.2b) that had been started from the same shell and so shared the
+  group. ``record``, the project's own checks, the hand-off views and the
+  reports did not run, and no verdict line was written. With ``electrical``
+  failed the verdict would have been SIGNOFF FAIL.
+
+Cause of the slew miss
+----------------------
+
+A probe (committed as ``tests/probes/pin_slew.tcl`` with propagated clocks
+added; the run below had ideal ones, which leave data slews alone; the final
+database, the four modes at the slow corner, sign-off's typical SPEF at the
+flow's 1.12 scale) gives the path into the pin:
+
+.. code-block:: text
+
+   u_core.u_bist.bist_addr[1]_reg/Q   -> hold16437 (dlygate4sd3_1) -> load_slew12284 (buf_4)
+   -> wire12278 (buf_4) -> fanout12272 (buf_4) -> wire12277 (buf_8) -> fanout16183 (buf_2)
+   -> load_slew16705 (buf_1, fanout 4, 0.09 pF, slew 0.57 ns at X)
+   -> u_core.u_qm.u_desc_ram.u_macro/A_BIST_ADDR[1]  slew 0.76 ns, limit 0.60
+
+``load_slew16705`` stands at (1193.8, 1455.3) um and its net spans 310 um
+to two antenna cells, a buffer and the SRAM pin 220 um below. It and five
+more ``sg13g2_buf_1`` (``fanout16724``, ``fanout16710``, ``fanout16704``,
+``wire16708``, ``load_slew16715``) come from the second round's last
+``repair_design``, which runs after hold repair. The round reads the
+extracted wires of its input from SPEF, and a net that it creates or splits
+has no parasitics in that session: ``repair_design`` and the round's
+design-rule sweep saw only the pins on these nets. Once routed and
+extracted, the five others read 0.80 to 1.39 ns against the flow's 0.75 ns
+bound on standard-cell pins, which sign-off does not apply; only the SRAM
+pin failed sign-off. Release 2.0's rebuilt layout (run base-1-signoff)
+failed the same check at ``A_BIST_REN`` pins (0.743 ns); whether from the
+same cause was not checked.
+
+Mend: design-rule stage on the extracted wires (trial t25)
+----------------------------------------------------------
+
+Stage ``9_3_rules`` (``flow/scripts/9_rules.tcl``, d7234ca) starts from the
+second round's database, where every net is routed, and reads its
+extraction. A driver whose net breaks a limit takes a stronger cell: the
+SDC's 0.75 ns slew bound and the capacitance limits on standard-cell pins,
+and each SRAM input's Liberty slew limit less 15% (0.506 ns). The touched
+nets are rerouted, the new database extracted, and the stage stops with an
+error if a pin is over a limit. It does not mend the rounds' blind spot; it
+catches what they leave.
+
+Trial t25 ran the stage on rel-2.2b's second-round database (8 threads,
+the script of d7234ca less the line that sets propagated clocks; t25b with
+it, the same edits):
+
+.. code-block:: text
+
+   rule fix: fanout16724 sg13g2_buf_1 -> sg13g2_buf_4 for _35651_/B at 1.39 0.75
+   rule fix: fanout16710 sg13g2_buf_1 -> sg13g2_buf_4 for _34993_/A1 at 1.34 0.75
+   rule fix: load_slew16705 sg13g2_buf_1 -> sg13g2_buf_4 for u_core.u_qm.u_desc_ram.u_macro/A_BIST_ADDR[1] at 0.762580 0.50592
+   rule fix: fanout16704 sg13g2_buf_1 -> sg13g2_buf_4 for ANTENNA_179/A at 0.91 0.75
+   rule fix: wire16708 sg13g2_buf_1 -> sg13g2_buf_4 for _35159_/B1 at 0.83 0.75
+   rule fix: load_slew16715 sg13g2_buf_1 -> sg13g2_buf_4 for _35098_/A1 at 0.80 0.75
+   rule fix: wire10713 sg13g2_buf_8 -> sg13g2_buf_16 for u_core.u_qm.u_desc_ram.u_macro/A_BIST_MEN at 0.564299 0.50592
+   [INFO FLW-0202] 42 pins over a limit with margin on the extracted wires, 7 drivers strengthened or buffered
+   [INFO FLW-0203] rules in 838 s: 7 cells changed, 14 nets rerouted, 0 markers, 0 nets over the antenna ratio; after: 0 pins over a limit, 0 within the margin
+
+The stage's check found the pin that sign-off failed, and 41 more over the
+margin, on the database that failed; on its own output it finds none.
+Both trials gave the same database (MD5 ``6fee1854...``), in 838 s and
+970 s (the second beside other runs). Flow extraction after the stage
+against before it: setup +0.139 ns in ``func`` and ``bist`` (unchanged),
++0.526 ns in ``shift`` and ``capture`` (+0.513 before), hold +0.073 ns at
+the fast corner (+0.072 before). The probe ``tests/probes/pin_slew.tcl`` as
+committed, on t25's final database with the stage's extraction: 0.221 ns at
+``A_BIST_ADDR[1]``, now driven by the ``sg13g2_buf_4``, and its list of
+violators is empty.
+
+Sign-off trial t25-signoff: ``signoff run signoff/madiun.toml -D
+pnr=FOLDER`` on t25's layout (``10_finish.tcl`` and ``gds.py`` of d7234ca
+on t25's database, the GDS in 1,419 s beside other runs), without
+``--release``, so the kit's extra DRC rules run as well. Every check that
+had reported when this record was written passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 193 s
+   PASS  placement    3 of 3 items passed, 464 s
+   PASS  equiv        6 of 6 items passed, 464 s
+   PASS  bench        17 of 17 items passed, 611 s
+   PASS  grid         11 of 11 items passed, 621 s
+   PASS  parasitics   3 of 3 items passed, 716 s
+   PASS  electrical   37 of 37 items passed, 718 s
+   PASS  slack        75 of 75 items passed, 735 s
+   PASS  corners      18 of 18 items passed, 736 s
+   PASS  crossings    15 of 15 items passed, 746 s
+   PASS  routing      6 of 6 items passed, 1320 s
+   PASS  exceptions   3 of 3 items passed, 1482 s
+   PASS  clocks       20 of 20 items passed, 1490 s
+   PASS  constrained  33 of 33 items passed, 1491 s
+   PASS  sdc          44 of 44 items passed, 1499 s
+   PASS  macros       11 of 11 items passed, 1540 s
+   PASS  coverage     3 of 3 items passed, 1631 s
+   PASS  gatesim      24 of 24 items passed, 2004 s
+   PASS  rtl          6 of 6 items passed, 2010 s
+   PASS  power        5 of 5 items passed, 2011 s
+   PASS  mutants      2 of 2 items passed, 2146 s
+   PASS  ir           2 of 2 items passed, 2159 s
+   PASS  lvs          22 of 22 items passed, 2905 s
+
+``drc`` (the main rules and, without ``--release``, the kit's extra rules),
+``goals`` and ``record`` had not reported when this record was written.
+
+Own checks on t25's final database (``scripts/checks/checks.mk`` targets,
+``clock_tree`` and ``clock_slew`` with t25-signoff's parasitics):
+
+.. code-block:: text
+
+   PASS utilization: starting utilization 51.97% (limit 52%), cells 624428 um2, ties 4870 um2, spare cells 8230 um2 and macros 1291438 um2 over a core of 3711665 um2
+   PASS hold_buffers: hold buffers 1.11% of standard-cell area (limit 10%), 597 cells, 9850 of 885886 um2
+   PASS tm2_spacing: 0 TopMetal2 gaps under 5.0 um beside a line wider than 5.0 um over more than 50.0 um (239 shapes, 122 wide parts)
+   PASS four_state: synth 0 of 4488, final 0 of 6246 output pins, flops with reset and enables unknown over 400 clk_if cycles after the minimum reset
+   PASS clock_tree: insertion 3.312 ns at slow_1p08V_125C (limit 3.5), skew 0.478 ns with OCV at slow_1p08V_125C (limit 0.6), late-derated spread 0.295 ns, func mode, extracted parasitics
+   PASS clock_slew: not applicable, the SDC sets no clock-path slew limit in any mode
+
+``scan_sim``, ``bist_sim``, ``shift_ir``, ``tx-margin`` and the directed
+runs did not run on t25; the RTL is rel-2.2's, where they passed. The
+routed layout of t25 is ``runs/layout_t25.png``.
+
+Third release run (run rel-2.2c)
+--------------------------------
+
+Run rel-2.2c is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+d7234ca, ``build/`` empty, started at 02:25 UTC on 2026-12-30 in a process
+group of its own. From rel-2.2b's stage times it needs about 7.4 hours, so
+its verdict falls after the end of the session that started it, and a run
+has so far not outlived its session reliably (rel-2.2b's first start did
+not).
+
+At 04:00 UTC it had finished the clock stage with the counts of rel-2.2b
+(1,332 leaf sizes, 1,027 early leaves, 365 bottom delay cells, 158 hold
+buffers) and was in global route.
 
 Idle power of rel-2.2 (run idle-rel22)
 --------------------------------------
@@ -503,8 +673,11 @@ word was not worked out.
 Not run
 -------
 
-- A release run that ends in SIGNOFF PASS (rel-2.2b is under way).
+- A release run that ends in SIGNOFF PASS (rel-2.2c is under way).
 - Sign-off of t1 or t2 beyond the parasitics of t1.
-- The idle power run on rel-2.2b's database (idle-rel22 ran on rel-2.2's).
+- ``record``, the own checks, the hand-off views and the reports on
+  rel-2.2b's layout, and the idle power on any layout after rel-2.2
+  (idle-rel22 ran on rel-2.2's).
 - The kit's extra DRC rules on a GDS of the mended grid (they ran on
   rel-2.2's GDS, run drc-extra-rel22c).
+- A profile of the ECO rounds' time.

@@ -606,8 +606,10 @@ Records of the runs that decided something:
   present RTL, trial t1 (release 2.1 at the 2,660 um die), the tree-stage
   trial c1, trial t2 of the present flow, the fault run flt, the recorded
   figures (rec-m91, rec-m91b, rec-rel22c), the release run rel-2.2 and its
-  DRC markers, the floorplan run t24 of the mended grid, and the second
-  release run rel-2.2b.
+  DRC markers, the floorplan run t24 of the mended grid, the second
+  release run rel-2.2b and its SRAM slew miss, the design-rule stage's
+  trials t25 and t25b, the sign-off trial t25-signoff, and the third
+  release run rel-2.2c.
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
   and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on

@@ -73,11 +73,32 @@ from a fresh clone, `build/` empty, one start).
   top-metal supply shapes to the floorplan check, which fails on
   rel-2.2's database, and renews `runs/signoff.csv` from rel-2.2's final
   database.
-- **rel-2.2b**, of e0d6b15, started at 17:29 UTC on 2026-12-29 and had not
-  reached its verdict when this was written. It had routed with 0 markers
-  and finished its first ECO round with 0 markers (flow extraction: setup
-  +0.086 ns, hold -0.013 ns at the fast corner, which the second round is
-  to repair). Its result decides release 2.2.
+- **rel-2.2b**, of e0d6b15, ran in two starts: its first start ended with
+  the session that started it, in the second ECO round, and a second start
+  in the same clone went on from the first round's database. Its sign-off
+  passed DRC (the pad links are clean), LVS, slack and every check up to
+  `goals` but failed `electrical`: an SRAM BIST address pin of the
+  descriptor RAM saw 0.763 ns of slew against its 0.595 ns limit. The run
+  was then ended by a kill meant for another run in the same process group,
+  before `record` and the own checks.
+- The cause: the second ECO round's last `repair_design` left
+  `sg13g2_buf_1` cells on nets of up to 400 um, since nets that a round
+  creates carry no wires in its session. The mend (d7234ca) adds the stage
+  `9_3_rules`, which reads the second round's extracted wires, strengthens
+  every driver over a limit (an SRAM input's less 15%), reroutes those nets
+  and stops if any pin is over on the new extraction. On rel-2.2b's database
+  it resized 7 drivers and left 0 pins over (trial t25).
+  Sign-off on that layout (trial t25-signoff, without `--release`) passed
+  every check that had reported when this was written, `electrical` 37 of
+  37, `slack` 75 of 75 and LVS 22 of 22 among them; its DRC, run with the
+  kit's extra rules, had not finished. The own checks on it pass, with
+  0.478 ns of skew with OCV, 3.312 ns insertion and 51.97% starting
+  utilization.
+- **rel-2.2c**, of d7234ca, started at 02:25 UTC on 2026-12-30 from a
+  fresh clone with `build/` empty. It needs about 7.4 hours, and its
+  verdict decides release 2.2. At this writing it had
+  finished the clock stage with rel-2.2b's counts and was in global route;
+  it will outlast the session that started it.
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -334,17 +355,24 @@ Open items and known weaknesses:
 
 Open for release 2.2:
 
-- Release 2.2 is not signed off: rel-2.2 failed DRC and `record`, and
-  rel-2.2b, with both mended, had not reached its verdict when this was
-  written.
+- Release 2.2 is not signed off: rel-2.2 failed DRC and `record`, rel-2.2b
+  (two starts) failed `electrical` at one SRAM input, and rel-2.2c, with
+  all three mended, had not reached its verdict when this was written.
+- The ECO rounds' `repair_design` and design-rule sweep see no wires on the
+  nets that a round creates, so a round can leave a weak driver on a long
+  net. The stage `9_3_rules` catches that on the extracted wires after the
+  second round; the rounds themselves are unchanged.
+- A release run takes about 7.4 hours on this host, longer than a working
+  session allows, and rel-2.2b's first start ended with its session. The
+  ECO rounds take most of it (106 and 88 minutes in rel-2.2, 122 and 70 in
+  rel-2.2b, with 1,483 and 1,548 bottom delay cells to place and route in
+  the first round); where their time goes inside the bottom balance was not
+  profiled.
 - Starting utilization has a margin of 0.03%: 51.97% in rel-2.2.
 - Skew with OCV has a margin of 89 ps (0.511 ns in rel-2.2), and the
   clock network draws 24.2 mW against release 2.1's 19.2 mW for it.
 - The fault test of the rate mend fails at one spacing of 31: the window in
   which the defect shows at the pins is narrow.
-- The ECO rounds take 106 and 88 minutes on rel-2.2 (1,483 and 86 bottom
-  delay cells to place and route), and a release run takes about 7 hours
-  on this host.
 - A cut-through frame toward the uplink misses the 9-cycle data path bound
   by one cycle: its first byte enters port 0's transmit queue in cycle 9,
   since the tag engine's skid buffer adds a register (42 of 42 uncontended
