@@ -885,6 +885,316 @@ module directed_tb;
         read_tx_errors(-1, value);
     endtask
 
+    // RUN: CUT-THROUGH START
+    // Each ingress in turn sends frames of several lengths at 400 Mb/s with
+    // nothing else moving, so that its egress starts every one of them by
+    // cut-through. Every cut-through start is timed from the core cycle in
+    // which the packer's write of the word that brings the stored words up
+    // to THRESHOLD is granted (cycle 0) to the core cycle in which the
+    // frame's first byte enters the egress port's transmit queue.
+    localparam int START_BOUND = 8;     // last core cycle of a start without contention
+
+    typedef struct {
+        int  source;
+        bit  known;                     // the threshold word's grant was seen
+        real grant_ns;
+        bit  waiting;                   // egress followed the frame by the word's report
+        real decide_ns;
+    } start_decision_t;
+
+    typedef struct {
+        real        start_ns;
+        int         read_wait;
+        int         out_wait;
+        bit         sent;
+        real        out_ns;
+        logic [7:0] data;
+    } first_read_t;
+
+    typedef struct {
+        real        ns;
+        int         refused;
+        logic [7:0] data;
+    } queue_write_t;
+
+    real             word_grant_ns [NUM_PORTS][$];  // write grants of each packer's open frame
+    real             follow_ns     [NUM_PORTS] = '{default: 0.0};
+    start_decision_t decisions     [NUM_PORTS][$];
+    first_read_t     first_reads   [NUM_PORTS][$];
+    queue_write_t    queue_writes  [NUM_PORTS][$];
+
+    // START MONITORS
+    // Each samples the design on the gated clock of the block it watches, so
+    // it sees the values that block's registers take in.
+    always @(posedge dut.u_core.u_qm.clk) begin
+        for (int r = 0; r < NUM_PORTS; r++) begin
+            if (dut.u_core.u_qm.cmd_follow[r]) begin
+                follow_ns[r] = $realtime;
+            end
+
+            // a start decided before the frame's end is known
+            if (dut.u_core.u_qm.rst_n && dut.u_core.u_qm.follow_start[r] && !dut.u_core.u_qm.avail_final[r]) begin
+                automatic start_decision_t decision;
+                automatic int index = int'(dut.u_core.u_qm.threshold_eff[r]) - 1;
+                decision.source    = int'(dut.u_core.u_qm.r_source[r]);
+                decision.known     = index < word_grant_ns[decision.source].size();
+                decision.grant_ns  = decision.known ? word_grant_ns[decision.source][index] : 0.0;
+                decision.waiting   = decision.known && follow_ns[r] < decision.grant_ns + 1.5 * core_period;
+                decision.decide_ns = $realtime;
+                decisions[r].push_back(decision);
+            end
+        end
+    end
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_monitor
+        first_read_t  reading;
+        bit           tracking = 1'b0;
+        bit           issued;
+        bit           read_granted;
+        queue_write_t write;
+        int           refused = 0;
+
+        // word grants, counted from the frame's admission
+        always @(posedge dut.u_core.g_path[p].u_pack.clk) begin
+            if (!dut.u_core.g_path[p].u_pack.rst_n) begin
+                word_grant_ns[p].delete();
+            end else begin
+                if (dut.u_core.admit_req[p] && dut.u_core.admit_ack[p] && dut.u_core.admit_ok[p]) begin
+                    word_grant_ns[p].delete();
+                end
+                if (dut.u_core.g_path[p].u_pack.granted) begin
+                    word_grant_ns[p].push_back($realtime);
+                end
+            end
+        end
+
+        // first read and first byte of each cut-through start
+        always @(posedge dut.u_core.g_path[p].u_unpack.clk) begin
+            if (tracking && !dut.u_core.g_path[p].u_unpack.rst_n) begin
+                first_reads[p].push_back(reading);
+                tracking = 1'b0;
+            end
+
+            if (tracking) begin
+                if (dut.u_core.g_path[p].u_unpack.issue) begin
+                    issued = 1'b1;
+                end
+                if (issued && !read_granted && dut.u_core.g_path[p].u_unpack.rd_req) begin
+                    if (dut.u_core.g_path[p].u_unpack.rd_gnt) begin
+                        read_granted = 1'b1;
+                    end else begin
+                        reading.read_wait++;
+                    end
+                end
+                if (dut.u_core.g_path[p].u_unpack.out_valid && dut.u_core.g_path[p].u_unpack.first_out
+                        && !dut.u_core.g_path[p].u_unpack.sending_end) begin
+                    if (dut.u_core.g_path[p].u_unpack.out_ready) begin
+                        reading.sent   = 1'b1;
+                        reading.out_ns = $realtime;
+                        reading.data   = dut.u_core.g_path[p].u_unpack.out_data;
+                        first_reads[p].push_back(reading);
+                        tracking = 1'b0;
+                    end else begin
+                        reading.out_wait++;
+                    end
+                end
+            end
+
+            if (dut.u_core.g_path[p].u_unpack.rst_n && dut.u_core.g_path[p].u_unpack.start
+                    && dut.u_core.g_path[p].u_unpack.start_cut) begin
+                if (tracking) begin
+                    first_reads[p].push_back(reading);
+                end
+                reading          = '{default: 0};
+                reading.start_ns = $realtime;
+                tracking         = 1'b1;
+                issued           = 1'b0;
+                read_granted     = 1'b0;
+            end
+        end
+
+        // Start entries (kind 1) of the transmit queue carry a frame's first
+        // byte. The queue's write side runs on the core clock.
+        always @(posedge dut.u_core.g_port[p].u_port.clk_core) begin
+            if (dut.u_core.g_port[p].u_port.tx_valid && dut.u_core.g_port[p].u_port.tx_kind == 2'd1) begin
+                if (dut.u_core.g_port[p].u_port.tx_full) begin
+                    refused++;
+                end else begin
+                    write.ns      = $realtime;
+                    write.refused = refused;
+                    write.data    = dut.u_core.g_port[p].u_port.tx_data;
+                    queue_writes[p].push_back(write);
+                    refused = 0;
+                end
+            end
+        end
+    end
+
+    // START JUDGEMENT
+    // A start is paired with the unpacker start one cycle after its
+    // decision, then with the first start entry of the same byte written
+    // after the unpacker sent it. Starts that lost an arbitration, met a
+    // full transmit queue or were followed only after the threshold word's
+    // report are counted but not held to the bound.
+    function automatic void judge_starts();
+        int total;
+        int clean_total;
+        int worst_all;
+
+        total       = 0;
+        clean_total = 0;
+        worst_all   = -1;
+        for (int r = 0; r < NUM_PORTS; r++) begin
+            int next_read;
+            int next_write;
+            int starts;
+            int clean;
+            int late;
+            int lost;
+            int worst;
+            next_read  = 0;
+            next_write = 0;
+            starts     = 0;
+            clean      = 0;
+            late       = 0;
+            lost       = 0;
+            worst      = -1;
+            for (int k = 0; k < decisions[r].size(); k++) begin
+                start_decision_t decision;
+                first_read_t     reading;
+                queue_write_t    write;
+                bit              read_found;
+                bit              write_found;
+                bit              uncontended;
+                int              cycle;
+                decision    = decisions[r][k];
+                read_found  = 1'b0;
+                write_found = 1'b0;
+                while (next_read < first_reads[r].size()
+                        && first_reads[r][next_read].start_ns < decision.decide_ns + 0.5 * core_period) begin
+                    next_read++;
+                end
+                if (next_read < first_reads[r].size()
+                        && first_reads[r][next_read].start_ns < decision.decide_ns + 1.5 * core_period) begin
+                    reading    = first_reads[r][next_read];
+                    read_found = reading.sent;
+                end
+                if (read_found) begin
+                    while (next_write < queue_writes[r].size()
+                            && (queue_writes[r][next_write].ns < reading.out_ns - 0.5 * core_period
+                                || queue_writes[r][next_write].data !== reading.data)) begin
+                        next_write++;
+                    end
+                    if (next_write < queue_writes[r].size()) begin
+                        write       = queue_writes[r][next_write];
+                        write_found = 1'b1;
+                        next_write++;
+                    end
+                end
+                starts++;
+                if (!decision.known || !read_found || !write_found) begin
+                    lost++;
+                    fail($sformatf("port %0d: the cut-through start decided at %0.0f ns could not be followed (threshold word %0d, unpacker %0d, transmit queue %0d)",
+                                   r, decision.decide_ns, decision.known, read_found, write_found));
+                    continue;
+                end
+
+                cycle       = $rtoi((write.ns - decision.grant_ns) / core_period + 0.5);
+                uncontended = decision.waiting && reading.read_wait == 0 && reading.out_wait == 0 && write.refused == 0;
+                $display("START port %0d from %0d grant %0.0f ns queue %0.0f ns cycle %0d waiting %0d read_wait %0d out_wait %0d queue_full %0d %s",
+                         r, decision.source, decision.grant_ns, write.ns, cycle, decision.waiting, reading.read_wait,
+                         reading.out_wait, write.refused, uncontended ? "uncontended" : "contended");
+                if (!uncontended) begin
+                    continue;
+                end
+                clean++;
+                worst = max_int(worst, cycle);
+                if (cycle > START_BOUND) begin
+                    late++;
+                end
+            end
+
+            $display("EGRESS %0d %s cut-through starts %0d uncontended %0d worst_cycle %s late %0d",
+                     r, (r == 0) ? "uplink" : $sformatf("room%0d", r), starts, clean,
+                     (worst < 0) ? "-" : $sformatf("%0d", worst), late);
+            if (clean == 0) begin
+                fail($sformatf("port %0d made no cut-through start without contention", r));
+            end
+            if (late > 0) begin
+                fail($sformatf("port %0d wrote the first byte of %0d of %0d cut-through starts into its transmit queue after cycle %0d, the latest in cycle %0d",
+                               r, late, clean, START_BOUND, worst));
+            end
+            total       += starts;
+            clean_total += clean;
+            worst_all    = max_int(worst_all, worst);
+        end
+        $display("CASE cut_through_start starts %0d uncontended %0d worst_cycle %0d bound %0d verdict %s",
+                 total, clean_total, worst_all, START_BOUND, (ref_model::errors == 0) ? "pass" : "fail");
+    endfunction
+
+    // One frame at a time, each left to drain, so that no start meets
+    // another frame's traffic.
+    task automatic cut_through_frame(int ingress_port, int room, int length);
+        rx_item        ingress;
+        expected_frame result;
+        int            egress;
+        string         path;
+
+        egress  = (ingress_port == 0) ? room : 0;
+        ingress = (ingress_port == 0) ? down_item(1 << room, length) : up_item(ingress_port, length);
+        send(ingress_port, ingress);
+        drain();
+
+        result = result_of(ingress, egress);
+        path   = "-";
+        if (result.copies > 0) begin
+            path = (result.first < ingress.end_cycle) ? "cut-through" : "stored";
+        end
+        $display("FRAME port %0d to port %0d length %0d path %s rate %0d fcs %s bytes %0d/%0d",
+                 ingress_port, egress, length, path, result.rate, state_text(result.state),
+                 result.length, result.bytes.size());
+        if (path == "stored") begin
+            fail($sformatf("port %0d started the %0d-byte frame from port %0d only once it was stored whole",
+                           egress, length, ingress_port));
+        end
+    endtask
+
+    task automatic run_cut_through_start();
+        int          lengths [3] = '{300, 700, 1500};
+        logic [31:0] tx_errors;
+
+        bring_up();
+
+        // SETUP
+        // Rooms transmit at 400 Mb/s like the uplink, so every egress
+        // sends at the ingress rate, the highest that cut-through allows.
+        for (int room = 1; room < NUM_PORTS; room++) begin
+            write_register(port_reg(room, OFS_RATE), 16);
+        end
+        wait_cycles(SETTLE);
+        send(0, down_item('h2, 100));
+        drain();
+        for (int room = 1; room < NUM_PORTS; room++) begin
+            send(room, up_item(room, 100));
+            drain();
+        end
+        for (int p = 0; p < NUM_PORTS; p++) begin
+            expect_register(port_reg(p, OFS_RX_RATE), 16, $sformatf("setup, port %0d measured at 400 Mb/s", p));
+        end
+
+        // FRAMES
+        foreach (lengths[i]) begin
+            for (int room = 1; room < NUM_PORTS; room++) begin
+                cut_through_frame(room, room, lengths[i]);
+            end
+            for (int room = 1; room < NUM_PORTS; room++) begin
+                cut_through_frame(0, room, lengths[i]);
+            end
+        end
+        read_tx_errors(-1, tx_errors);
+        judge_starts();
+    endtask
+
     // END OF RUN
     task automatic finish_run();
         foreach (expected[key]) begin
@@ -929,11 +1239,12 @@ module directed_tb;
             join_none
         end
         case (test_name)
-            "cut_through_rate": run_cut_through_rate();
-            "rate_write":       run_rate_write();
-            "room_rate_write":  run_room_rate_write();
-            "uplink_enable":    run_uplink_enable();
-            default:            fail($sformatf("unknown run '%s'", test_name));
+            "cut_through_rate":  run_cut_through_rate();
+            "rate_write":        run_rate_write();
+            "room_rate_write":   run_room_rate_write();
+            "uplink_enable":     run_uplink_enable();
+            "cut_through_start": run_cut_through_start();
+            default:             fail($sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
     end

@@ -82,6 +82,7 @@ write_ends=$(seq -64 "$step" 352)
   for offset in $leads; do echo "room_rate_write $offset"; done
   for offset in $write_ends; do echo "rate_write $offset"; done
   echo "uplink_enable 0"
+  echo "cut_through_start 0"
 } > "$out/runs.txt"
 seed=${DIRECTED_SEED:-0}
 while read -r test offset; do
@@ -148,6 +149,10 @@ echo
 echo "Uplink enable"
 enable_log=$out/logs/uplink_enable.0.log
 grep -E "^ENABLE|^BENCH" "$enable_log" 2>/dev/null || echo "no output in $enable_log"
+echo
+echo "Cut-through start (core cycles from the grant of the THRESHOLD word's write to the first byte in the transmit queue)"
+start_log=$out/logs/cut_through_start.0.log
+grep -E "^EGRESS|^BENCH" "$start_log" 2>/dev/null || echo "no output in $start_log"
 
 # VERDICTS
 status=0
@@ -171,6 +176,23 @@ case $(verdict "$enable_log") in
     ;;
   *)
     echo "FAIL uplink enable: no verdict in $enable_log"
+    status=1
+    ;;
+esac
+start_result=$(verdict "$start_log")
+if [ "$start_result" = pass ] && ! grep -q "^CASE " "$start_log"; then
+  start_result=none
+fi
+case $start_result in
+  pass)
+    echo "PASS cut_through_start: $(field "$start_log" uncontended) starts without contention on the four egress ports, the latest in cycle $(field "$start_log" worst_cycle) of 0 to $(field "$start_log" bound)"
+    ;;
+  fail)
+    echo "FAIL cut_through_start: $(grep -m 1 -oP "^BENCH FAIL at .*?: \K.*" "$start_log")"
+    status=1
+    ;;
+  *)
+    echo "FAIL cut_through_start: no verdict in $start_log"
     status=1
     ;;
 esac
