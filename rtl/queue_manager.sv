@@ -133,8 +133,8 @@ module queue_manager #(
     logic [3:0][8:0] r_frame;
     logic [3:0]      r_shared;
     logic [3:0][1:0] r_source;
-    logic [3:0]      r_cut_ok;      // rate rule, one cycle old
-    logic [3:0]      r_held;        // tx_rate held since the cycle before
+    logic [3:0]      r_settled;     // rate_settled, one cycle old
+    logic [3:0][4:0] r_rate_seen;   // tx_rate, one cycle old
     logic [3:0]      r_refused;     // rate rule failed, the frame is stored whole
     logic [3:0]      r_following;
     logic [3:0]      r_active;
@@ -969,17 +969,23 @@ module queue_manager #(
     logic [3:0]      follow_hold;
     logic [3:0]      follow_cut;
     logic [3:0]      follow_refuse;
+    logic [3:0]      port_holds;
+    logic [3:0]      rate_ok;
 
-    // At the threshold the egress holds tx_rate, and one cycle later it
-    // compares the held rate, which its port then sends the frame at.
+    // At the threshold the egress holds tx_rate and, in the same cycle,
+    // compares it, so the rate compared is the one its port then sends the
+    // frame at. The port holds tx_rate if it held the value of the cycle
+    // before and tx_rate has not changed since.
     always_comb begin
         for (int r = 0; r < 4; r++) begin
             threshold_eff[r] = (threshold[r] < MIN_THRESHOLD) ? MIN_THRESHOLD : threshold[r];
+            port_holds[r]    = r_settled[r] & (tx_rate[r] == r_rate_seen[r]);
+            rate_ok[r]       = port_holds[r] & (tx_rate[r] <= in_rate_of(r_source[r]));
             follow_drop[r]   = r_state[r] == R_WAIT & avail_final[r] & final_error[r];
             follow_hold[r]   = r_state[r] == R_WAIT & ~avail_final[r] & ~r_refused[r]
                              & (avail[r] >= threshold_eff[r]);
-            follow_cut[r]    = follow_hold[r] & r_held[r] & r_cut_ok[r];
-            follow_refuse[r] = follow_hold[r] & r_held[r] & ~r_cut_ok[r];
+            follow_cut[r]    = follow_hold[r] & rate_ok[r];
+            follow_refuse[r] = follow_hold[r] & ~rate_ok[r];
             follow_start[r]  = r_state[r] == R_WAIT & ~follow_drop[r]
                              & (avail_final[r] | follow_cut[r]);
         end
@@ -991,8 +997,8 @@ module queue_manager #(
             r_frame         <= '0;
             r_shared        <= 4'd0;
             r_source        <= '0;
-            r_cut_ok        <= 4'd0;
-            r_held          <= 4'd0;
+            r_settled       <= 4'd0;
+            r_rate_seen     <= '0;
             r_refused       <= 4'd0;
             r_following     <= 4'd0;
             r_active        <= 4'd0;
@@ -1051,8 +1057,8 @@ module queue_manager #(
                 end
 
                 // rate rule for a cut-through start
-                r_held[r]   <= follow_hold[r];
-                r_cut_ok[r] <= rate_settled[r] & (tx_rate[r] <= in_rate_of(r_source[r]));
+                r_settled[r]   <= rate_settled[r];
+                r_rate_seen[r] <= tx_rate[r];
                 if (follow_refuse[r]) begin
                     r_refused[r] <= 1'b1;
                 end

@@ -195,7 +195,7 @@ patch = "tests/faults/tx_margin_fix_undone.patch"
 command = "make tx-margin"
 says = "FAIL the present unpacker with reads held on port mask 1 did not pass"
 
-# The directed runs answer for the two mends of release 2.2, which no
+# The directed runs answer for the mends of release 2.2, which no
 # mutant of the locked bench reaches: undone, each run fails again.
 [[fault]]
 name = "cut_through_rate_undone"
@@ -208,6 +208,12 @@ name = "uplink_enable_undone"
 patch = "tests/faults/uplink_enable_undone.patch"
 command = "make directed"
 says = "FAIL uplink enable: no answer to request 2"
+
+[[fault]]
+name = "cut_through_start_late"
+patch = "tests/faults/cut_through_start_late.patch"
+command = "make directed"
+says = "FAIL cut_through_start: port 0 wrote the first byte of 12 of 12 cut-through starts"
 
 # The patched grid is rebuilt from the floorplan through global placement,
 # where CI runs the floorplan check.
