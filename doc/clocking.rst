@@ -532,6 +532,6 @@ Flow
      - ``6_final.gds``
      - stream-out, seal ring, fill
 
-The stages run on 8 threads (``BACKEND_THREADS``). Their stamps follow the
+The stages run on 14 threads (``BACKEND_THREADS``), which leaves a core for the rest of the host. Their stamps follow the
 front half's: a hash of the scripts, the settings and the previous stage's
 stamp.

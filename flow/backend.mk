@@ -1,4 +1,4 @@
-BACKEND_THREADS ?= 8
+BACKEND_THREADS ?= 14
 KLAYOUT         ?= klayout
 
 # CLOCK TREE
