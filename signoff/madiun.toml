@@ -216,14 +216,15 @@ command = "make directed"
 says = "FAIL cut_through_start: port 0 wrote the first byte of 12 of 12 cut-through starts"
 
 # The patched grid is rebuilt from the floorplan through global placement,
-# where CI runs the floorplan check.
+# where CI runs the floorplan check. The check reads the scan stage's
+# database too, for the starting utilization.
 [[fault]]
 name = "tm2_strap_pair_close"
 patch = "tests/faults/tm2_strap_pair.patch"
 build = "make -o $pnr/2_floorplan.odb -o $pnr/2_floorplan.stamp ci-flow PNR_OUT=$pnr PNR_THREADS=3"
 command = "make -o $pnr/5_1_gpl.odb check-floorplan PNR_OUT=$pnr CHECK_DB=$pnr/5_1_gpl.odb"
 says = "FAIL  TopMetal2 supply lines keep the wide-line spacing"
-needs = ["$pnr/2_floorplan.odb", "$pnr/5_1_gpl.odb"]
+needs = ["$pnr/2_floorplan.odb", "$pnr/4_scan.odb", "$pnr/5_1_gpl.odb"]
 
 # BENCHES AT OTHER BANK COUNTS
 # The bench drives the core at the ends of the NUM_BANKS range. These
