@@ -209,9 +209,9 @@ the frame starts once it is stored whole, at the rate that the port has at
 that start. For a
 cut-through frame without contention, a word that its egress waits for leaves
 the packer and reaches the transmit queue within 9 core cycles. The frame's
-first byte reaches a room's transmit queue in the ninth core cycle counted
+first byte reaches a room's transmit queue in the eighth core cycle counted
 from the one in which the packer holds the word that brings the stored words
-up to ``THRESHOLD``, and the uplink's in the tenth (Specification, Data path
+up to ``THRESHOLD``, and the uplink's in the ninth (Specification, Data path
 and latency). A stored frame starts within 12 core cycles of its end entry at
 the packer when its egress is idle.
 

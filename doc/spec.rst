@@ -247,26 +247,26 @@ the word that brings the stored words up to ``THRESHOLD``:
    * - 1
      - write reported to the queue manager
    * - 2
-     - stored words reach ``THRESHOLD``, the egress holds its transmit rate and registers its comparison with the ingress rate
+     - stored words reach ``THRESHOLD``, the egress holds its transmit rate, compares it with the ingress rate and starts the frame by cut-through (Interface, Cut-through and latency)
    * - 3
-     - egress starts the frame by cut-through on that comparison (Interface, Cut-through and latency)
-   * - 4
      - unpacker takes the start and the frame's first cell
-   * - 5
+   * - 4
      - unpacker registers the read request for the frame's first word
-   * - 6
+   * - 5
      - reader request, bank arbitration and SRAM read
-   * - 7
+   * - 6
      - SRAM access, read data registered in the RAM wrapper
-   * - 8
+   * - 7
      - read-return bus to the unpacker, the frame's first byte into the TX elastic queue
 
-On a room port the first byte enters the TX queue in cycle 8, the last cycle
-of the bound, so no cycle is spare. On the uplink the tag engine's register
-puts it into port 0's TX queue in cycle 9, one cycle past the bound, which is
-an open miss of this release. The probe ``tests/probes/cut_through_start.sh``
-measured 133 such starts in six bench runs (run ct-start-1): every one on a
-room reached the TX queue in cycle 8 and every one on the uplink in cycle 9.
+On a room port the first byte enters the TX queue in cycle 7. On the uplink
+the tag engine's register puts it into port 0's TX queue in cycle 8, the last
+cycle of the bound. The directed run ``cut_through_start`` (``make
+directed``) times every start without contention on the four egress ports
+and fails on one later than cycle 8. No signed-off layout carries this
+one-cycle decision yet: the layouts of release 2.2 before it started the
+uplink's frame in cycle 9, and the layout that carries it is not signed off
+(README, Open for release 2.2).
 
 Both tables hold when every write and read wins its bank at the first request,
 the TX queue has room and the egress is already following the frame when the

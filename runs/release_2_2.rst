@@ -1,16 +1,22 @@
 Release 2.2
 ===========
 
-Release 2.2 is a new all-layer layout with two RTL mends (C1, C2 in the
-design review), starting utilization counted on the netlist that placement
-starts from (C3) and core skew with OCV (C4). It is not signed off yet. The
-first release run (rel-2.2) failed sign-off on five TopMetal2 spacing markers
-at the pad links and on two recorded figures; both are mended. The second
-(rel-2.2b, in two starts) passed DRC and failed ``electrical`` at one SRAM
-input, mended by a design-rule stage on the extracted wires. The third
-(rel-2.2c) had not finished when this record was written.
-All runs ran on the host of ``runs/release_2_1.rst``, with the back end on 8
-threads (4 for c1).
+Release 2.2 is a new all-layer layout with three RTL mends (C1, C2 and C6
+in the design review), starting utilization counted on the netlist that
+placement starts from (C3) and core skew with OCV (C4). It is not signed off
+yet. The first release run (rel-2.2) failed sign-off on five TopMetal2
+spacing markers at the pad links and on two recorded figures; both are
+mended. The second (rel-2.2b, in two starts) passed DRC and failed
+``electrical`` at one SRAM input, mended by a design-rule stage on the
+extracted wires. The third (rel-2.2c) ended with its session. The fourth
+(rel-2.2d), with the cut-through start's mend, failed ``faults`` on a
+fault that could not run in the project's copy and ``record`` on core
+power; both are mended after it. The runs up to rel-2.2c ran on the host
+of ``runs/release_2_1.rst`` with the back end on 8 threads (4 for c1);
+rel-2.2d and its profiles ran on another host (its ``build/host.txt``:
+``host cpu "AMD EPYC" family 25 model 1 stepping 1, cores 15``, against an
+Intel Xeon family 6 model 85 for release 2.1), with the back end on 14
+threads.
 
 Directed runs
 -------------
@@ -608,6 +614,159 @@ At 04:00 UTC it had finished the clock stage with the counts of rel-2.2b
 (1,332 leaf sizes, 1,027 early leaves, 365 bottom delay cells, 158 hold
 buffers) and was in global route.
 
+It did not outlive its session. The next session found a new host with an
+empty ``/var/cache``, so rel-2.2c's clone, ``build/`` and logs were gone and
+it left no verdict. What is known of it is the line above.
+
+Fourth release run (run rel-2.2d)
+---------------------------------
+
+Run rel-2.2d is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+a62b551, ``build/`` empty, started at 23:01 UTC on 2026-12-30 in a process
+group of its own. It carries the three RTL mends, the cut-through start's
+among them (``runs/cut_through_start.rst``). Two changes of a62b551 aim at a
+run that fits in a session: the back-end stages run on 14 threads in place
+of 8, and ``make signoff`` runs the own checks that need nothing from
+sign-off beside the ``signoff run``, with a bench build of their own, and only
+``clock_tree``, ``clock_slew``, the hand-off views and the reports after it.
+The layout is new, so its figures are not comparable stage by stage with
+rel-2.2's.
+
+Its stages, from its log. A rehearsal of CI and the clock-stage profile
+below ran beside its clock stage, and the ECO profile (at low priority)
+beside its ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rel-2.2d
+   * - synthesis to placement
+     - about 7 minutes; 54 spare clusters, 486 spare cells, 8,230 um2
+   * - clock stage
+     - 1,767 s; 1,373 leaf sizes, 1,090 early leaves, 669 bottom delay cells, 173 hold buffers
+   * - global route
+     - 272 s, 149 diodes
+   * - detailed route
+     - 1,169 s, 0 markers, 2 antenna rounds
+   * - first ECO round
+     - 2,169 s; 3 group balance buffers, 464 leaf sizes, 79 leaves delayed, 896 bottom delay cells, 35 design-rule drivers; 2,213 cells changed, 3,727 nets rerouted, 0 markers
+   * - second ECO round
+     - 1,642 s; 3 group balance buffers, 151 leaf sizes, 14 leaves delayed, 176 bottom delay cells, 3 design-rule drivers; 502 cells changed, 891 nets rerouted, 0 markers
+   * - design-rule stage, finish, GDS
+     - 295 s, 49 s, 278 s; 127,077 fill cells
+   * - sign-off and the own checks beside it
+     - 29 minutes (GDS at 01:11, verdict at 01:40); DRC 1,227 s, LVS 1,215 s
+   * - checks on sign-off's parasitics, hand-off views, reports
+     - 4 minutes
+
+The run took 2 h 43 min (23:01 to 01:44 UTC) and ended with
+
+.. code-block:: text
+
+   ERROR faults       8 of 9 items passed, 536 s
+           error tm2_strap_pair_close: the command fails without the fault: Error: check_floorplan.tcl, 166 basic_ios::clear: iostream error; see /var/cache/rel23-build/signoff/madiun/faults/clean-a302ce38.log
+           note: the project is over 3 GB, so its copies lack 180 built files of over 1 MB; a fault's needs = [paths] adds some
+   FAIL  record       19 of 21 items passed, 0 s
+           fail core_power_mw: 38.654, recorded as 39.655 (within 0.793)
+           fail excepted_endpoints: 24784, recorded as 25252 (within 0.02)
+   SIGNOFF FAIL madiun (not signed off): 29 passed; failed: faults, record; not applicable: frozen, rebuilt, levels
+   make signoff failed: signoff
+
+Every other check passed: ``drc`` 3 of 3 (the kit's extra rules left out
+at a release of over 10,000 cells), ``lvs`` 22 of 22, ``slack`` 75 of 75,
+``electrical`` 37 of 37, ``bench`` 17 of 17, ``gatesim`` 24 of 24,
+``mutants`` 2 of 2 (survivors 16, 31, 98 and 102), ``equiv`` 6 of 6,
+``ir`` 2 of 2, ``goals`` 3 of 3. Worst setup +0.116 ns (``func`` and
+``bist``, slow), worst hold +0.071 ns (fast), core power 38.65 mW, clock
+network 23.25 mW. The own checks, from the same log:
+
+.. code-block:: text
+
+   PASS utilization: starting utilization 51.97% (limit 52%), cells 624457 um2, ties 4812 um2, spare cells 8230 um2 and macros 1291438 um2 over a core of 3711665 um2
+   PASS hold_buffers: hold buffers 0.95% of standard-cell area (limit 10%), 504 cells, 8339 of 875546 um2
+   PASS shift_ir: VDD 0.102%, VSS 0.100% at 1.25 times the core's shift power of 15.46 mW (limit 2.0% per rail), extracted parasitics
+   PASS clock_tree: insertion 3.103 ns at slow_1p08V_125C (limit 3.5), skew 0.388 ns with OCV at slow_1p08V_125C (limit 0.6), late-derated spread 0.211 ns, func mode, extracted parasitics
+   PASS scan_sim: 16 chains, 6635 flops, flush, load, capture and unload clean, seed 1
+   PASS bist_sim: done after 5130 core cycles (5130 to 5131), pass bit set, index 15, seed 1
+   PASS cut_through_start: 22 starts without contention on the four egress ports, the latest in cycle 8 of 0 to 8
+
+``four_state``, ``tm2_spacing``, ``clock_slew`` (not applicable),
+``tx-margin``, the other directed runs, the floorplan, chain and pinout
+checks passed as well, and the hand-off views and reports were written.
+The picture of its final database is ``runs/layout_rel_2_2d.png``.
+
+The fault ``tm2_strap_pair_close`` rebuilds the grid in a copy of the
+project. With the own checks now running beside sign-off, the build folder
+holds their output (scan and BIST simulations, directed and transmit-margin
+builds) while sign-off copies it, and it passed 3 GB. Sign-off then copies
+built files over 1 MB only where a fault names them, and the fault named
+the floorplan and placement databases but not the scan stage's, which the
+floorplan check reads for the starting utilization since 8927e7d. The fault
+now names it. ``record`` compares with the figures renewed on rel-2.2's
+layout; rel-2.2d is a new layout of new RTL, and its core power is 2.5%
+lower (clock network 23.25 against 24.2 mW). ``runs/signoff.csv`` is
+renewed on rel-2.2d's final database by ``signoff run --only
+bench,size,placement,routing,power,slack,exceptions,constrained --record``
+and ``--only power,goals --record``, since core power is a goal's figure, in
+rel-2.2d's clone (run rec-rel22d). ``signoff run --only faults`` there with
+the mended ``needs`` (run flt-rel22d): ``PASS faults 9 of 9 items passed,
+728 s``. The second record run printed ``ERROR goals`` only because it had
+measured none of the goals' other figures (bench line rate, die area).
+
+Profile of the clock stage (run prof-cts)
+-----------------------------------------
+
+The clock stage of a62b551 on rel-2.2d's placed database, 4 threads, beside
+rel-2.2d, with a Tcl wrapper that times every call of the flow's clock
+procedures and of the main OpenROAD commands. It stopped at the mirroring
+step, after the hold repair, since its output folder lacked ``logs/``.
+Totals from its report (1,867 s of wall time to that point):
+
+.. code-block:: text
+
+   PROFTOTAL ::sta::worst_slack_cmd                     1422.6 s   16394 calls
+   PROFTOTAL ::latencies                                1415.3 s   16393 calls
+   PROFTOTAL ::balance_bottoms                          1150.8 s       1 calls
+   PROFTOTAL ::delay_early_bottoms                      1150.8 s       4 calls
+   PROFTOTAL ::estimate_parasitics                       163.6 s      17 calls
+   PROFTOTAL ::repair_timing                             152.0 s       2 calls
+   PROFTOTAL ::leaf_targets                               60.3 s       4 calls
+   PROFTOTAL ::balance_groups                             52.8 s       1 calls
+   PROFTOTAL ::arrival                                     6.9 s   87064 calls
+
+Three quarters of the stage is the timing update that ``latencies`` asks for
+at each call (``sta::worst_slack_cmd``), 16,394 times. The first bottom
+balance round took 15 s. The second and third took 362 s and 382 s, after
+the first round had made 465 delay cells in the database directly, so each
+update after such edits costs about a second although the round makes no
+edit between its queries. Reading the arrivals themselves took 7 s. One
+update per round, ahead of its queries, would take most of this time out;
+the ECO rounds call the same procedures. The flow is left as it is for
+release 2.2, since a change would need a layout of its own to show that it
+gives the same database.
+
+Profile of the first ECO round (run prof-eco)
+---------------------------------------------
+
+The first ECO round of a62b551 on rel-2.2d's routed database, 3 threads at
+low priority beside rel-2.2d's own rounds, with the same wrapper:
+
+.. code-block:: text
+
+   PROFTOTAL wall 3250 s
+   PROFTOTAL ::detailed_route                           1504.8 s       2 calls
+   PROFTOTAL ::latencies                                1436.0 s    7189 calls
+   PROFTOTAL ::sta::worst_slack_cmd                     1432.0 s    7189 calls
+   PROFTOTAL ::balance_bottoms                          1172.8 s       1 calls
+   PROFTOTAL ::leaf_targets                              252.3 s       2 calls
+   PROFTOTAL ::read_extracted                            119.6 s       2 calls
+   PROFTOTAL ::repair_design                              61.1 s       2 calls
+   PROFTOTAL ::repair_timing                              34.2 s       2 calls
+
+The detailed route, here on 3 threads, and the same timing updates take
+nearly all of the round.
+
 Idle power of rel-2.2 (run idle-rel22)
 --------------------------------------
 
@@ -673,11 +832,14 @@ word was not worked out.
 Not run
 -------
 
-- A release run that ends in SIGNOFF PASS (rel-2.2c is under way).
+- A release run that ends in SIGNOFF PASS, and any release run of the
+  commit that mends rel-2.2d's two failures.
 - Sign-off of t1 or t2 beyond the parasitics of t1.
 - ``record``, the own checks, the hand-off views and the reports on
   rel-2.2b's layout, and the idle power on any layout after rel-2.2
   (idle-rel22 ran on rel-2.2's).
 - The kit's extra DRC rules on a GDS of the mended grid (they ran on
   rel-2.2's GDS, run drc-extra-rel22c).
-- A profile of the ECO rounds' time.
+- A profile of the second ECO round, and a layout with one timing update
+  per balance round.
+- The kit's extra DRC rules and the idle power on rel-2.2d's layout.

@@ -610,6 +610,8 @@ Records of the runs that decided something:
   release run rel-2.2b and its SRAM slew miss, the design-rule stage's
   trials t25 and t25b, the sign-off trial t25-signoff, and the third
   release run rel-2.2c.
+- ``cut_through_start.rst``: the directed check of the cut-through start on
+  3c22fad's and the mended RTL (ct-dir-old, ct-dir-new) and its faults (flt-ct).
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
   and the patched unpacker.
 - Run tests-e: the bench steps for the review cases of release 1.0, run on

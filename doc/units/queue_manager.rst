@@ -200,16 +200,18 @@ interface). ``tx_rate`` follows the two registers in every cycle except while
 the egress decides on a cut-through start and while it sends a cut-through
 frame, so a stored frame leaves at the rate that the port has at its start.
 
-The decision takes two cycles. In the first cycle in which the words written
-reach the threshold, ``tx_rate`` stops following (``follow_hold``). In the next
-cycle the egress starts the frame by cut-through if the rate rule, registered
-from the cycle before (``r_cut_ok``), holds, and otherwise marks the frame to
-be stored (``r_refused``) and lets ``tx_rate`` follow again. The registered rule
-therefore compares exactly the held value. After a cut-through start the rate
-stays held until the reader leaves ``R_SEND``, so the rate on the pins never
-exceeds the rate that was compared, whatever ``RATE`` or ``RX_RATE`` do in
-between. The extra cycle delays the cut-through start by one core cycle, and
-not the words after it.
+The decision takes one cycle. In the first cycle in which the words written
+reach the threshold (``follow_hold``), ``tx_rate`` stops following, and the
+egress compares the value that it holds with the ingress rate. The port holds
+that value when ``rate_settled`` was high in the cycle before (``r_settled``)
+and ``tx_rate`` has not changed since (``r_rate_seen``). If the port holds it
+and it is not above the ingress rate, the egress starts the frame by
+cut-through in that cycle. Otherwise it marks the frame to be stored
+(``r_refused``) and lets ``tx_rate`` follow again. A value that changed in the
+cycle of the threshold has not reached the port yet, so that frame is stored.
+After a cut-through start the rate stays held until the reader leaves
+``R_SEND``, so the rate on the pins never exceeds the rate that was compared,
+whatever ``RATE`` or ``RX_RATE`` do in between.
 
 The hold lasts long enough because the reader leaves ``R_SEND`` only after the
 unpacker's end entry has gone into the transmit stream. Every frame has at
@@ -356,8 +358,9 @@ through the wide selects of the list tables. This margin is thin, and the
 first full placement must be checked for it.
 
 ``rate_settled`` comes from a 14-bit compare in each port's handshake, at the
-die's edge, and goes through one gate into ``r_cut_ok``. That register exists
-so that the path crosses the die in a cycle of its own.
+die's edge, and goes straight into ``r_settled``. That register exists so that
+the path crosses the die in a cycle of its own, and the decision uses only
+``tx_rate``, ``r_rate_seen`` and the ingress rate registers in its cycle.
 
 Model checking
 --------------

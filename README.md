@@ -33,15 +33,19 @@ Status table below are its release run's unless a row says otherwise.
 
 Release 2.2 is a new all-layer layout from the flow, with:
 
-- **Two RTL mends** (C1 and C2 in `doc/design_review.rst`). An egress now
+- **Three RTL mends** (C1, C2 and C6 in `doc/design_review.rst`). An egress
   decides cut-through when the words stored first reach `THRESHOLD`, holds
   its transmit rate through that decision and a cut-through frame, and
-  starts by cut-through only once its port holds that rate, so a frame never
-  leaves faster than its ingress. The uplink takes configuration requests
-  whatever `CONTROL` bit 0 holds, while bit 0 still stops its data frames in
-  both directions. `make directed` runs the directed cases at the pins:
-  release 2.1's RTL fails the retrain sweep at 13 of 31 spacings and never
-  answers the second `CONTROL` write; the present RTL passes both.
+  starts by cut-through only if its port holds that rate, so a frame never
+  leaves faster than its ingress. It compares the rates in the cycle of the
+  hold, so a cut-through frame's first byte reaches a room's transmit queue
+  in cycle 7 and the uplink's in cycle 8 of the 9-cycle bound. The uplink
+  takes configuration requests whatever `CONTROL` bit 0 holds, while bit 0
+  still stops its data frames in both directions. `make directed` runs
+  these cases at the pins: release 2.1's RTL fails the retrain sweep at 13
+  of 31 spacings and never answers the second `CONTROL` write, 3c22fad's
+  RTL starts every uplink cut-through frame in cycle 9, and the present RTL
+  passes all three (`runs/cut_through_start.rst`).
 - **Starting utilization as the requirement counts it**: the netlist that
   placement starts from, scan flops, tie cells and spare clusters included.
   Release 2.1's die of 2,640 um starts at about 52.8% by that count (53.7%
@@ -58,47 +62,43 @@ Release 2.2 is a new all-layer layout from the flow, with:
   outside the build and CI; they run at tag `v2.1` (347c0c7).
 
 What has been run for release 2.2 is in `runs/release_2_2.rst`: the trials
-t1, c1 and t2, and two release runs (`make signoff SIGNOFF_ARGS=--release`
-from a fresh clone, `build/` empty, one start).
+t1, c1, t2 and t25, and four release runs (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone, `build/` empty, one start).
 
 - **rel-2.2**, of e2325e6, ended in `SIGNOFF FAIL madiun (not signed off):
-  29 passed; failed: drc, record`. DRC found 5 TopMetal2 space markers
-  (TM2.b) where a grid strap ended 0.76 um and 0.1 um beside a pad link of
-  its own net, and `record` found core power and the excepted endpoints
-  more than 2% from the figures renewed on a trial. Every other check of
-  sign-off passed, LVS and timing among them, and every own check passed,
-  with 0.511 ns of skew with OCV and 51.97% starting utilization.
-- The mend (e0d6b15) keeps a pad link's strips 5 um from a strap of their
-  own net unless the strap joins one strip, adds the minimum space of
-  top-metal supply shapes to the floorplan check, which fails on
-  rel-2.2's database, and renews `runs/signoff.csv` from rel-2.2's final
-  database.
-- **rel-2.2b**, of e0d6b15, ran in two starts: its first start ended with
-  the session that started it, in the second ECO round, and a second start
-  in the same clone went on from the first round's database. Its sign-off
-  passed DRC (the pad links are clean), LVS, slack and every check up to
-  `goals` but failed `electrical`: an SRAM BIST address pin of the
-  descriptor RAM saw 0.763 ns of slew against its 0.595 ns limit. The run
-  was then ended by a kill meant for another run in the same process group,
-  before `record` and the own checks.
-- The cause: the second ECO round's last `repair_design` left
-  `sg13g2_buf_1` cells on nets of up to 400 um, since nets that a round
-  creates carry no wires in its session. The mend (d7234ca) adds the stage
-  `9_3_rules`, which reads the second round's extracted wires, strengthens
-  every driver over a limit (an SRAM input's less 15%), reroutes those nets
-  and stops if any pin is over on the new extraction. On rel-2.2b's database
-  it resized 7 drivers and left 0 pins over (trial t25).
-  Sign-off on that layout (trial t25-signoff, without `--release`) passed
-  every check that had reported when this was written, `electrical` 37 of
-  37, `slack` 75 of 75 and LVS 22 of 22 among them; its DRC, run with the
-  kit's extra rules, had not finished. The own checks on it pass, with
-  0.478 ns of skew with OCV, 3.312 ns insertion and 51.97% starting
-  utilization.
-- **rel-2.2c**, of d7234ca, started at 02:25 UTC on 2026-12-30 from a
-  fresh clone with `build/` empty. It needs about 7.4 hours, and its
-  verdict decides release 2.2. At this writing it had
-  finished the clock stage with rel-2.2b's counts and was in global route;
-  it will outlast the session that started it.
+  29 passed; failed: drc, record`: 5 TopMetal2 space markers (TM2.b) where
+  a grid strap ended beside a pad link of its own net, and core power and
+  the excepted endpoints more than 2% from the recorded figures. Every
+  other check passed, and every own check, with 0.511 ns of skew with OCV
+  and 51.97% starting utilization. e0d6b15 mends the pad links and renews
+  `runs/signoff.csv` from rel-2.2's final database.
+- **rel-2.2b**, of e0d6b15, ran in two starts (its first start ended with
+  its session). DRC, LVS and slack passed; `electrical` failed on an SRAM
+  BIST address pin of the descriptor RAM (0.763 ns of slew against
+  0.595 ns), driven by an `sg13g2_buf_1` that the second ECO round's
+  `repair_design` left on a long net. d7234ca adds the stage `9_3_rules`,
+  which strengthens every driver over a limit on the second round's
+  extracted wires (trial t25: 7 drivers resized, 0 pins over after).
+- **rel-2.2c**, of d7234ca, ended with its session in global route, and
+  the host that followed had none of its files, so it left no verdict.
+- **rel-2.2d**, of a62b551, carries all three RTL mends and went in one
+  start from the empty folder to the end in 2 h 43 min (23:01 to 01:44
+  UTC), with the back end on 14 threads and the own checks beside the
+  sign-off command. It ended in `SIGNOFF FAIL madiun (not signed off): 29
+  passed; failed: faults, record`. DRC (0 markers), LVS 22 of 22, slack 75
+  of 75, electrical 37 of 37 and every other check passed, and so did every
+  own check, the cut-through start among them. `faults` could not run one
+  fault: the project's copy for `tm2_strap_pair_close` lacked the scan
+  stage's database, since the build folder had passed 3 GB with the own
+  checks' output and the fault's `needs` did not name that file (now it
+  does). `record` found core power 38.65 mW against the recorded 39.66 mW
+  and 24,784 excepted endpoints against 25,252; `runs/signoff.csv` is
+  renewed from rel-2.2d's final database by `signoff run --only
+  bench,size,placement,routing,power,slack,exceptions,constrained --record`
+  and `--only power,goals --record` (core power is a goal's figure) in
+  rel-2.2d's clone (run rec-rel22d). With its `needs` mended, `faults`
+  passes 9 of 9 there (run flt-rel22d). The picture of
+  its final database is `runs/layout_rel_2_2d.png`.
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -240,24 +240,28 @@ lock has none.
 | scan and BIST simulations on the final netlist | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes | pass (scan 16 chains and 6,588 flops; BIST done on the 5,129th rising edge); four-state passes |
 | sign-off verdict | SIGNOFF PASS, 31 checks with `record`; `--release` bars pass; `make signoff passed` | SIGNOFF PASS, 32 checks with `lock` and `record`; `--release` bars pass; `make signoff passed` |
 
-Release 2.2's first release run, rel-2.2 of e2325e6 (`runs/release_2_2.rst`),
-against the targets as release 2.2 counts them. It failed sign-off, so
-these figures describe a layout that is not signed off; the layout of
-rel-2.2b differs from it in the links of four supply pads.
+Release 2.2's release runs against the targets as release 2.2 counts them
+(`runs/release_2_2.rst`). Both failed sign-off, so these figures describe
+layouts that are not signed off. rel-2.2d carries the three RTL mends and
+the flow of a62b551; rel-2.2 carries the first two and had the pad links
+that e0d6b15 mends.
 
-| target | rel-2.2 (e2325e6) |
-| --- | --- |
-| starting utilization at most 52%, netlist that placement starts from | 51.97% (`utilization` own check) |
-| core skew with OCV at most 0.6 ns, slow corner | 0.511 ns (`clock_tree`, sign-off's parasitics); late-derated spread 0.330 ns |
-| core clock insertion at most 3.5 ns | 3.330 ns |
-| setup at the slow corner, every mode | +0.136 ns in `func` and `bist`, +0.505 ns in `shift` and `capture` |
-| hold at the fast corner, every mode | +0.037 ns (`func`) |
-| core power at the workload at most 45 mW | 39.7 mW |
-| hold buffers under 10% of cell area | 1.04% (558 cells) |
-| DRC and LVS | DRC fails: 5 TM2.b markers at the pad links; LVS 22 of 22 |
-| directed runs (cut-through rate rule, uplink enable) | pass |
-| bench, gate-level runs, mutants, faults | 17 of 17, `gatesim` 24 of 24; survivors 16, 31, 98 and 102; faults 8 of 8 |
-| sign-off verdict | SIGNOFF FAIL: `drc` and `record` failed, 29 passed |
+| target | rel-2.2d (a62b551) | rel-2.2 (e2325e6) |
+| --- | --- | --- |
+| starting utilization at most 52%, netlist that placement starts from | 51.97% (`utilization` own check) | 51.97% |
+| core skew with OCV at most 0.6 ns, slow corner | 0.388 ns (`clock_tree`, sign-off's parasitics); late-derated spread 0.211 ns | 0.511 ns; 0.330 ns |
+| core clock insertion at most 3.5 ns | 3.103 ns | 3.330 ns |
+| setup at the slow corner, every mode | +0.116 ns in `func` and `bist`, +0.832 ns in `shift`, +0.851 ns in `capture` | +0.136 ns in `func` and `bist`, +0.505 ns in `shift` and `capture` |
+| hold at the fast corner, every mode | +0.071 ns (`func`, `capture`, `bist`) | +0.037 ns (`func`) |
+| interface budgets, slew, capacitance, fanout | `electrical` 37 of 37, `clocks` 20 of 20, `sdc` 44 of 44, `constrained` 33 of 33; clock slew 94 ps | met |
+| static IR drop at most 2% (functional; shift) | 0.25% worst (`ir` 2 of 2); shift 0.102 / 0.100% (own check) | met |
+| core power at the workload at most 45 mW | 38.7 mW | 39.7 mW |
+| hold buffers under 10% of cell area | 0.95% (504 cells) | 1.04% (558 cells) |
+| cut-through start within cycles 0 to 8 | uplink cycle 8, rooms cycle 7 (`make directed`) | uplink cycle 9 (probe run ct-start-1) |
+| DRC and LVS | DRC 0 markers with the main rules and density; LVS 22 of 22 | DRC fails: 5 TM2.b markers at the pad links; LVS 22 of 22 |
+| directed runs (rate rule, uplink enable), scan, BIST, four-state | pass | pass |
+| bench, gate-level runs, mutants, faults | 17 of 17, `gatesim` 24 of 24; survivors 16, 31, 98 and 102; faults 8 of 9 (one could not run) | 17 of 17, `gatesim` 24 of 24; survivors 16, 31, 98 and 102; faults 8 of 8 |
+| sign-off verdict | SIGNOFF FAIL: `faults` and `record` failed, 29 passed | SIGNOFF FAIL: `drc` and `record` failed, 29 passed |
 
 Power at the workload by group, typical corner (mW), from sign-off. The
 idle row comes from `make power-idle`, an own testbench that holds the chip
@@ -266,21 +270,22 @@ typical SPEF (`make power-estimate` on reh-1's identical database gives
 81.53 mW at the workload against sign-off's 81.33 mW). It was not run on
 release 2.1's database.
 
-| group | release 1.1 | release 2.0 (rel-2.0) | release 2.1 (rel-2.1) | rel-2.2 (failed sign-off) |
-| --- | --- | --- | --- | --- |
-| whole chip (`power_mw`) | 114.4 | 81.3 | 81.4 | 86.5 |
-| pads (`pad_power_mw`) | 46.9 | 46.9 | 46.9 | 46.9 |
-| core, the difference | 67.5 | 34.4 | 34.5 | 39.7 |
-| clock network (`clock_power_mw`) | 35.6 | 19.2 | 19.2 | 24.2 |
-| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 | 9.7 |
-| combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 | 3.2 |
-| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 | 2.5 |
-| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run | 29.2, clock network 23.2 (run idle-rel22) |
+| group | release 1.1 | release 2.0 (rel-2.0) | release 2.1 (rel-2.1) | rel-2.2 (failed sign-off) | rel-2.2d (failed sign-off) |
+| --- | --- | --- | --- | --- | --- |
+| whole chip (`power_mw`) | 114.4 | 81.3 | 81.4 | 86.5 | 85.5 |
+| pads (`pad_power_mw`) | 46.9 | 46.9 | 46.9 | 46.9 | 46.9 |
+| core, the difference | 67.5 | 34.4 | 34.5 | 39.7 | 38.7 |
+| clock network (`clock_power_mw`) | 35.6 | 19.2 | 19.2 | 24.2 | 23.3 |
+| flip-flops (`sequential_power_mw`) | 25.8 | 9.7 | 9.6 | 9.7 | 9.8 |
+| combinational (`combinational_power_mw`) | 3.6 | 3.1 | 3.1 | 3.2 | 3.1 |
+| ten SRAMs (`macro_power_mw`) | 2.5 | 2.5 | 2.5 | 2.5 | 2.5 |
+| core when idle (ready, no traffic; `make power-idle`) | 58.8 (placement parasitics) | 24.0; 20.6 on placement parasitics (`runs/idle_power.rst`) | not run | 29.2, clock network 23.2 (run idle-rel22) | not run |
 
-The clock network of rel-2.2 draws 5 mW more than release 2.1's. To meet
-the skew with OCV, the clock stage and the ECO rounds put 1,934 delay cells
-ahead of early bottom stages and 1,027 buffers ahead of early leaves. How
-much of the 5 mW those cells take was not broken down.
+The clock network of rel-2.2 draws 5 mW more than release 2.1's, and
+rel-2.2d's 4 mW more. To meet the skew with OCV, the clock stage and the
+ECO rounds put 1,934 delay cells ahead of early bottom stages and 1,027
+buffers ahead of early leaves in rel-2.2, and 1,741 and 1,183 in rel-2.2d.
+How much of the rise those cells take was not broken down.
 
 Release 2.0 has 582 functional gates (1,301 gate cells with their copies)
 over 5,329 of the 6,592 flops, on 2,122 leaf buffers, and 322 stage buffers
@@ -355,36 +360,44 @@ Open items and known weaknesses:
 
 Open for release 2.2:
 
-- Release 2.2 is not signed off: rel-2.2 failed DRC and `record`, rel-2.2b
-  (two starts) failed `electrical` at one SRAM input, and rel-2.2c, with
-  all three mended, had not reached its verdict when this was written.
+- The cut-through start's mend (uplink cycle 8, rooms cycle 7 of the
+  9-cycle bound) is in `rtl/` and in rel-2.2d's layout, which is not signed
+  off. Until a release run signs off a layout with it, the uplink's start in
+  cycle 9 of 3c22fad's RTL stays an open miss of release 2.2; the
+  signed-off release 2.1 decides in the cycle of the threshold and has no
+  such miss.
+- Release 2.2 is not signed off. Its last release run, rel-2.2d of a62b551,
+  failed `faults` (one fault could not run in the project's copy) and
+  `record` (core power 2.5% below the recorded figure); both are mended
+  after it, and no release run of the mended commit has run. Release 2.1
+  (347c0c7, tag `v2.1`) stays the signed-off layout, and it lacks the three
+  RTL mends of release 2.2 and the targets as release 2.2 counts them.
+- The record holds rel-2.2d's figures, so the next release run passes
+  `record` only if it gives rel-2.2d's layout again, or one within 2% of
+  its figures. The flow repeated byte for byte on release 2.1's host (an
+  Intel Xeon) at 8 threads. rel-2.2d ran on another host (an AMD EPYC) at
+  14 threads, and a repeat of its flow on that host is in
+  `runs/release_2_2.rst` (run rep-1); across hosts it is not shown.
 - The ECO rounds' `repair_design` and design-rule sweep see no wires on the
   nets that a round creates, so a round can leave a weak driver on a long
   net. The stage `9_3_rules` catches that on the extracted wires after the
   second round; the rounds themselves are unchanged.
-- A release run takes about 7.4 hours on this host, longer than a working
-  session allows, and rel-2.2b's first start ended with its session. The
-  ECO rounds take most of it (106 and 88 minutes in rel-2.2, 122 and 70 in
-  rel-2.2b, with 1,483 and 1,548 bottom delay cells to place and route in
-  the first round); where their time goes inside the bottom balance was not
-  profiled.
-- Starting utilization has a margin of 0.03%: 51.97% in rel-2.2.
-- Skew with OCV has a margin of 89 ps (0.511 ns in rel-2.2), and the
-  clock network draws 24.2 mW against release 2.1's 19.2 mW for it.
+- Most of the clock stage and of the ECO rounds' clock balance is the
+  timing update that each latency query asks for (1,423 of 1,867 s in the
+  clock stage, run prof-cts; 1,432 of 3,250 s in the first ECO round, run
+  prof-eco). One update per balance round would take most of it out. The
+  flow is left as it is, since rel-2.2d's run of 2 h 43 min fits a working
+  session and a change would need a layout of its own.
+- Starting utilization has a margin of 0.03%: 51.97% in rel-2.2d.
+- The clock network draws 23.3 mW in rel-2.2d against release 2.1's
+  19.2 mW, for the delay cells that keep the skew with OCV at 0.388 ns.
 - The fault test of the rate mend fails at one spacing of 31: the window in
   which the defect shows at the pins is narrow.
-- A cut-through frame toward the uplink misses the 9-cycle data path bound
-  by one cycle: its first byte enters port 0's transmit queue in cycle 9,
-  since the tag engine's skid buffer adds a register (42 of 42 uncontended
-  uplink starts in run ct-start-1, `tests/probes/cut_through_start.sh`).
-  The rooms reach cycle 8 with no cycle spare, and words that a reader
-  waits for arrive in cycle 5 (6 on the uplink). Mending it is an RTL
-  change to the tag engine, not made in release 2.2. Releases 2.0 and 2.1
-  have the same register; the "assertion holds" in their rows above is
-  true of the words that the assertion times, which leave out the start.
 - The floorplan check measures the minimum space between top-metal supply
   shapes that do not touch; a notch inside one piece of metal is found
   only by sign-off's DRC of the final layout.
+- At a release of over 10,000 cells sign-off leaves out the kit's extra DRC
+  rules, and they were not run on rel-2.2d's GDS.
 
 ## Tools
 
@@ -413,14 +426,14 @@ No kit file is copied into the repository.
 | `make cts`, `make route`, `make eco` | clock trees through the gates, detailed route, the two ECO rounds on the routed database (repair, clock balance on the extracted wires, design rules) and the design-rule stage on the second round's extracted wires |
 | `make finish`, `make gds` | fill cells and final views, the GDS with seal ring and fill |
 | `make tx-margin` | the directed run at the arbiter's bound on release 2.0's unpacker (rebuilt by a reverse patch) and the present one (in CI and in `make signoff`) |
-| `make directed` | the directed runs of the cut-through rate rule and the uplink enable at the pins (in CI and in `make signoff`); `DIRECTED_RTL=folder` runs them on another RTL |
+| `make directed` | the directed runs of the cut-through rate rule, the uplink enable and the cut-through start cycles at the pins (in CI and in `make signoff`); `DIRECTED_RTL=folder` runs them on another RTL |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist with and without supplies, SPEF at maximum and minimum RC and the SDC of each mode in `build/madiun/handoff`, each read back as written |
 | `make reports` | timing by mode at both corners, static IR in func and shift, clock insertion and skew by group, from the final database |
 | `make pinout-doc`, `make check-pinout` | write `doc/pinout.rst` from the placed database, and compare it (in CI) |
 | `make scan-sim`, `make bist-sim`, `make own-checks` | the project's own checks on the final layout, each with a `-faults` target that must see it fail |
 | `make model` | the Murphi models of the queue manager (rumur) |
 | `make power-estimate POWER_DB=...`, `make power-idle POWER_DB=...` | workload and idle power of a database or netlist, by group, from a gate-level run with a SAIF (`scripts/power`) |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/madiun.toml`, the project's own checks, the hand-off views and the reports |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/madiun.toml` with the project's own checks that need nothing from it beside it, then the own checks on its parasitics, the hand-off views and the reports |
 | `make signoff SIGNOFF_ARGS=--record`, `SIGNOFF_ARGS=--release` | the same, recording the main figures in `runs/signoff.csv`, or judging the release bars |
 
 `build/` holds every generated file. Keep it as a link to a folder outside
