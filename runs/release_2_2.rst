@@ -714,6 +714,41 @@ the mended ``needs`` (run flt-rel22d): ``PASS faults 9 of 9 items passed,
 728 s``. The second record run printed ``ERROR goals`` only because it had
 measured none of the goals' other figures (bench line rate, die area).
 
+Repeat of rel-2.2d's flow (run rep-1)
+-------------------------------------
+
+``make route`` in a fresh clone of a62b551 with ``build/`` empty, on the same
+host and the same thread counts, beside rel-2.2d's record runs and, from its
+clock stage on, the fifth release run. MD5 of each database against
+rel-2.2d's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - rel-2.2d and rep-1
+   * - ``1_synth.v``
+     - ``81af5b081e51...`` both
+   * - ``5_place.odb``
+     - ``a0211c5bfa89...`` both
+   * - ``7_cts.odb``
+     - ``ba33ca1fc9ae...`` both (rel-2.2e's too)
+   * - ``8_grt.odb``
+     - ``d59746002a9c...`` both
+   * - ``9_route.odb``
+     - ``633dbca3e9ed...`` both; detailed route 1,237 s, 0 markers
+
+The ECO rounds, the finish and the GDS were not repeated.
+
+Fifth release run (run rel-2.2e)
+--------------------------------
+
+Run rel-2.2e is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+f385477 (rel-2.2d's flow and RTL, the fault's ``needs`` mended and
+rel-2.2d's figures in the record), ``build/`` empty, started at 03:25 UTC on
+2026-12-31. From rel-2.2d's time it ends at about 06:10 UTC, near the end of
+the session that started it, so its verdict is not in this record.
+
 Profile of the clock stage (run prof-cts)
 -----------------------------------------
 

@@ -608,8 +608,10 @@ Records of the runs that decided something:
   figures (rec-m91, rec-m91b, rec-rel22c), the release run rel-2.2 and its
   DRC markers, the floorplan run t24 of the mended grid, the second
   release run rel-2.2b and its SRAM slew miss, the design-rule stage's
-  trials t25 and t25b, the sign-off trial t25-signoff, and the third
-  release run rel-2.2c.
+  trials t25 and t25b, the sign-off trial t25-signoff, the third
+  release run rel-2.2c, the fourth rel-2.2d with its record and fault runs
+  (rec-rel22d, flt-rel22d), the repeat rep-1, the fifth release run
+  rel-2.2e, and the profiles prof-cts and prof-eco.
 - ``cut_through_start.rst``: the directed check of the cut-through start on
   3c22fad's and the mended RTL (ct-dir-old, ct-dir-new) and its faults (flt-ct).
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's

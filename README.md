@@ -99,6 +99,12 @@ SIGNOFF_ARGS=--release` from a fresh clone, `build/` empty, one start).
   rel-2.2d's clone (run rec-rel22d). With its `needs` mended, `faults`
   passes 9 of 9 there (run flt-rel22d). The picture of
   its final database is `runs/layout_rel_2_2d.png`.
+- **rel-2.2e**, of f385477 (the two mends above and rel-2.2d's figures in
+  the record), started at 03:25 UTC on 2026-12-31 from a fresh clone with
+  `build/` empty. At this writing it
+  had finished its clock stage with rel-2.2d's database (same MD5); its
+  verdict is not in this tree. A repeat of rel-2.2d's flow (run rep-1)
+  gave rel-2.2d's databases byte for byte through the detailed route.
 
 Release 2.1 is commit 347c0c7 (tag `v2.1`), signed off. Its release run
 rel-2.1, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that one
@@ -366,18 +372,20 @@ Open for release 2.2:
   cycle 9 of 3c22fad's RTL stays an open miss of release 2.2; the
   signed-off release 2.1 decides in the cycle of the threshold and has no
   such miss.
-- Release 2.2 is not signed off. Its last release run, rel-2.2d of a62b551,
-  failed `faults` (one fault could not run in the project's copy) and
-  `record` (core power 2.5% below the recorded figure); both are mended
-  after it, and no release run of the mended commit has run. Release 2.1
+- Release 2.2 is not signed off. Its last finished release run, rel-2.2d
+  of a62b551, failed `faults` (one fault could not run in the project's
+  copy) and `record` (core power 2.5% below the recorded figure); both are
+  mended in f385477, whose release run rel-2.2e had not ended when this was
+  written. Release 2.1
   (347c0c7, tag `v2.1`) stays the signed-off layout, and it lacks the three
   RTL mends of release 2.2 and the targets as release 2.2 counts them.
 - The record holds rel-2.2d's figures, so the next release run passes
   `record` only if it gives rel-2.2d's layout again, or one within 2% of
   its figures. The flow repeated byte for byte on release 2.1's host (an
   Intel Xeon) at 8 threads. rel-2.2d ran on another host (an AMD EPYC) at
-  14 threads, and a repeat of its flow on that host is in
-  `runs/release_2_2.rst` (run rep-1); across hosts it is not shown.
+  14 threads, and run rep-1 on the same host repeated it byte for byte
+  through the detailed route (the later stages were not repeated); across
+  hosts it is not shown.
 - The ECO rounds' `repair_design` and design-rule sweep see no wires on the
   nets that a round creates, so a round can leave a weak driver on a long
   net. The stage `9_3_rules` catches that on the extracted wires after the
