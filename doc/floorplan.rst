@@ -23,8 +23,8 @@ netlist that placement starts from has 0.634 mm2 of standard cells (the
 scanned netlist with shared ties and the spare clusters) and the macros take
 1.291 mm2, so a 52% start needs 3.703 mm2 of core, a 1,924 um square core
 and a 2,655 um die. We take 2,660 um (make variable ``DIE_SIZE``), the
-largest die that the outline goal allows, which starts at 51.89% on a trial
-of release 2.1's RTL. Releases up to 2.1 had a 2,640 um die, sized on the
+largest die that the outline goal allows, which starts at 51.97% in release
+2.2's release run rel-2.2f. Releases up to 2.1 had a 2,640 um die, sized on the
 synthesized netlist before scan.
 
 The core keeps 45 um (``CORE_MARGIN``) from the pads' inner edge for the core
@@ -45,7 +45,7 @@ sites are 0.48 um wide, so the core edges are rounded to them.
    * - macros
      - 1.291 mm2 (eight 784.48 x 191.34 um, two 236.8 x 191.34 um)
    * - starting utilization
-     - 51.89% on a trial of release 2.1's RTL, limit 52%
+     - 51.97% in release run rel-2.2f, limit 52%
 
 The floorplan check holds the starting utilization to 52% at every CI run,
 on the globally placed database, and the own check ``utilization`` on the

@@ -263,10 +263,11 @@ On a room port the first byte enters the TX queue in cycle 7. On the uplink
 the tag engine's register puts it into port 0's TX queue in cycle 8, the last
 cycle of the bound. The directed run ``cut_through_start`` (``make
 directed``) times every start without contention on the four egress ports
-and fails on one later than cycle 8. No signed-off layout carries this
-one-cycle decision yet: the layouts of release 2.2 before it started the
-uplink's frame in cycle 9, and the layout that carries it is not signed off
-(README, Open for release 2.2).
+and fails on one later than cycle 8. Release 2.2's signed-off layout
+carries this one-cycle decision; the path from the held rate to the decision
+had 3.41 ns of setup slack at the slow corner on the same layout (probe
+``tests/probes/qm_decision_path.tcl``, run qm-path-1 on rel-2.2d, whose
+sign-off figures release 2.2's release run repeats).
 
 Both tables hold when every write and read wins its bank at the first request,
 the TX queue has room and the egress is already following the frame when the

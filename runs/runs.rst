@@ -569,13 +569,76 @@ parasitics and ideal clocks. A dash means the run did not measure it.
      - --
    * - t2
      - 047654a with a7e59a3's RTL, ``build/`` empty
-     - under way at 9_route when this row was written
+     - first ECO round; the second did not finish (its session ended)
      - --
      - --
      - --
      - --
-     - utilization 51.94%; 485 bottom delay cells; skew with OCV 0.547 ns at the tree stage on placement parasitics
+     - utilization 51.94%; 485 bottom delay cells; skew with OCV 0.547 ns at the tree stage on placement parasitics, 0.539 ns after the first ECO round on sign-off's parasitics (run m91)
      - --
+   * - rel-2.2
+     - e2325e6, ``make signoff SIGNOFF_ARGS=--release``, fresh clone, ``build/`` empty, one start
+     - GDS, ``signoff run --release``, own checks, hand-off, reports
+     - +0.136 (sign-off)
+     - --
+     - +0.037 (sign-off)
+     - --
+     - SIGNOFF FAIL: ``drc`` (5 TM2.b markers at the pad links) and ``record``; skew with OCV 0.511 ns; utilization 51.97%
+     - --
+   * - rel-2.2b
+     - e0d6b15, as rel-2.2 but in two starts (the first ended with its session)
+     - GDS, ``signoff run --release``
+     - --
+     - --
+     - --
+     - --
+     - SIGNOFF FAIL: ``electrical`` (SRAM BIST address pin, 0.763 ns of slew against 0.595 ns); DRC 0 markers
+     - --
+   * - rel-2.2c
+     - d7234ca, as rel-2.2
+     - global route; ended with its session, files lost with the host
+     - --
+     - --
+     - --
+     - --
+     - no verdict
+     - --
+   * - rel-2.2d
+     - a62b551, as rel-2.2, back end on 14 threads, AMD EPYC host
+     - GDS, ``signoff run --release``, own checks, hand-off, reports
+     - +0.116 (sign-off)
+     - --
+     - +0.071 (sign-off)
+     - --
+     - SIGNOFF FAIL: ``faults`` (one fault could not run in the project's copy) and ``record``; skew with OCV 0.388 ns; utilization 51.97%; core power 38.65 mW
+     - 8.75546e5
+   * - rep-1
+     - a62b551, ``make route``, fresh clone, same host and threads as rel-2.2d
+     - ``9_route``
+     - --
+     - --
+     - --
+     - --
+     - every database byte for byte rel-2.2d's
+     - --
+   * - rel-2.2e
+     - f385477, as rel-2.2d
+     - clock stage (same MD5 as rel-2.2d's) when last seen; ended with its session, files lost with the host
+     - --
+     - --
+     - --
+     - --
+     - no verdict
+     - --
+   * - rel-2.2f
+     - 5592e02, ``make signoff SIGNOFF_ARGS=--release``, fresh clone, ``build/`` empty, one start, back end on 14 threads, Intel Xeon host
+     - GDS, ``signoff run --release``, own checks, hand-off, reports
+     - +0.116 (sign-off)
+     - --
+     - +0.071 (sign-off)
+     - --
+     - SIGNOFF PASS madiun: 31 passed; not applicable: frozen, rebuilt, levels; databases through ``9_route`` byte for byte rel-2.2d's; skew with OCV 0.388 ns; utilization 51.97%; core power 38.65 mW; release 2.2
+     - 8.75546e5
 
 Records of the runs that decided something:
 
@@ -611,7 +674,8 @@ Records of the runs that decided something:
   trials t25 and t25b, the sign-off trial t25-signoff, the third
   release run rel-2.2c, the fourth rel-2.2d with its record and fault runs
   (rec-rel22d, flt-rel22d), the repeat rep-1, the fifth release run
-  rel-2.2e, and the profiles prof-cts and prof-eco.
+  rel-2.2e (lost with its session), the sixth release run rel-2.2f, signed
+  off, and the profiles prof-cts and prof-eco.
 - ``cut_through_start.rst``: the directed check of the cut-through start on
   3c22fad's and the mended RTL (ct-dir-old, ct-dir-new) and its faults (flt-ct).
 - ``tx_margin.rst``: the directed run at the arbiter's bound on release 2.0's
